@@ -1,0 +1,172 @@
+Plan
+====
+
+Craiova-ALC is the closed-loop flatness leveler of a dual-channel vector
+signal generator. One instance serves each RF output. During calibration the
+generator plays a 512-sample periodic multitone with equal tone magnitudes.
+The block captures the observation receiver's output and the reference
+signal, measures the response in every bin, and rewrites the signal path's
+equalizer through a stream of 64 complex taps and a gain word.
+
+The block ``alc`` is hardened flat on IHP SG13G2 at 140 MHz. It holds two
+butterfly lanes, a shared twiddle ROM, the bin update, the alignment search,
+the tap output, the register port and eight SRAM macros.
+
+Arithmetic
+----------
+
+This section defines every value that the block computes. The reference
+model and the RTL follow it bit for bit.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+rhe(x, s) divides the integer x by 2^s and rounds half to even. With
+q = floor(x / 2^s) and r = x - q 2^s, the result is q + 1 when r > 2^(s-1), or
+when r = 2^(s-1) and q is odd, and q otherwise. rhe(x, 0) = x.
+
+satN(x) clamps x to the N-bit two's complement range.
+
+Complex products are formed exactly. For a = (ar, ai) and b = (br, bi),
+a b = (ar br - ai bi, ar bi + ai br).
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+The quarter-wave table holds T(i) = round(32768 sin(2 pi i / 512)) for
+i = 0 to 128, with T(128) = 32768. For m = 0 to 511, with q = m div 128 and
+r = m mod 128:
+
+=====  ===============  ===============
+q      C(m)             S(m)
+=====  ===============  ===============
+0      T(128 - r)       T(r)
+1      -T(r)            T(128 - r)
+2      -T(128 - r)      -T(r)
+3      T(r)             -T(128 - r)
+=====  ===============  ===============
+
+W(m) = (C(m), -S(m)) is exp(-j 2 pi m / 512) in Q1.15, and its conjugate
+W*(m) = (C(m), S(m)). Both parts are 17-bit two's complement.
+
+Butterfly
+~~~~~~~~~
+
+Both transforms use one butterfly. With inputs u and v (16-bit I and Q) and a
+twiddle w, t = v w, and the outputs are
+
+  u' = (sat16(rhe(2^15 ur + tr, 16)), sat16(rhe(2^15 ui + ti, 16)))
+
+  v' = (sat16(rhe(2^15 ur - tr, 16)), sat16(rhe(2^15 ui - ti, 16)))
+
+which is (u + w v) / 2 and (u - w v) / 2 rounded half to even.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+A buffer holds position p = 0 to 511 in bank parity(p) (the XOR of all nine
+bits of p) at row p div 2. The forward transform takes the samples in natural
+order, x(n) at position n, and leaves bin k at position bitrev9(k). It has nine
+stages s = 1 to 9. In stage s the span is h = 2^(9-s), and butterfly b = 0 to
+255 takes positions
+
+  p0 = (b div h) 2h + (b mod h), p1 = p0 + h
+
+with twiddle W(e), e = bitrev(s-1, b div h) h, where bitrev(k, g) reverses the
+k low bits of g (and is 0 for k = 0). u is position p0 and v position p1, and
+the outputs are written back to the same positions. The result is
+X(k) = (1/512) sum x(n) W(nk mod 512), rounded at each stage.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The inverse transform takes bin k at position bitrev9(k) and leaves the time
+sequence in natural order. In stage s = 1 to 9 the span is h = 2^(s-1), and
+butterfly b takes
+
+  p0 = (b div h) 2h + (b mod h), p1 = p0 + h
+
+with twiddle W*(e), e = (b mod h) 2^(9-s). The result is
+y(n) = (1/512) sum Y(k) W*(nk mod 512), rounded at each stage.
+
+The butterflies of one stage are independent, so their order within the stage
+is free. Every butterfly of a stage is written before any butterfly of the
+next stage reads.
+
+Capture
+~~~~~~~
+
+Capture writes signal sample n of the observation stream to position n of the
+observation buffer, and likewise for the reference stream and buffer. The
+selection of samples from the beats is given in the interface description.
+
+Bin pass
+~~~~~~~~
+
+After the forward transforms, O(k) and R(k), the observation and reference
+spectra, are at position bitrev9(k) of their buffers. The bin pass takes
+k = 0 to 511 in order. The shadowed registers are written here in capitals,
+and d is the delay held in ``DELAY`` at the start of the iteration.
+
+1. Cross-spectrum: P = O(k) conj(R(k)) exactly, and
+   C = (sat16(rhe(Pr, XSPEC_SHIFT)), sat16(rhe(Pi, XSPEC_SHIFT))).
+   C is written to the observation buffer at position bitrev9(k).
+2. Rotation by the delay: with e = (k d) mod 512, D = C W*(e) exactly, and
+   A = (sat16(rhe(Dr, 15)), sat16(rhe(Di, 15))).
+3. Error: when |Ar| + |Ai| < THRESHOLD the error is E = 0. Otherwise
+   E = (TONE_POWER - Ar, -Ai), with ``TONE_POWER`` read as a 16-bit two's
+   complement number.
+4. Accumulation: N = (sat24(Mr + Er), sat24(Mi + Ei)), where M is the
+   accumulator of bin k.
+5. On an update iteration: G = (sat16(Fr + rhe(Nr, STEP)),
+   sat16(Fi + rhe(Ni, STEP))), where F is the correction of bin k. The
+   correction becomes G and the accumulator 0. On other iterations the
+   accumulator becomes N and the correction stays F.
+6. On an update iteration, the new correction G is also written to the
+   reference buffer at position bitrev9(k), and G of bin ``REF_BIN`` becomes
+   the gain word.
+
+Accumulators are {Q[23:0], I[23:0]}. Accumulator and correction k are in bank
+k mod 2 at row k div 2.
+
+Alignment
+~~~~~~~~~
+
+The inverse transform of the observation buffer gives c(n), the circular
+cross-correlation of the two captures. Its squared magnitude
+m(n) = cr(n)^2 + ci(n)^2 is searched for the largest value, and the smallest
+n among equal largest values becomes the new ``DELAY``, with m of it in
+``PEAK``. The new delay is used by the next iteration's bin pass.
+
+Taps
+~~~~
+
+On an update iteration the inverse transform of the reference buffer gives
+the impulse response h(n) of the new correction, in Q2.14. The window is
+wr(n) = floor((32768 + C(8n mod 512)) / 2) for n = -32 to 31, a raised cosine
+in Q1.15 with wr(0) = 32768 and wr(-32) = 0. Tap n is
+
+  (sat18(rhe(hr(n mod 512) wr(n), 13 - TAP_SHIFT)),
+  sat18(rhe(hi(n mod 512) wr(n), 13 - TAP_SHIFT)))
+
+Formats
+~~~~~~~
+
+=====================  ===========  ========================
+Quantity               Format       1.0
+=====================  ===========  ========================
+samples, spectra       Q1.15        not reached
+twiddles, window       Q1.15, 17 b  32,768
+correction             Q2.14        16,384
+taps, gain word        Q2.16        65,536 (``TAP_SHIFT`` 0)
+accumulators           integer      24-bit
+=====================  ===========  ========================
+
+Unity correction is 16,384, so a bin can be raised by up to 6 dB before the
+correction saturates at 32,767.
+
+The forward transform scales by 1/512, so a full-scale constant-envelope
+multitone with a tone in every bin gives about 1,448 per bin. The
+cross-spectrum product is then near 2^21, and an ``XSPEC_SHIFT`` of 6 keeps it
+near 2^15. Software chooses ``XSPEC_SHIFT`` from the stream level so that C
+keeps most of its 16 bits, and sets ``TONE_POWER`` in the same scale.
