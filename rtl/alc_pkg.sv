@@ -42,4 +42,10 @@ package alc_pkg;
   // correction unity, {Q, I} with I = 1.0 in Q2.14
   localparam logic [31:0] CORRECTION_UNITY = 32'h0000_4000;
 
+  // alignment search, cycles from the last input to the final result
+  localparam int PEAK_LATENCY = 5;
+
+  // tap output buffer entries, the output register holds one more item
+  localparam int TAP_BUFFER_DEPTH = 16;
+
 endpackage
