@@ -46,6 +46,7 @@ package alc_pkg;
   localparam int PEAK_LATENCY = 5;
 
   // tap output buffer entries, the output register holds one more item
-  localparam int TAP_BUFFER_DEPTH = 16;
+  localparam int TAP_BUFFER_BITS = 4;
+  localparam int TAP_BUFFER_DEPTH = 1 << TAP_BUFFER_BITS;
 
 endpackage
