@@ -119,14 +119,15 @@ and the port is idle. The port then samples ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``. The master holds ``cfg_req`` high and the other inputs stable
 until it samples ``cfg_ack`` high. ``cfg_ack`` is high for exactly one cycle
 per transfer, and ``cfg_rdata`` holds the read data in that cycle (0 for a
-write). ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. The port is idle again
-in the cycle after ``cfg_ack``, so a master that keeps ``cfg_req`` high then
-starts the next transfer. Each transfer is acknowledged exactly once.
+write). ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. The port accepts the next
+request two to four ``clk_cfg`` cycles after ``cfg_ack``, so a master that
+keeps ``cfg_req`` high then starts the next transfer. Each transfer is
+acknowledged exactly once.
 
 A transfer crosses to ``clk_dsp`` by a four-phase level handshake through
-two-stage synchronizers. It takes about four ``clk_cfg`` cycles and four
-``clk_dsp`` cycles, and the port is idle again about two ``clk_cfg`` cycles
-later. No latency is guaranteed. The read or write is performed in one
+two-stage synchronizers. From the start edge to ``cfg_ack`` takes three
+to five ``clk_cfg`` cycles, so back-to-back transfers take about seven and a
+half. No latency is guaranteed. The read or write is performed in one
 ``clk_dsp`` cycle, whole.
 
 Addresses are byte addresses. Bits 1:0 of ``cfg_addr`` are ignored. A read of
@@ -140,15 +141,15 @@ Registers
 Offset  Name             Access  Reset         Fields
 ======  ===============  ======  ============  =====================================================
 0x00    ``ID``           RO      0x414C4301    constant
-0x04    ``CONTROL``      RW      0x00000400    [0] RUN, [5:4] TAP_SHIFT, [10:8] UPDATE_LOG2
+0x04    ``CONTROL``      RW      0x00000400    [0] RUN, [5:4] TAP_SHIFT, [11:8] UPDATE_LOG2
 0x08    ``STATUS``       RO      see below     [0] INIT_BUSY, [1] ACTIVE, [6:4] PHASE
-0x0C    ``TONE_POWER``   RW      0x00001000    [15:0] target, two's complement
-0x10    ``STEP``         RW      0x00000004    [3:0] update shift
+0x0C    ``TONE_POWER``   RW      0x00004000    [15:0] target, two's complement
+0x10    ``STEP``         RW      0x00000005    [3:0] update shift
 0x14    ``REF_BIN``      RW      0x00000000    [8:0] bin of the gain word
-0x18    ``XSPEC_SHIFT``  RW      0x0000000F    [4:0] cross-spectrum shift
+0x18    ``XSPEC_SHIFT``  RW      0x00000006    [4:0] cross-spectrum shift
 0x1C    ``THRESHOLD``    RW      0x00000000    [16:0] least bin magnitude that is levelled
 0x20    ``DELAY``        RO      0x00000000    [8:0] integer delay from the last alignment
-0x24    ``PEAK``         RO      0x00000000    [30:0] squared magnitude at that delay
+0x24    ``PEAK``         RO      0x00000000    [31:0] squared magnitude at that delay
 0x28    ``ITERATION``    RO      0x00000000    [15:0] completed, [31:16] started
 0x2C    ``PORT_STATUS``  RW1C    0x00000000    [0] CUT: a transfer was cut by a ``clk_dsp`` reset
 ======  ===============  ======  ============  =====================================================
@@ -164,8 +165,10 @@ aborts the iteration at once, with the accumulators, the correction table,
 ``DELAY``, ``PEAK`` and the completed count unchanged. Set to 0 later in an
 iteration, it takes effect when that iteration ends, after the gain word of
 a tap frame. ``UPDATE_LOG2`` sets the update interval to 2^UPDATE_LOG2
-iterations, and values above 4 act as 4, so the reset value gives an update
-every 16th iteration.
+iterations, and values above 8 act as 8, so the reset value gives an update
+every 16th iteration. A read returns the value written. Intervals above 128
+iterations let a persistent error reach the 24-bit saturation of the
+accumulators.
 
 ``STATUS.PHASE`` is 0 idle, 1 init pass, 2 marker wait or capture, 3 forward
 transforms, 4 bin pass, 5 inverse transforms, 6 tap frame.
@@ -214,14 +217,19 @@ Read of ``DELAY``, ``PEAK``,             Values of one iteration, never a mix.
 Marker on a beat other than beat 0       Ignored.
 ``rst_dsp_n`` during a tap frame         ``tap_valid`` falls at once, no ``tap_last``, the frame
                                          is lost. The next frame is complete.
-``rst_dsp_n`` during a transfer          The transfer is answered after the reset ends with
-                                         ``cfg_ack``, read data 0, and ``CUT`` set. Any write it
-                                         carried does not survive, since the reset returns every
-                                         ``clk_dsp`` register to its reset value.
-``rst_dsp_n`` when ``cfg_req`` rises     The transfer waits and is performed after the reset ends
-                                         and the init pass may be running. ``CUT`` is not set.
+``rst_dsp_n`` during a transfer          If the read or write was performed before the port shell
+                                         sees the reset, up to three ``clk_cfg`` cycles after its
+                                         assertion, the transfer is acknowledged normally. Otherwise
+                                         it is answered after the reset ends with ``cfg_ack``, read
+                                         data 0, and ``CUT`` set, and nothing is performed. In both
+                                         cases the reset returns every ``clk_dsp`` register to its
+                                         reset value, so no write survives it.
+``cfg_req`` while ``rst_dsp_n`` is low   A request that starts before the shell sees the reset is
+                                         cut as above. A later one waits and is performed after the
+                                         reset ends, and ``CUT`` is not set.
 ``rst_cfg_n`` during a transfer          No ``cfg_ack`` is given. The read or write is either
-                                         performed whole or not at all.
+                                         performed whole, at most three ``clk_dsp`` cycles after the
+                                         assertion, or not at all.
 Both resets together                     Both sides return to reset values. No transfer is
                                          performed after both resets are asserted.
 Transfer with ``CUT`` write-1            ``CUT`` is cleared unless a cut happens in the same
@@ -245,8 +253,11 @@ the reset ends, as the table above gives.
 iteration goes on. ``cfg_ack`` is 0 during the reset.
 
 The first ``clk_cfg`` cycle after ``rst_cfg_n`` rises may already carry
-``cfg_req``. The request is then served once the shell's own synchronized
-reset ends, two ``clk_cfg`` cycles later. The same holds after ``rst_dsp_n``.
+``cfg_req``. The transfer then starts about five ``clk_cfg`` cycles later,
+once the shell's own reset synchronizer has released and it sees the
+``clk_dsp`` side up again. After ``rst_dsp_n`` a request waits likewise until
+the shell sees the ``clk_dsp`` side up. ``PORT_STATUS`` accesses cross to
+``clk_dsp`` like every other, so they also wait during ``rst_dsp_n``.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the internal resets directly.

@@ -170,3 +170,20 @@ multitone with a tone in every bin gives about 1,448 per bin. The
 cross-spectrum product is then near 2^21, and an ``XSPEC_SHIFT`` of 6 keeps it
 near 2^15. Software chooses ``XSPEC_SHIFT`` from the stream level so that C
 keeps most of its 16 bits, and sets ``TONE_POWER`` in the same scale.
+
+Loop gain
+~~~~~~~~~
+
+The correction update closes a first-order loop per bin. Its gain is about
+2^UPDATE_LOG2 2^-STEP A / 16384, where A is the rotated cross-spectrum of the
+bin at unity correction. The reset values (an update every 16th iteration,
+``STEP`` 5, ``XSPEC_SHIFT`` 6, ``TONE_POWER`` 0x4000) give a gain between 0.5
+and 0.9 for a full-scale multitone, so the loop settles in one or two updates.
+A gain above 2 makes the error change sign at every update. The first
+iteration after a reset rotates with ``DELAY`` 0, so its error enters the
+accumulators with the phase slope of the true delay. The loop converges all
+the same, one update later.
+
+With an update every 16th iteration the accumulators reach at most 21 bits.
+Their 24-bit saturation acts only with intervals above 128 iterations and a
+persistent error near full scale.

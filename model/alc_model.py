@@ -14,7 +14,7 @@ ACCUMULATOR_BITS = 24
 TAP_BITS = 18
 
 CORRECTION_UNITY = (0x4000, 0)
-MAX_UPDATE_LOG2 = 4
+MAX_UPDATE_LOG2 = 8
 COUNT_MODULUS = 1 << 16
 
 
@@ -288,14 +288,14 @@ class Registers:
     run: int = 0
     tap_shift: int = 0
     update_log2: int = 4
-    tone_power: int = 0x1000
-    step: int = 4
+    tone_power: int = 0x4000
+    step: int = 5
     ref_bin: int = 0
-    xspec_shift: int = 15
+    xspec_shift: int = 6
     threshold: int = 0
 
     def control_word(self):
-        return (self.run & 1) | ((self.tap_shift & 3) << 4) | ((self.update_log2 & 7) << 8)
+        return (self.run & 1) | ((self.tap_shift & 3) << 4) | ((self.update_log2 & 15) << 8)
 
     def writes(self):
         return [
@@ -311,7 +311,7 @@ class Registers:
     def fields(self):
         return {
             "tap_shift": self.tap_shift & 3,
-            "update_interval": 1 << min(self.update_log2 & 7, MAX_UPDATE_LOG2),
+            "update_interval": 1 << min(self.update_log2 & 15, MAX_UPDATE_LOG2),
             "tone_power": signed(self.tone_power, 16),
             "step": self.step & 0xF,
             "ref_bin": self.ref_bin & 0x1FF,

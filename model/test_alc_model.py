@@ -232,14 +232,15 @@ def test_capture_of_periodic_stream():
 def test_register_reset_values():
     regs = model.Registers()
     assert regs.control_word() == 0x400
-    assert regs.tone_power == 0x1000
-    assert regs.step == 4
+    assert regs.tone_power == 0x4000
+    assert regs.step == 5
     assert regs.ref_bin == 0
-    assert regs.xspec_shift == 0xF
+    assert regs.xspec_shift == 6
     assert regs.threshold == 0
     assert regs.fields()["update_interval"] == 16
     assert model.Registers(tone_power=0xF000).fields()["tone_power"] == -4096
-    assert model.Registers(update_log2=7).fields()["update_interval"] == 16
+    assert model.Registers(update_log2=7).fields()["update_interval"] == 128
+    assert model.Registers(update_log2=15).fields()["update_interval"] == 256
     assert model.Registers(update_log2=2).fields()["update_interval"] == 4
 
 
@@ -464,8 +465,8 @@ def test_update_interval():
     assert alc.completed == 8 and alc.started == 8
     assert alc.iteration_word() == (8 << 16) | 8
 
-    regs = model.Registers(update_log2=7)
-    alc.completed = 14
+    regs = model.Registers(update_log2=12)
+    alc.completed = 254
     assert not alc.iteration(zero_beats(), zero_beats(), regs).update
     assert alc.iteration(zero_beats(), zero_beats(), regs).update
 

@@ -28,7 +28,7 @@ module alc_regs
   output logic [4:0]  xspec_shift,
   output logic [16:0] threshold,
   output logic [1:0]  tap_shift,
-  output logic [2:0]  update_log2,
+  output logic [3:0]  update_log2,
 
   // status
   input  logic        init_busy,
@@ -49,13 +49,13 @@ module alc_regs
 
   logic        run_q;
   logic [1:0]  tap_shift_q;
-  logic [2:0]  update_log2_q;
+  logic [3:0]  update_log2_q;
   logic [15:0] tone_power_q;
   logic [3:0]  step_q;
   logic [8:0]  ref_bin_q;
   logic [4:0]  xspec_shift_q;
   logic [16:0] threshold_q;
-  logic [2:0]  update_log2_clamped;
+  logic [3:0]  update_log2_clamped;
 
   // crossing inputs
   alc_sync u_req_sync (
@@ -101,7 +101,7 @@ module alc_regs
   always_comb begin
     case (word_addr)
       ADDR_ID[15:2]: read_word = ID_VALUE;
-      ADDR_CONTROL[15:2]: read_word = {21'd0, update_log2_q, 2'd0, tap_shift_q, 3'd0, run_q};
+      ADDR_CONTROL[15:2]: read_word = {20'd0, update_log2_q, 2'd0, tap_shift_q, 3'd0, run_q};
       ADDR_STATUS[15:2]: read_word = {25'd0, phase, 2'd0, active, init_busy};
       ADDR_TONE_POWER[15:2]: read_word = {16'd0, tone_power_q};
       ADDR_STEP[15:2]: read_word = {28'd0, step_q};
@@ -127,17 +127,17 @@ module alc_regs
     if (!rst_n) begin
       run_q <= 1'b0;
       tap_shift_q <= 2'd0;
-      update_log2_q <= 3'd4;
-      tone_power_q <= 16'h1000;
-      step_q <= 4'd4;
+      update_log2_q <= 4'd4;
+      tone_power_q <= 16'h4000;
+      step_q <= 4'd5;
       ref_bin_q <= 9'd0;
-      xspec_shift_q <= 5'd15;
+      xspec_shift_q <= 5'd6;
       threshold_q <= 17'd0;
     end else if (write) begin
       if (word_addr == ADDR_CONTROL[15:2]) begin
         run_q <= hold_wdata[0];
         tap_shift_q <= hold_wdata[5:4];
-        update_log2_q <= hold_wdata[10:8];
+        update_log2_q <= hold_wdata[11:8];
       end
       if (word_addr == ADDR_TONE_POWER[15:2]) begin
         tone_power_q <= hold_wdata[15:0];
@@ -162,17 +162,17 @@ module alc_regs
   // shadow copies
   // the copy takes the register value from before the edge, so a write in
   // the shadow_load cycle is left for the next iteration
-  assign update_log2_clamped = update_log2_q > 3'd4 ? 3'd4 : update_log2_q;
+  assign update_log2_clamped = update_log2_q > 4'd8 ? 4'd8 : update_log2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tone_power <= 16'h1000;
-      step <= 4'd4;
+      tone_power <= 16'h4000;
+      step <= 4'd5;
       ref_bin <= 9'd0;
-      xspec_shift <= 5'd15;
+      xspec_shift <= 5'd6;
       threshold <= 17'd0;
       tap_shift <= 2'd0;
-      update_log2 <= 3'd4;
+      update_log2 <= 4'd4;
     end else if (shadow_load) begin
       tone_power <= tone_power_q;
       step <= step_q;
