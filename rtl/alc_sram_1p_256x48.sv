@@ -1,0 +1,35 @@
+module alc_sram_1p_256x48 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  row,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data
+);
+
+  logic enable;
+
+  assign enable = read_enable | write_enable;
+
+  // a mask bit of 1 enables the write of that bit
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (row),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h0),
+    .A_BIST_DIN  (48'h0),
+    .A_BIST_BM   (48'h0)
+  );
+
+endmodule
