@@ -49,4 +49,9 @@ package alc_pkg;
   localparam int TAP_BUFFER_BITS = 4;
   localparam int TAP_BUFFER_DEPTH = 1 << TAP_BUFFER_BITS;
 
+  // twiddle ROM output modes
+  localparam logic [1:0] TWIDDLE_FORWARD = 2'd0;
+  localparam logic [1:0] TWIDDLE_INVERSE = 2'd1;
+  localparam logic [1:0] TWIDDLE_WINDOW = 2'd2;
+
 endpackage

@@ -1,0 +1,350 @@
+module alc_bin_update
+  import alc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // sequencer
+  input  logic        init_write,
+  input  logic [7:0]  init_row,
+  input  logic        bin_start,
+  input  logic        update,
+  input  logic        gain_read,
+
+  // shadowed registers
+  input  logic [4:0]  xspec_shift,
+  input  logic [16:0] threshold,
+  input  logic [15:0] tone_power,
+  input  logic [3:0]  step,
+  input  logic [8:0]  ref_bin,
+
+  // lane products, O conj(R) from lane 0 and C W*(k d) from lane 1
+  input  logic        cross_valid,
+  input  logic [33:0] cross_re,
+  input  logic [33:0] cross_im,
+  input  logic        rotate_valid,
+  input  logic [33:0] rotate_re,
+  input  logic [33:0] rotate_im,
+
+  // cross-spectrum, to lane 1 and the observation buffer
+  output logic [31:0] cross_word,
+  output logic [1:0]  cross_write,
+  output logic [7:0]  cross_row,
+
+  // new correction, to the reference buffer
+  output logic [1:0]  copy_write,
+  output logic [7:0]  copy_row,
+  output logic [31:0] copy_word,
+
+  // accumulator banks
+  output logic [1:0]  acc_read,
+  output logic [1:0]  acc_write,
+  output logic [7:0]  acc_row0,
+  output logic [7:0]  acc_row1,
+  output logic [47:0] acc_write_data,
+  input  logic [47:0] acc_read_data0,
+  input  logic [47:0] acc_read_data1,
+
+  // correction banks
+  output logic [1:0]  cor_read,
+  output logic [1:0]  cor_write,
+  output logic [7:0]  cor_row0,
+  output logic [7:0]  cor_row1,
+  output logic [31:0] cor_write_data,
+  input  logic [31:0] cor_read_data0,
+  input  logic [31:0] cor_read_data1,
+
+  // gain word, timed like a window product
+  output logic        gain_valid,
+  output logic [15:0] gain_re,
+  output logic [15:0] gain_im
+);
+
+  function automatic logic [15:0] sat16(input logic signed [34:0] x);
+    if (x > 35'sd32767) begin
+      sat16 = 16'h7fff;
+    end else if (x < -35'sd32768) begin
+      sat16 = 16'h8000;
+    end else begin
+      sat16 = x[15:0];
+    end
+  endfunction
+
+  function automatic logic [23:0] sat24(input logic signed [24:0] x);
+    if (x > 25'sd8388607) begin
+      sat24 = 24'h7fffff;
+    end else if (x < -25'sd8388608) begin
+      sat24 = 24'h800000;
+    end else begin
+      sat24 = x[23:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic [15:0] x);
+    magnitude = x[15] ? -x : x;
+  endfunction
+
+  function automatic logic [8:0] reverse9(input logic [8:0] x);
+    for (int i = 0; i < 9; i++) begin
+      reverse9[i] = x[8 - i];
+    end
+  endfunction
+
+  // row of position bitrev9(k)
+  function automatic logic [7:0] reverse8(input logic [7:0] x);
+    for (int i = 0; i < 8; i++) begin
+      reverse8[i] = x[7 - i];
+    end
+  endfunction
+
+  // bins arrive in natural order, one per clock
+  logic [8:0] cross_bin_q;
+  logic [8:0] rotate_bin_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_bin_q <= '0;
+      rotate_bin_q <= '0;
+    end else if (bin_start) begin
+      cross_bin_q <= '0;
+      rotate_bin_q <= '0;
+    end else begin
+      if (cross_valid) begin
+        cross_bin_q <= cross_bin_q + 9'd1;
+      end
+      if (rotate_valid) begin
+        rotate_bin_q <= rotate_bin_q + 9'd1;
+      end
+    end
+  end
+
+  // cross-spectrum, rhe(P, XSPEC_SHIFT) in two steps
+  logic [1:0][34:0] cross_extended;
+  logic [1:0][34:0] cross_shifted;
+  logic [1:0]       cross_sticky;
+  logic [1:0][33:0] xs_shift_q;
+  logic [1:0]       xs_round_q;
+  logic [31:0]      xs_q;
+  logic             xs_valid_q;
+  logic [8:0]       xs_bin_q;
+
+  assign cross_extended[0] = {cross_re, 1'b0};
+  assign cross_extended[1] = {cross_im, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      cross_shifted[i] = $signed(cross_extended[i]) >>> xspec_shift;
+      cross_sticky[i] = |(cross_extended[i] & ~({35{1'b1}} << xspec_shift));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      xs_shift_q[i] <= cross_shifted[i][34:1];
+      xs_round_q[i] <= cross_shifted[i][0] & (cross_sticky[i] | cross_shifted[i][1]);
+    end
+    xs_bin_q <= cross_bin_q;
+  end
+
+  always_ff @(posedge clk) begin
+    xs_q[15:0] <= sat16($signed(xs_shift_q[0]) + $signed({34'd0, xs_round_q[0]}));
+    xs_q[31:16] <= sat16($signed(xs_shift_q[1]) + $signed({34'd0, xs_round_q[1]}));
+    cross_row <= reverse8(xs_bin_q[7:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xs_valid_q <= 1'b0;
+      cross_write <= '0;
+    end else begin
+      xs_valid_q <= cross_valid;
+      cross_write <= {xs_valid_q & ^xs_bin_q, xs_valid_q & ~^xs_bin_q};
+    end
+  end
+
+  assign cross_word = xs_q;
+
+  // rotation, rhe(D, 15)
+  logic [1:0][33:0] rotate_product;
+  logic [1:0]       rotate_up;
+  logic [1:0][15:0] rotate_rounded;
+  logic [31:0]      rot_q;
+
+  assign rotate_product[0] = rotate_re;
+  assign rotate_product[1] = rotate_im;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      rotate_up[i] = rotate_product[i][14] & ((|rotate_product[i][13:0]) | rotate_product[i][15]);
+      rotate_rounded[i] = sat16(35'($signed(rotate_product[i][33:15])) + 35'(rotate_up[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rot_q <= {rotate_rounded[1], rotate_rounded[0]};
+  end
+
+  // error against the tone power, zero below the threshold
+  logic [16:0]      mag_q;
+  logic [1:0][16:0] err_q;
+  logic [1:0][16:0] error_q;
+
+  always_ff @(posedge clk) begin
+    mag_q <= {1'b0, magnitude(rot_q[15:0])} + {1'b0, magnitude(rot_q[31:16])};
+    err_q[0] <= $signed({tone_power[15], tone_power}) - $signed({rot_q[15], rot_q[15:0]});
+    err_q[1] <= -$signed({rot_q[31], rot_q[31:16]});
+  end
+
+  always_ff @(posedge clk) begin
+    error_q <= mag_q < threshold ? '0 : err_q;
+  end
+
+  // bin pipeline: 1 rotate, 2 error, 3 select, 4 accumulate, 5 step, 6 correct
+  logic [6:1]      bin_valid_q;
+  logic [6:1][8:0] bin_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid_q <= '0;
+    end else begin
+      bin_valid_q <= {bin_valid_q[5:1], rotate_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_q <= {bin_q[5:1], rotate_bin_q};
+  end
+
+  // accumulators, read after stage 1 and written after stage 4, three clocks apart
+  logic [47:0]      acc_rd0_q;
+  logic [47:0]      acc_rd1_q;
+  logic [47:0]      acc_old;
+  logic [1:0][23:0] acc_q;
+
+  always_ff @(posedge clk) begin
+    acc_rd0_q <= acc_read_data0;
+    acc_rd1_q <= acc_read_data1;
+  end
+
+  assign acc_old = bin_q[3][0] ? acc_rd1_q : acc_rd0_q;
+
+  always_ff @(posedge clk) begin
+    acc_q[0] <= sat24(25'($signed(acc_old[23:0])) + 25'($signed(error_q[0])));
+    acc_q[1] <= sat24(25'($signed(acc_old[47:24])) + 25'($signed(error_q[1])));
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      acc_read[b] = bin_valid_q[1] && bin_q[1][0] == 1'(b);
+      acc_write[b] = init_write || (bin_valid_q[4] && bin_q[4][0] == 1'(b));
+    end
+    acc_row0 = init_write ? init_row : (acc_write[0] ? bin_q[4][8:1] : bin_q[1][8:1]);
+    acc_row1 = init_write ? init_row : (acc_write[1] ? bin_q[4][8:1] : bin_q[1][8:1]);
+    acc_write_data = (init_write || update) ? '0 : acc_q;
+  end
+
+  // rhe(N, STEP)
+  logic [1:0][24:0] acc_extended;
+  logic [1:0][24:0] acc_shifted;
+  logic [1:0]       acc_sticky;
+  logic [1:0][23:0] step_shift_q;
+  logic [1:0]       step_round_q;
+
+  assign acc_extended[0] = {acc_q[0], 1'b0};
+  assign acc_extended[1] = {acc_q[1], 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      acc_shifted[i] = $signed(acc_extended[i]) >>> step;
+      acc_sticky[i] = |(acc_extended[i] & ~({25{1'b1}} << step));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      step_shift_q[i] <= acc_shifted[i][24:1];
+      step_round_q[i] <= acc_shifted[i][0] & (acc_sticky[i] | acc_shifted[i][1]);
+    end
+  end
+
+  // corrections, read after stage 3 and written after stage 6, three clocks apart
+  logic [31:0] cor_rd0_q;
+  logic [31:0] cor_rd1_q;
+  logic [31:0] cor_old;
+  logic [31:0] cor_q;
+  logic        gain_bank;
+
+  always_ff @(posedge clk) begin
+    cor_rd0_q <= cor_read_data0;
+    cor_rd1_q <= cor_read_data1;
+  end
+
+  assign cor_old = bin_q[5][0] ? cor_rd1_q : cor_rd0_q;
+
+  always_ff @(posedge clk) begin
+    cor_q[15:0] <= sat16(35'($signed(cor_old[15:0])) + 35'($signed(step_shift_q[0])) + 35'(step_round_q[0]));
+    cor_q[31:16] <= sat16(35'($signed(cor_old[31:16])) + 35'($signed(step_shift_q[1])) + 35'(step_round_q[1]));
+  end
+
+  assign gain_bank = ref_bin[0];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      cor_read[b] = (bin_valid_q[3] && bin_q[3][0] == 1'(b)) || (gain_read && gain_bank == 1'(b));
+      cor_write[b] = init_write || (update && bin_valid_q[6] && bin_q[6][0] == 1'(b));
+    end
+    if (init_write) begin
+      cor_row0 = init_row;
+      cor_row1 = init_row;
+    end else if (gain_read) begin
+      cor_row0 = ref_bin[8:1];
+      cor_row1 = ref_bin[8:1];
+    end else begin
+      cor_row0 = cor_write[0] ? bin_q[6][8:1] : bin_q[3][8:1];
+      cor_row1 = cor_write[1] ? bin_q[6][8:1] : bin_q[3][8:1];
+    end
+    cor_write_data = init_write ? CORRECTION_UNITY : cor_q;
+  end
+
+  // copy of the new correction at bitrev9(k) of the reference buffer
+  logic [8:0] copy_position;
+
+  assign copy_position = reverse9(bin_q[5]);
+
+  always_ff @(posedge clk) begin
+    copy_row <= copy_position[8:1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_write <= '0;
+    end else begin
+      copy_write <= {2{update && bin_valid_q[5]}} & {^copy_position, ~^copy_position};
+    end
+  end
+
+  assign copy_word = cor_q;
+
+  // gain word read, held until the tap output takes it
+  logic [7:2]  gain_q;
+  logic [31:0] gain_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_q <= '0;
+    end else begin
+      gain_q <= {gain_q[6:2], gain_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_q[3]) begin
+      gain_word_q <= gain_bank ? cor_rd1_q : cor_rd0_q;
+    end
+  end
+
+  assign gain_valid = gain_q[7];
+  assign gain_re = gain_word_q[15:0];
+  assign gain_im = gain_word_q[31:16];
+
+endmodule
