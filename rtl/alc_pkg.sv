@@ -43,7 +43,7 @@ package alc_pkg;
   localparam logic [31:0] CORRECTION_UNITY = 32'h0000_4000;
 
   // alignment search, cycles from the last input to the final result
-  localparam int PEAK_LATENCY = 5;
+  localparam int PEAK_LATENCY = 6;
 
   // tap output buffer entries, the output register holds one more item
   localparam int TAP_BUFFER_BITS = 4;
