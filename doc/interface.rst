@@ -179,9 +179,10 @@ from the start of marker wait to the end of the iteration. The reset value of
 ``TONE_POWER``, ``STEP``, ``REF_BIN``, ``XSPEC_SHIFT``, ``THRESHOLD``,
 ``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: the iteration uses the values
 that the registers hold at its first captured beat. A write takes effect at
-the next iteration that starts after the write is performed. A write
-performed in the same ``clk_dsp`` cycle as the first captured beat is not
-seen by that iteration.
+the next iteration that starts after the write is performed. The copy is
+taken at the second rising edge of ``clk_dsp`` after the edge that samples the
+first captured beat, so a write performed at an earlier edge is seen by that
+iteration and a later one is not.
 
 ``DELAY``, ``PEAK`` and the completed count of ``ITERATION`` change together,
 in one cycle, when the alignment of an iteration ends. The started count
@@ -198,8 +199,9 @@ and capture, forward transforms of both buffers, the bin pass, the alignment
 transform, with the correction transform on an update iteration, and on an
 update iteration the tap frame. The iteration with completed count i before
 it is an update iteration when (i + 1) is a multiple of the update interval.
-The next iteration's marker wait starts in the cycle after the previous
-iteration ends.
+The next iteration's marker wait starts within two cycles after the previous
+iteration ends, so a marker beat that arrives a few cycles after the gain word
+has transferred can already start the next capture.
 
 Where requests meet
 -------------------
