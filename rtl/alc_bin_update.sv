@@ -60,23 +60,28 @@ module alc_bin_update
   output logic [15:0] gain_im
 );
 
-  function automatic logic [15:0] sat16(input logic signed [34:0] x);
-    if (x > 35'sd32767) begin
-      sat16 = 16'h7fff;
-    end else if (x < -35'sd32768) begin
-      sat16 = 16'h8000;
-    end else begin
+  // saturation by the sign bits above the result
+  function automatic logic [15:0] sat16(input logic [34:0] x);
+    if (x[34:15] == '0 || x[34:15] == '1) begin
       sat16 = x[15:0];
+    end else begin
+      sat16 = {x[34], {15{~x[34]}}};
     end
   endfunction
 
-  function automatic logic [23:0] sat24(input logic signed [24:0] x);
-    if (x > 25'sd8388607) begin
-      sat24 = 24'h7fffff;
-    end else if (x < -25'sd8388608) begin
-      sat24 = 24'h800000;
+  function automatic logic [15:0] sat16_narrow(input logic [24:0] x);
+    if (x[24:15] == '0 || x[24:15] == '1) begin
+      sat16_narrow = x[15:0];
     end else begin
+      sat16_narrow = {x[24], {15{~x[24]}}};
+    end
+  endfunction
+
+  function automatic logic [23:0] sat24(input logic [24:0] x);
+    if (x[24] == x[23]) begin
       sat24 = x[23:0];
+    end else begin
+      sat24 = {x[24], {23{~x[24]}}};
     end
   endfunction
 
@@ -95,6 +100,34 @@ module alc_bin_update
     for (int i = 0; i < 8; i++) begin
       reverse8[i] = x[7 - i];
     end
+  endfunction
+
+  // x / 2^shift as {floor, round-up bit} for round half to even
+  function automatic logic [34:0] divide34(input logic [33:0] x, input logic [4:0] shift);
+    logic [34:0] extended;
+    logic [34:0] shifted;
+    logic        sticky;
+    extended = {x, 1'b0};
+    shifted = $signed(extended) >>> shift;
+    sticky = |(extended & ~({35{1'b1}} << shift));
+    divide34 = {shifted[34:1], shifted[0] & (sticky | shifted[1])};
+  endfunction
+
+  function automatic logic [24:0] divide24(input logic [23:0] x, input logic [3:0] shift);
+    logic [24:0] extended;
+    logic [24:0] shifted;
+    logic        sticky;
+    extended = {x, 1'b0};
+    shifted = $signed(extended) >>> shift;
+    sticky = |(extended & ~({25{1'b1}} << shift));
+    divide24 = {shifted[24:1], shifted[0] & (sticky | shifted[1])};
+  endfunction
+
+  // sat16(rhe(x, 15))
+  function automatic logic [15:0] rotate_round(input logic [33:0] x);
+    logic round_up;
+    round_up = x[14] & ((|x[13:0]) | x[15]);
+    rotate_round = sat16(35'($signed(x[33:15])) + 35'(round_up));
   endfunction
 
   // bins arrive in natural order, one per clock
@@ -119,30 +152,21 @@ module alc_bin_update
   end
 
   // cross-spectrum, rhe(P, XSPEC_SHIFT) in two steps
-  logic [1:0][34:0] cross_extended;
-  logic [1:0][34:0] cross_shifted;
-  logic [1:0]       cross_sticky;
+  logic [34:0]      cross_divided_re;
+  logic [34:0]      cross_divided_im;
   logic [1:0][33:0] xs_shift_q;
   logic [1:0]       xs_round_q;
   logic [31:0]      xs_q;
   logic             xs_valid_q;
   logic [8:0]       xs_bin_q;
 
-  assign cross_extended[0] = {cross_re, 1'b0};
-  assign cross_extended[1] = {cross_im, 1'b0};
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      cross_shifted[i] = $signed(cross_extended[i]) >>> xspec_shift;
-      cross_sticky[i] = |(cross_extended[i] & ~({35{1'b1}} << xspec_shift));
-    end
-  end
+  assign cross_divided_re = divide34(cross_re, xspec_shift);
+  assign cross_divided_im = divide34(cross_im, xspec_shift);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      xs_shift_q[i] <= cross_shifted[i][34:1];
-      xs_round_q[i] <= cross_shifted[i][0] & (cross_sticky[i] | cross_shifted[i][1]);
-    end
+    xs_shift_q[0] <= cross_divided_re[34:1];
+    xs_shift_q[1] <= cross_divided_im[34:1];
+    xs_round_q <= {cross_divided_im[0], cross_divided_re[0]};
     xs_bin_q <= cross_bin_q;
   end
 
@@ -164,24 +188,11 @@ module alc_bin_update
 
   assign cross_word = xs_q;
 
-  // rotation, rhe(D, 15)
-  logic [1:0][33:0] rotate_product;
-  logic [1:0]       rotate_up;
-  logic [1:0][15:0] rotate_rounded;
-  logic [31:0]      rot_q;
-
-  assign rotate_product[0] = rotate_re;
-  assign rotate_product[1] = rotate_im;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      rotate_up[i] = rotate_product[i][14] & ((|rotate_product[i][13:0]) | rotate_product[i][15]);
-      rotate_rounded[i] = sat16(35'($signed(rotate_product[i][33:15])) + 35'(rotate_up[i]));
-    end
-  end
+  // rotation
+  logic [31:0] rot_q;
 
   always_ff @(posedge clk) begin
-    rot_q <= {rotate_rounded[1], rotate_rounded[0]};
+    rot_q <= {rotate_round(rotate_im), rotate_round(rotate_re)};
   end
 
   // error against the tone power, zero below the threshold
@@ -244,27 +255,18 @@ module alc_bin_update
   end
 
   // rhe(N, STEP)
-  logic [1:0][24:0] acc_extended;
-  logic [1:0][24:0] acc_shifted;
-  logic [1:0]       acc_sticky;
+  logic [24:0]      acc_divided_re;
+  logic [24:0]      acc_divided_im;
   logic [1:0][23:0] step_shift_q;
   logic [1:0]       step_round_q;
 
-  assign acc_extended[0] = {acc_q[0], 1'b0};
-  assign acc_extended[1] = {acc_q[1], 1'b0};
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      acc_shifted[i] = $signed(acc_extended[i]) >>> step;
-      acc_sticky[i] = |(acc_extended[i] & ~({25{1'b1}} << step));
-    end
-  end
+  assign acc_divided_re = divide24(acc_q[0], step);
+  assign acc_divided_im = divide24(acc_q[1], step);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      step_shift_q[i] <= acc_shifted[i][24:1];
-      step_round_q[i] <= acc_shifted[i][0] & (acc_sticky[i] | acc_shifted[i][1]);
-    end
+    step_shift_q[0] <= acc_divided_re[24:1];
+    step_shift_q[1] <= acc_divided_im[24:1];
+    step_round_q <= {acc_divided_im[0], acc_divided_re[0]};
   end
 
   // corrections, read after stage 3 and written after stage 6, three clocks apart
@@ -282,8 +284,8 @@ module alc_bin_update
   assign cor_old = bin_q[5][0] ? cor_rd1_q : cor_rd0_q;
 
   always_ff @(posedge clk) begin
-    cor_q[15:0] <= sat16(35'($signed(cor_old[15:0])) + 35'($signed(step_shift_q[0])) + 35'(step_round_q[0]));
-    cor_q[31:16] <= sat16(35'($signed(cor_old[31:16])) + 35'($signed(step_shift_q[1])) + 35'(step_round_q[1]));
+    cor_q[15:0] <= sat16_narrow(25'($signed(cor_old[15:0])) + 25'($signed(step_shift_q[0])) + 25'(step_round_q[0]));
+    cor_q[31:16] <= sat16_narrow(25'($signed(cor_old[31:16])) + 25'($signed(step_shift_q[1])) + 25'(step_round_q[1]));
   end
 
   assign gain_bank = ref_bin[0];

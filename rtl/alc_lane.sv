@@ -178,12 +178,10 @@ module alc_lane (
     quotient = x[34:16];
     round_up = x[15] & ((|x[14:0]) | x[16]);
     rounded = quotient + 19'(round_up);
-    if ($signed(rounded) > 19'sd32767) begin
-      scale_round = 16'h7fff;
-    end else if ($signed(rounded) < -19'sd32768) begin
-      scale_round = 16'h8000;
-    end else begin
+    if (rounded[18:15] == '0 || rounded[18:15] == '1) begin
       scale_round = rounded[15:0];
+    end else begin
+      scale_round = {rounded[18], {15{~rounded[18]}}};
     end
   endfunction
 

@@ -145,8 +145,11 @@ module alc_sequencer
       case (state_q)
         STATE_INIT: begin
           if (count_q == 10'(BUTTERFLIES - 1)) begin
-            state_q <= run ? STATE_CAPTURE : STATE_IDLE;
-            start_q <= run;
+            state_q <= STATE_IDLE;
+            if (run) begin
+              state_q <= STATE_CAPTURE;
+              start_q <= 1'b1;
+            end
           end
         end
         STATE_IDLE: begin
@@ -213,8 +216,11 @@ module alc_sequencer
         end
       endcase
       if (iteration_end) begin
-        state_q <= run ? STATE_CAPTURE : STATE_IDLE;
-        start_q <= run;
+        state_q <= STATE_IDLE;
+        if (run) begin
+          state_q <= STATE_CAPTURE;
+          start_q <= 1'b1;
+        end
       end
     end
   end
