@@ -61,7 +61,7 @@ module alc_lane (
   assign bank_read_row0 = issue_row0;
   assign bank_read_row1 = issue_row1;
 
-  // control pipeline, index = clocks after issue
+  // control pipeline, indexed by clocks after issue
   logic [6:1]      op_q;
   logic [8:1]      butterfly_q;
   logic [2:1]      ext_a_q;
@@ -115,6 +115,7 @@ module alc_lane (
   assign u_select = swap_q[2] ? rd_b1_q : rd_b0_q;
   assign v_select = swap_q[2] ? rd_b0_q : rd_b1_q;
   assign read_word = v_select;
+  // the partner lane's read word enters as conj(R) for the cross-spectrum
   assign partner_conj_re = {partner_word[15], partner_word[15:0]};
   assign partner_conj_im = -{partner_word[31], partner_word[31:16]};
 

@@ -65,7 +65,13 @@ module alc_sequencer
 
   localparam int BUTTERFLIES = POINTS / 2;
   localparam int STAGE_CYCLES = BUTTERFLIES + LANE_LATENCY;
+
+  // lane 1 issues the rotation of bin k six clocks after lane 0 reads it, so
+  // that C of bin k leaves the bin update in time for lane 1's operand stage
   localparam int ROTATE_OFFSET = 6;
+
+  // the pass ends once the correction of bin 511 is written, 19 clocks after
+  // its read issue, and every unit that it used has drained
   localparam int BIN_CYCLES = POINTS + 19;
 
   typedef enum logic [3:0] {
