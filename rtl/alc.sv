@@ -315,6 +315,8 @@ module alc (
   logic [31:0] lane0_word0;
   logic [31:0] lane0_word1;
 
+  // lane 0 leaves its product tag open and lane 1 its butterfly results
+  /* verilator lint_off PINCONNECTEMPTY */
   alc_lane u_lane0 (
     .clk              (lane0_clk),
     .rst_n            (rst_dsp_sync_n),
@@ -445,6 +447,7 @@ module alc (
     .write_word0      (),
     .write_word1      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   alc_sram_2p_256x32 u_ref_bank0 (
     .clk          (clk_dsp),
