@@ -477,9 +477,10 @@ module alc_sequencer
   assign active = state_q != STATE_INIT && state_q != STATE_IDLE;
 
   // clock gates open in the states that use each unit
-  assign lane0_enable = state_q == STATE_CAPTURE || state_q == STATE_FORWARD || state_q == STATE_BINS ||
-                        state_q == STATE_INVERSE || state_q == STATE_ALIGN;
+  // capture and init writes pass no lane or bin-update register and leave these gates closed
+  assign lane0_enable = state_q == STATE_FORWARD || state_q == STATE_BINS || state_q == STATE_INVERSE ||
+                        state_q == STATE_ALIGN;
   assign lane1_enable = lane0_enable || state_q == STATE_TAPS;
-  assign bin_enable = state_q == STATE_INIT || state_q == STATE_BINS || state_q == STATE_TAPS;
+  assign bin_enable = state_q == STATE_BINS || state_q == STATE_TAPS;
 
 endmodule
