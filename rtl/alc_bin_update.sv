@@ -230,7 +230,8 @@ module alc_bin_update
   logic [47:0]      acc_rd0_q;
   logic [47:0]      acc_rd1_q;
   logic [47:0]      acc_old;
-  logic [1:0][23:0] acc_q;
+  logic [1:0][24:0] acc_q;
+  logic [47:0]      acc_new;
 
   always_ff @(posedge clk) begin
     acc_rd0_q <= acc_read_data0;
@@ -240,8 +241,8 @@ module alc_bin_update
   assign acc_old = bin_q[3][0] ? acc_rd1_q : acc_rd0_q;
 
   always_ff @(posedge clk) begin
-    acc_q[0] <= sat24(25'($signed(acc_old[23:0])) + 25'($signed(error_q[0])));
-    acc_q[1] <= sat24(25'($signed(acc_old[47:24])) + 25'($signed(error_q[1])));
+    acc_q[0] <= 25'($signed(acc_old[23:0])) + 25'($signed(error_q[0]));
+    acc_q[1] <= 25'($signed(acc_old[47:24])) + 25'($signed(error_q[1]));
   end
 
   always_comb begin
@@ -251,7 +252,7 @@ module alc_bin_update
     end
     acc_row0 = init_write ? init_row : (acc_write[0] ? bin_q[4][8:1] : bin_q[1][8:1]);
     acc_row1 = init_write ? init_row : (acc_write[1] ? bin_q[4][8:1] : bin_q[1][8:1]);
-    acc_write_data = (init_write || update) ? '0 : acc_q;
+    acc_write_data = (init_write || update) ? '0 : acc_new;
   end
 
   // rhe(N, STEP)
@@ -260,8 +261,10 @@ module alc_bin_update
   logic [1:0][23:0] step_shift_q;
   logic [1:0]       step_round_q;
 
-  assign acc_divided_re = divide24(acc_q[0], step);
-  assign acc_divided_im = divide24(acc_q[1], step);
+  // N is saturated after the sum register, which keeps the adder stage short
+  assign acc_new = {sat24(acc_q[1]), sat24(acc_q[0])};
+  assign acc_divided_re = divide24(acc_new[23:0], step);
+  assign acc_divided_im = divide24(acc_new[47:24], step);
 
   always_ff @(posedge clk) begin
     step_shift_q[0] <= acc_divided_re[24:1];
@@ -273,7 +276,8 @@ module alc_bin_update
   logic [31:0] cor_rd0_q;
   logic [31:0] cor_rd1_q;
   logic [31:0] cor_old;
-  logic [31:0] cor_q;
+  logic [1:0][24:0] cor_q;
+  logic [31:0]      cor_new;
   logic        gain_bank;
 
   always_ff @(posedge clk) begin
@@ -284,10 +288,12 @@ module alc_bin_update
   assign cor_old = bin_q[5][0] ? cor_rd1_q : cor_rd0_q;
 
   always_ff @(posedge clk) begin
-    cor_q[15:0] <= sat16_narrow(25'($signed(cor_old[15:0])) + 25'($signed(step_shift_q[0])) + 25'(step_round_q[0]));
-    cor_q[31:16] <= sat16_narrow(25'($signed(cor_old[31:16])) + 25'($signed(step_shift_q[1])) + 25'(step_round_q[1]));
+    cor_q[0] <= 25'($signed(cor_old[15:0])) + 25'($signed(step_shift_q[0])) + 25'(step_round_q[0]);
+    cor_q[1] <= 25'($signed(cor_old[31:16])) + 25'($signed(step_shift_q[1])) + 25'(step_round_q[1]);
   end
 
+  // G is saturated on its way to the banks, after the sum register
+  assign cor_new = {sat16_narrow(cor_q[1]), sat16_narrow(cor_q[0])};
   assign gain_bank = ref_bin[0];
 
   always_comb begin
@@ -305,7 +311,7 @@ module alc_bin_update
       cor_row0 = cor_write[0] ? bin_q[6][8:1] : bin_q[3][8:1];
       cor_row1 = cor_write[1] ? bin_q[6][8:1] : bin_q[3][8:1];
     end
-    cor_write_data = init_write ? CORRECTION_UNITY : cor_q;
+    cor_write_data = init_write ? CORRECTION_UNITY : cor_new;
   end
 
   // copy of the new correction at bitrev9(k) of the reference buffer
@@ -325,7 +331,7 @@ module alc_bin_update
     end
   end
 
-  assign copy_word = cor_q;
+  assign copy_word = cor_new;
 
   // gain word read, held until the tap output takes it
   logic [7:2]  gain_q;
