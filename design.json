@@ -33,7 +33,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reset_frame",
+                 "+test=stream +seed=1", "+test=stream +seed=2", "+test=shadow", "+test=saturate",
+                 "+test=stop", "+test=accumulate"]
   },
   "spec": "doc/interface.rst",
   "model": "model/alc_model.py",
