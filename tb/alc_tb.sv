@@ -716,6 +716,8 @@ module alc_tb;
       hold_last = 1'b1;
       ready_mode = ready_plan[j];
 
+      if (test == "saturate")
+        watch_results(j);
       if (garbage_plan[j]) begin
         wait_phase(PHASE_FORWARD);
         garbage_writes();
@@ -750,6 +752,35 @@ module alc_tb;
       end
     end
     hold_last = 1'b0;
+  endtask
+
+  // reads around the end of an alignment give the results of one iteration or of the next
+  task automatic watch_results(int record);
+    logic [31:0] value;
+    logic [31:0] old_delay;
+    logic [31:0] old_peak;
+    bit delay_new;
+    bit peak_new;
+
+    old_delay = record > 1 ? field32(record - 1, FIELD_DELAY) : 32'h0;
+    old_peak = record > 1 ? field32(record - 1, FIELD_PEAK) : 32'h0;
+    delay_new = 1'b0;
+    peak_new = 1'b0;
+    wait_phase(PHASE_INVERSE);
+    for (int reads = 0; reads < 400 && !(delay_new && peak_new); reads++) begin
+      reg_read(ADDR_DELAY, value);
+      if (value === field32(record, FIELD_DELAY))
+        delay_new = 1'b1;
+      else if (value !== old_delay || delay_new)
+        fail($sformatf("DELAY reads %08h while it changes from %08h to %08h", value, old_delay,
+                       field32(record, FIELD_DELAY)));
+      reg_read(ADDR_PEAK, value);
+      if (value === field32(record, FIELD_PEAK))
+        peak_new = 1'b1;
+      else if (value !== old_peak || peak_new)
+        fail($sformatf("PEAK reads %08h while it changes from %08h to %08h", value, old_peak,
+                       field32(record, FIELD_PEAK)));
+    end
   endtask
 
   // workload: one update interval at the reset value, tap_ready high
@@ -1358,7 +1389,7 @@ module alc_tb;
     if (test == "stream") begin
       int offset;
       spurious_enable = 1'b1;
-      offset = seed % 2 == 1 ? 23 : 64 - 41;
+      offset = seed % 2 == 1 ? 23 : 41;
       stream_position[1] = offset;
       if (seed % 2 == 1) begin
         gap_percent = '{15, 15};
