@@ -44,8 +44,6 @@ module alc_tb;
   localparam logic [31:0] STEP_RESET = 32'h0000_0005;
   localparam logic [31:0] XSPEC_SHIFT_RESET = 32'h0000_0006;
 
-  localparam int PHASE_IDLE = 0;
-  localparam int PHASE_INIT = 1;
   localparam int PHASE_CAPTURE = 2;
   localparam int PHASE_FORWARD = 3;
   localparam int PHASE_BINS = 4;
@@ -204,11 +202,6 @@ module alc_tb;
     forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
   end
 
-  int unsigned dsp_cycles = 0;
-
-  always @(posedge clk_dsp)
-    dsp_cycles <= dsp_cycles + 1;
-
   // streams, index 0 observation and 1 reference
   bit stream_on [2] = '{1'b0, 1'b0};
   bit streams_held = 1'b0;
@@ -305,7 +298,6 @@ module alc_tb;
   bit hold_last = 1'b0;
   int hold_at = -1;
   bit frame_expected = 1'b0;
-  bit check_data = 1'b1;
   logic [35:0] expected_frame [FRAME_BEATS];
   int sink_count = 0;
   int frames_done = 0;
@@ -349,7 +341,7 @@ module alc_tb;
         beats_total++;
         if (!frame_expected)
           fail($sformatf("tap beat %0d where no frame is due", sink_count));
-        else if (check_data && dsp_cb.tap_data !== expected_frame[sink_count])
+        else if (dsp_cb.tap_data !== expected_frame[sink_count])
           fail($sformatf("tap beat %0d is %09h, model gives %09h", sink_count, dsp_cb.tap_data,
                          expected_frame[sink_count]));
         if (dsp_cb.tap_last !== (sink_count == FRAME_BEATS - 1))
@@ -406,7 +398,6 @@ module alc_tb;
 
   // register port master
   bit master_abandon = 1'b0;
-  real xfer_raise = 0.0;
   real xfer_begin = 0.0;
   real xfer_ack = 0.0;
   int transfers = 0;
@@ -450,7 +441,6 @@ module alc_tb;
     cfg_addr = address;
     cfg_wdata = wdata;
     cfg_req = 1'b1;
-    xfer_raise = $realtime;
     xfer_begin = -1.0;
     acked = 1'b0;
     rdata = '0;
@@ -606,20 +596,24 @@ module alc_tb;
   endtask
 
   // registers of a record; the control word, which holds RUN, goes last
-  task automatic write_record(int record, int previous);
+  task automatic write_record(int record, int previous, bit all = 1'b0);
     int fields [5] = '{FIELD_TONE_POWER, FIELD_STEP, FIELD_REF_BIN, FIELD_XSPEC_SHIFT, FIELD_THRESHOLD};
     logic [15:0] addresses [5] = '{ADDR_TONE_POWER, ADDR_STEP, ADDR_REF_BIN, ADDR_XSPEC_SHIFT, ADDR_THRESHOLD};
     for (int i = 0; i < 5; i++)
-      if (previous == 0 || field(record, fields[i]) != field(previous, fields[i]))
+      if (all || previous == 0 || field(record, fields[i]) != field(previous, fields[i]))
         reg_write(addresses[i], field32(record, fields[i]));
-    if (previous == 0 || field(record, FIELD_CONTROL) != field(previous, FIELD_CONTROL))
+    if (all || previous == 0 || field(record, FIELD_CONTROL) != field(previous, FIELD_CONTROL))
       reg_write(ADDR_CONTROL, field32(record, FIELD_CONTROL));
   endtask
 
+  // values that a later write of the same iteration replaces
   task automatic garbage_writes();
     reg_write(ADDR_TONE_POWER, random32() & 32'hFFFF);
     reg_write(ADDR_STEP, random32() & 32'hF);
     reg_write(ADDR_REF_BIN, random32() & 32'h1FF);
+    reg_write(ADDR_XSPEC_SHIFT, random32() & 32'h1F);
+    reg_write(ADDR_THRESHOLD, random32() & 32'h1FFFF);
+    reg_write(ADDR_CONTROL, (random32() & 32'h0F30) | 32'h1);
   endtask
 
   task automatic load_frame(int record);
@@ -712,8 +706,7 @@ module alc_tb;
       where = j < last ? write_phase[j] : WRITE_AT_HOLD;
       frames = frames_done;
       load_frame(j);
-      check_data = 1'b1;
-      hold_last = 1'b1;
+        hold_last = 1'b1;
       ready_mode = ready_plan[j];
 
       if (test == "saturate")
@@ -724,14 +717,14 @@ module alc_tb;
       end
       if (where == PHASE_CAPTURE) begin
         wait_started(int'(field32(j, FIELD_ITERATION) >> 16));
-        write_record(j + 1, j);
+        write_record(j + 1, j, garbage_plan[j]);
       end else if (where >= PHASE_FORWARD && where <= PHASE_INVERSE) begin
         wait_phase(where);
-        write_record(j + 1, j);
+        write_record(j + 1, j, garbage_plan[j]);
       end else if (where == PHASE_TAPS) begin
         hold_at = random_range(0, 60);
         wait (sink_count == hold_at && sink_pending);
-        write_record(j + 1, j);
+        write_record(j + 1, j, garbage_plan[j]);
         hold_at = -1;
       end
 
@@ -739,7 +732,7 @@ module alc_tb;
       check_record(j, 1'b1);
       if (j < last) begin
         if (where == WRITE_AT_HOLD)
-          write_record(j + 1, j);
+          write_record(j + 1, j, garbage_plan[j]);
         switch_signal(j + 1);
         if (where == WRITE_IN_WAIT)
           streams_held = 1'b1;
@@ -747,7 +740,7 @@ module alc_tb;
       hold_last = 1'b0;
       wait (frames_done > frames);
       if (where == WRITE_IN_WAIT) begin
-        write_record(j + 1, j);
+        write_record(j + 1, j, garbage_plan[j]);
         streams_held = 1'b0;
       end
     end
@@ -804,7 +797,6 @@ module alc_tb;
     marker_logging = 1'b1;
     start_streams(1);
     ready_mode = READY_HIGH;
-    check_data = 1'b1;
 
     // the first captured beat of an iteration is a marker beat, and markers come every 64
     // cycles. ITERATION is read back to back. When its started count moves, the start lies
@@ -1200,7 +1192,6 @@ module alc_tb;
     write_record(1, 0);
     start_streams(1);
     ready_mode = READY_HIGH;
-    check_data = 1'b1;
 
     // length of the bin pass, from STATUS
     step = "bin pass length";
@@ -1406,8 +1397,7 @@ module alc_tb;
                          WRITE_AT_HOLD, PHASE_BINS};
       for (int j = 1; j <= records && j <= 8; j++) begin
         write_phase[j] = phases[j - 1];
-        garbage_plan[j] = phases[j - 1] == PHASE_INVERSE || phases[j - 1] == PHASE_TAPS
-                          || phases[j - 1] == WRITE_IN_WAIT;
+        garbage_plan[j] = phases[j - 1] >= PHASE_BINS;
       end
     end
 

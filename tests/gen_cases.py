@@ -233,27 +233,24 @@ def plan_stream(signals):
 
 
 def plan_shadow(signals):
+    # every shadowed register moves between iterations, most of them every time
     plan = Plan("shadow", signals)
     rng = random.Random(8)
     main = signals[0]
-    tap_shift = 0
-    threshold = 0
     step = 4
     ref_bin = 0
     for number in range(8):
-        if number == 5:
-            tap_shift = 2
-        if number == 3:
-            threshold = main.tone_power // 2
+        xspec_shift = main.xspec_shift + number % 2
+        level = main.tone_power >> (number % 2)
         step = rng.choice([value for value in range(1, 7) if value != step])
         ref_bin = rng.choice([value for value in range(POINTS) if value != ref_bin])
-        regs = natural(main, update_log2=0, tap_shift=tap_shift, threshold=threshold,
-                       tone_power=main.tone_power + rng.choice((-1, 1)) * rng.randint(200, 3000),
+        regs = natural(main, update_log2=0, tap_shift=(0, 0, 1, 1, 2, 2, 3, 0)[number],
+                       threshold=(0, 0, 0, level // 2, level // 3, 0, level // 2, 0)[number],
+                       xspec_shift=xspec_shift, tone_power=level + rng.choice((-1, 1)) * rng.randint(100, 1500),
                        step=step, ref_bin=ref_bin)
         plan.iteration("main", regs)
-    # every iteration must differ from its neighbours in each written register
     for a, b in zip(plan.records, plan.records[1:]):
-        for field in (FIELD_TONE_POWER, FIELD_STEP, FIELD_REF_BIN):
+        for field in (FIELD_TONE_POWER, FIELD_STEP, FIELD_REF_BIN, FIELD_XSPEC_SHIFT):
             assert a[field] != b[field], "shadow plan repeats a register value"
     return plan
 
