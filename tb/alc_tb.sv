@@ -807,6 +807,7 @@ module alc_tb;
     checked = 0;
     window_start = $realtime;
     while (checked < records) begin
+      step = $sformatf("iteration %0d", started_seen);
       read_iteration(started, completed);
       window_end = xfer_ack;
       if (started != started_seen) begin
