@@ -1158,7 +1158,7 @@ module alc_tb;
       dsp_reset_in_transfer(1'b1, offset + jitter, 250.0);
       dsp_reset_in_transfer(1'b0, offset + jitter + 1.1, 250.0);
     end
-    $display("rst_dsp_n in a transfer: %0d answered before, %0d cut, %0d performed after the reset",
+    $display("rst_dsp_n in a transfer: %0d performed before it, %0d cut, %0d performed after it",
              outcome_before, outcome_cut, outcome_waited);
     if (outcome_cut == 0 || outcome_waited == 0 || outcome_before == 0)
       fail("the sweep missed an outcome of rst_dsp_n during a transfer");
