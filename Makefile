@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard constraints/*)
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
-place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/check_place.tcl flow/check_floorplan.py \
+place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
 	$(wildcard $(SLICE_MAP))
 
 # A stage runs again only when the content of its inputs, the stamp of the

@@ -2,6 +2,7 @@ export DESIGN_NAME = alc
 export PLATFORM = ihp-sg13g2
 
 repo := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export ALC_FLOW_DIR = $(repo)/flow
 sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 macros := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 stdlib = $(PLATFORM_DIR)/lib/sg13g2_stdcell
@@ -41,10 +42,10 @@ export PDN_TCL = $(repo)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# Timing-driven placement only reweights nets. Its kept rebuffering stopped
-# on a die-wide net (RSZ-2008), and repair_design redoes that work anyway.
-export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = $(repo)/flow/slices.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(repo)/flow/detail_place_post.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.05
 

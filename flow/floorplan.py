@@ -12,7 +12,6 @@ UTILIZATION = 0.56
 ASPECT = 1.5
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-TRACK_Y = 0.42
 MARGIN = 10.08
 HALO = 10.0
 GRID = 0.005
@@ -84,15 +83,20 @@ def logic_area(stat_file, netlist):
     return total - removed + TIE_AREA * tie_loads(netlist)
 
 
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 3)
+
+
 def core_size(cell_area):
     """Core width and height on the site grid, closest to the target utilization."""
     area = cell_area / UTILIZATION
     width = snap(math.sqrt(area / ASPECT), SITE_WIDTH)
+    core_y = snap_up(MARGIN, ROW_HEIGHT)
     best = None
     for step in range(-20, 21):
         w = round(width + step * SITE_WIDTH, 3)
-        die_width = w + 2 * MARGIN
-        h = snap_down(ASPECT * die_width - 2 * MARGIN, ROW_HEIGHT)
+        die_width = round(w + 2 * MARGIN, 3)
+        h = snap_down(ASPECT * die_width - MARGIN - core_y, ROW_HEIGHT)
         error = abs(cell_area / (w * h) - UTILIZATION)
         if best is None or error < best[0]:
             best = (error, w, h)
@@ -166,11 +170,11 @@ def main():
     logic = logic_area(args.stat, args.netlist)
     width, height = core_size(logic + macro_area)
 
-    # die at exactly 1.5:1, core origin on the site and track grid
+    # die at exactly 1.5:1, core origin on the site grid as the rows need it
     die_width = round(width + 2 * MARGIN, 3)
     die_height = round(ASPECT * die_width, 3)
     core_x = MARGIN
-    core_y = snap_down((die_height - height) / 2, TRACK_Y)
+    core_y = snap_up(MARGIN, ROW_HEIGHT)
     core = (core_x, core_y, round(core_x + width, 3), round(core_y + height, 3))
 
     bank_width, bank_height = MACROS["RM_IHPSG13_2P_256x32_c2_bm_bist"]
@@ -180,8 +184,8 @@ def main():
     # bin-update column against the east edge, lane column west of it
     column_width = 2 * bin_width + BIN_CHANNEL + HALO
     lane_width = snap(width - column_width, SITE_WIDTH)
-    ref_y = snap(bank_height + 2 * HALO, TRACK_Y)
-    corr_y = snap(acc_height + 2 * HALO, TRACK_Y)
+    ref_y = snap_up(bank_height + 2 * HALO, ROW_HEIGHT)
+    corr_y = snap_up(acc_height + 2 * HALO, ROW_HEIGHT)
     north_y = ref_y + bank_height + HALO
     column_top = corr_y + corr_height + HALO
     if height - north_y < 100.0:

@@ -1,0 +1,17 @@
+source $::env(ALC_FLOW_DIR)/slices.tcl
+
+# Buffer the ports here instead of in the stage, so that the nets behind the
+# port buffers exist before global placement starts.
+buffer_ports
+
+# The timing-driven passes of global placement rebuffer on their own and stop
+# on nets of thousands of loads (RSZ-2008 on scan_en behind its port buffer).
+# Such nets are held until global placement ends, repair_design buffers them.
+set ::held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > 1000} {
+    lappend ::held_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $::held_nets]
+utl::info FLW 930 "[llength $::held_nets] nets held through global placement: $::held_nets"
