@@ -34,45 +34,44 @@ set cfg [at_mean_arrival clk_cfg]
 
 # observation stream
 set obs_ports [get_ports {obs_valid obs_marker obs_data[*]}]
-set_input_delay {*}$dsp -max 3.2 $obs_ports
+set_input_delay {*}$dsp -max $budget(obs) $obs_ports
 set_input_delay {*}$dsp -min 0.0 $obs_ports
 
 # reference stream
 set ref_ports [get_ports {ref_valid ref_marker ref_data[*]}]
-set_input_delay {*}$dsp -max 2.9 $ref_ports
+set_input_delay {*}$dsp -max $budget(ref) $ref_ports
 set_input_delay {*}$dsp -min 0.0 $ref_ports
 
 # tap stream
-set_input_delay {*}$dsp -max 2.8 [get_ports tap_ready]
+set_input_delay {*}$dsp -max $budget(tap) [get_ports tap_ready]
 set_input_delay {*}$dsp -min 0.0 [get_ports tap_ready]
 set tap_outputs [get_ports {tap_valid tap_last tap_data[*]}]
-set_output_delay {*}$dsp -max 2.8 $tap_outputs
+set_output_delay {*}$dsp -max $budget(tap) $tap_outputs
 set_output_delay {*}$dsp -min 0.0 $tap_outputs
 
 # register port
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$cfg -max 9.0 $cfg_inputs
+set_input_delay {*}$cfg -max $budget(cfg) $cfg_inputs
 set_input_delay {*}$cfg -min 0.0 $cfg_inputs
-set_output_delay {*}$cfg -max 9.0 $cfg_outputs
+set_output_delay {*}$cfg -max $budget(cfg) $cfg_outputs
 set_output_delay {*}$cfg -min 0.0 $cfg_outputs
 
 # scan chains, chain 7 holds the clk_cfg registers
-# A tester budget of a quarter of the chain clock's period on each side.
 set dsp_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set dsp_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$dsp -max [expr {0.25 * $period_dsp}] $dsp_chains
+set_input_delay {*}$dsp -max $budget(scan_dsp) $dsp_chains
 set_input_delay {*}$dsp -min 0.0 $dsp_chains
-set_output_delay {*}$dsp -max [expr {0.25 * $period_dsp}] $dsp_chain_outputs
+set_output_delay {*}$dsp -max $budget(scan_dsp) $dsp_chain_outputs
 set_output_delay {*}$dsp -min 0.0 $dsp_chain_outputs
-set_input_delay {*}$cfg -max [expr {0.25 * $period_cfg}] [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg -max $budget(scan_cfg) [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg -max [expr {0.25 * $period_cfg}] [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg -max $budget(scan_cfg) [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg -min 0.0 [get_ports {scan_out[7]}]
 
 # scan enable and test mode, only while free in the flow
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$dsp -max [expr {0.25 * $period_dsp}] [get_ports scan_en]
+  set_input_delay {*}$dsp -max $budget(scan_dsp) [get_ports scan_en]
   set_input_delay {*}$dsp -min 0.0 [get_ports scan_en]
   # The tester settles scan_en between shift and capture, well clear of an edge.
   set_false_path -hold -from [get_ports scan_en]
