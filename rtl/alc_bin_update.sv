@@ -103,6 +103,7 @@ module alc_bin_update
   endfunction
 
   // x / 2^shift as {floor, round-up bit} for round half to even
+  // a zero appended below x leaves the guard bit at bit 0 after the shift
   function automatic logic [34:0] divide34(input logic [33:0] x, input logic [4:0] shift);
     logic [34:0] extended;
     logic [34:0] shifted;
