@@ -187,3 +187,51 @@ the same, one update later.
 With an update every 16th iteration the accumulators reach at most 21 bits.
 Their 24-bit saturation acts only with intervals above 128 iterations and a
 persistent error near full scale.
+
+Clocks and modes
+----------------
+
+=========  =========  ====================  ===================================
+Clock      Period     Uncertainty           Domain
+=========  =========  ====================  ===================================
+clk_dsp    7.142 ns   0.2 ns setup, 0.05 ns datapath, memories, register file
+                      hold
+clk_cfg    20 ns      0.6 ns setup, 0.05 ns register port shell
+                      hold
+=========  =========  ====================  ===================================
+
+The two clocks are asynchronous. The register port crosses between them by a
+four-phase handshake of levels through two-stage synchronizers, with the
+address, data and read data held stable while they are sampled. The crossing
+paths are bounded by one ``clk_dsp`` period with ``set_max_delay
+-ignore_clock_latency`` and have no hold check. Timing is signed off in two
+modes. In ``func`` both clocks run at their own periods and ``scan_en`` and
+``scan_mode`` are 0. In ``shift`` both clocks run at 40 ns and both test pins
+are 1. Both modes are timed at the slow corner (1.08 V, 125 C, maximum RC)
+and the fast corner (1.32 V, -40 C, minimum RC) with 5% on-chip variation.
+
+Memories
+--------
+
+==================  ==================================  =====  ================  ==========================
+Use                 Macro                               Count  Size (um)         Read clock to output, slow
+==================  ==================================  =====  ================  ==========================
+Observation buffer  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.8 x 137.0     5.25 to 5.39 ns
+Reference buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.8 x 137.0     5.25 to 5.39 ns
+Accumulators        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  2      596.5 x 118.8     5.26 to 5.40 ns
+Correction table    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.6 x 118.8     5.13 to 5.26 ns
+==================  ==================================  =====  ================  ==========================
+
+The eight macros take 625,743 um2. Every macro is instantiated through a
+wrapper that ties the bit masks to all ones (a mask bit of 1 enables the write
+of its bit), the BIST inputs to 0 and ``A_DLY`` and ``B_DLY`` to 1. A
+two-port buffer reads on port A and writes on port B.
+
+The read path leaves little margin. Of the 7.142 ns period the slow clock to
+output takes up to 5.40 ns, and the 5% derate adds 0.27 ns. Setup
+uncertainty takes 0.2 ns and the capturing flip-flop's setup about 0.2 ns,
+which leaves about 1.0 ns for the wire from the macro's pin to its register.
+Every read therefore lands in a register with no logic in front of it, and
+that register is placed beside the macro's pin edge. The inputs need 0.85 to
+1.0 ns of hold at the slow corner and 0.35 to 0.4 ns at the fast one, so hold
+repair adds delay cells on the 512 address, data and control inputs.

@@ -1,4 +1,6 @@
 import math
+import pathlib
+import re
 import os
 import sys
 from fractions import Fraction
@@ -522,3 +524,12 @@ def test_closed_loop_levels_response():
     assert level.max() / level.min() < 1.01
     rotated = to_complex(result.rotated)
     assert np.abs(rotated - 12000).max() < 60
+
+
+# rom table in the rtl
+def test_twiddle_rom_table_matches_model():
+    path = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "alc_twiddle_rom.sv"
+    entries = re.findall(r"8'd(\d+): quarter_wave = 17'd(\d+);", path.read_text())
+    table = {int(index): int(value) for index, value in entries}
+    assert sorted(table) == list(range(129))
+    assert [table[i] for i in range(129)] == model.QUARTER

@@ -9,6 +9,7 @@ module alc_twiddle_rom (
   import alc_pkg::*;
 
   // table value T(i) = round(32768 sin(2 pi i / 512)), i = 0 to 128
+  // typed from the reference model's table, and compared with it by the model's tests
   function automatic logic [16:0] quarter_wave(input logic [7:0] i);
     case (i)
       8'd0: quarter_wave = 17'd0;
