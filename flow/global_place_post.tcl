@@ -1,1 +1,18 @@
 unset_dont_touch [get_nets $::held_nets]
+
+# every slice becomes a region that keeps its registers through legalization
+set block [ord::get_db_block]
+set regions [dict create]
+foreach slice $::slices {
+  lassign $slice register x_low y_low x_high y_high
+  set box [list $x_low $y_low $x_high $y_high]
+  if {![dict exists $regions $box]} {
+    set name "slice_[dict size $regions]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set regions $box [odb::dbGroup_create $region $name]
+  }
+  $register setPlacementStatus PLACED
+  [dict get $regions $box] addInst $register
+}
