@@ -42,6 +42,7 @@ export PDN_TCL = $(repo)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# the port buffers go in ahead of global placement, in flow/global_place_pre.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_post.tcl
