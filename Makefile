@@ -62,3 +62,12 @@ do-place:
 	grep -q "^CHECK DONE" $(LOGS)/3_6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/3_6_check.log
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR)
+
+# continuous integration: model, sign-off of the sources, the flow through
+# placement with its own checks, and the early sign-off of the placed design
+.PHONY: test
+test:
+	python3 -m pytest -q model
+	signoff run signoff/alc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) --no-print-directory place
+	signoff run signoff/alc.toml --early $(RESULTS)/3_place.odb --out build/ci/early
