@@ -235,3 +235,89 @@ Every read therefore lands in a register with no logic in front of it, and
 that register is placed beside the macro's pin edge. The inputs need 0.85 to
 1.0 ns of hold at the slow corner and 0.35 to 0.4 ns at the fast one, so hold
 repair adds delay cells on the 512 address, data and control inputs.
+
+Schedule
+--------
+
+Both lanes run in lockstep on one twiddle stream. A butterfly is issued on
+every cycle, its operands are read one from each bank of the lane's buffer,
+and its results are written back eight cycles after the read. Each stage of a
+transform is 256 butterflies followed by a drain of eight cycles, so that the
+next stage never reads a position before its last write, and a transform takes
+9 x 264 = 2,376 cycles. The bin pass takes one bin per cycle in natural order
+through both lanes' multipliers and the bin update. The single-port
+accumulator and correction banks are read and written with an odd latency, so
+in every cycle one bank reads while the other writes.
+
+====================================  ============================
+Phase                                 Cycles (simulated)
+====================================  ============================
+Marker wait                           0 to 63
+Capture                               256
+Forward transforms, both buffers      2,376
+Bin pass                              531
+Inverse transforms                    2,376
+Alignment result                      7
+Tap frame, update iterations only     77 with ``tap_ready`` high
+Iteration                             5,568
+Iteration with taps                   5,632
+====================================  ============================
+
+The two iteration figures are the testbench's workload measurements, from one
+first captured beat to the next with continuous streams and ``tap_ready``
+high. The limits are 6,500 and 9,500 cycles. Gaps in the streams and a slow
+tap sink lengthen an iteration, since capture waits for 256 valid beats and
+the iteration ends only when the gain word has transferred.
+
+Lanes
+~~~~~
+
+The design is built with two lanes. A single lane would run both forward
+transforms and the two inverse transforms one after the other, about 8,500
+cycles per iteration, which misses the 6,500-cycle limit, so one lane is not
+an option for this specification. The RTL implements two lanes only and does
+not read ``LANES``.
+
+Floorplan
+---------
+
+The first synthesis of the full RTL gave 607,369 um2 of standard cells, with
+the logic mapper's buffers removed and one tie cell for every constant pin,
+and the eight macros take 625,743 um2. At the specification's starting
+utilization of 56%, counted as cell and macro area over core area, the core
+needs 2,202,000 um2. A rectangle of 1.5:1, taller than wide, gives a core of
+about 1,212 x 1,817 um, which the row and site grid rounds to
+1,209.12 x 1,821.96 um (56.0%). With a margin of 10.08 um for the power ring
+the die is 1,229.28 x 1,843.92 um, exactly 1.5:1. ``flow/floorplan.py``
+derives these figures from the synthesis report on every run.
+
+The macros are placed upright, so that Metal5, which runs horizontally, can
+cross them from the west inputs through the lanes to the bin update and the
+east outputs. Each lane sits in a channel between the two banks of its
+buffer, bank 0 turned R90 with its pins to the east and bank 1 turned MXR90
+with its pins to the west. The banks are mirror images, so bit k of both
+banks is at the same height, and the lane's I datapath faces the lower half
+of the pin edge and its Q datapath the upper half. Every macro has a keep-out
+halo of 10 um.
+
+==================  ======================  =============  ==============================================
+Region              x, y (um)               Area (um2)     Content
+==================  ======================  =============  ==============================================
+Observation         157 to 715, 11 to 727   399,151        lane 0, observation capture
+Reference           157 to 715, 727 to      403,093        lane 1, reference capture, twiddle ROM
+                    1,450
+Bin update          1,010 to 1,090, 11 to   83,683         bin update, alignment search
+                    1,058
+North-east          872 to 1,219, 1,058 to  269,467        tap output, sequencer
+                    1,833
+North band          10 to 872, 1,450 to     330,312        register port, synchronizers, clock and reset
+                    1,833                                  entry
+==================  ======================  =============  ==============================================
+
+The observation banks stand at the south-west, the reference banks above
+them, and the accumulator and correction banks in a column at the east, with
+the bin update in the channel between them. Both stream inputs enter on the
+west edge and cross the outer bank on Metal5 to the capture registers. The tap
+stream leaves on the east edge in the north-east region, and the register
+port, scan, clocks and resets enter on the north edge. Cell densities of each
+region at placement are recorded with the placement run.

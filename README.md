@@ -1,0 +1,77 @@
+# Craiova-ALC
+
+Craiova-ALC is the closed-loop flatness leveler of a dual-channel vector
+signal generator, hardened as one flat block, `alc`, on IHP SG13G2 at
+140 MHz. During calibration it captures the observation receiver's output
+and the reference signal of a 512-point periodic multitone, transforms both
+with two radix-2 butterfly lanes, accumulates the per-bin error against a
+tone-power target, aligns the two streams by a cross-correlation peak, and
+sends 64 windowed equalizer taps and a gain word to the signal path's
+equalizer. The block holds about 48,000 placed standard cells and eight SRAM
+macros.
+
+![Layout of alc](runs/alc_layout.png)
+
+The block is **not signed off**. The open items are listed in
+`signoff/pending` and under Status below.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Iteration | at most 6,500 cycles | 5,568 cycles | testbench workload, `signoff run --only bench` |
+| Iteration with taps | at most 9,500 cycles | 5,632 cycles | testbench workload, `signoff run --only bench` |
+| Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
+| clk_dsp | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | placed: +0.28 ns worst setup slack in `func` | placement run, see runs/ |
+| Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
+| Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
+
+Each figure names the run that made it. Figures from placement rest on
+placement parasitics and ideal clocks and are not sign-off figures.
+
+## Status
+
+Closed: the specification with its arithmetic, the reference model, the RTL,
+the self-checking testbench with the workload figures, coverage and mutants,
+the constraints for both modes, and the flow through placement on the
+designed floorplan with its own checks.
+
+Open: clock tree, routing, GDS and the whole sign-off run, scan chain
+stitching, and every check that needs a routed block. Each open item is a
+row of `signoff/pending`.
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make test
+
+It runs the model's tests, sign-off of the sources (`signoff run
+signoff/alc.toml --only lock,design,bench,coverage,mutants`), the flow
+through placement with its own checks, and the early sign-off of the placed
+design. `make place` builds synthesis, floorplan and placement alone.
+
+Tools that the project needs, all installed on the build machine:
+
+- `signoff`, the sign-off command, configured in `signoff/alc.toml`. Only its
+  SIGNOFF PASS verdict signs the block off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, and the IHP
+  SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`).
+- Verilator and Icarus Verilog.
+- Python 3.11 with pytest and NumPy for the model's tests.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model and its tests |
+| `tests/` | the testbench's case generator and its generated cases |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | flow settings, floorplan generator and Tcl hooks |
+| `signoff/` | sign-off configuration, locked limits, pending items and own checks |
+| `doc/` | plan, interface, integration notes and design review |
+| `runs/` | run table, run records and the layout picture |
