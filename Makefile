@@ -15,8 +15,12 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard constraints/*)
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
-place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
+place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
 	$(wildcard $(SLICE_MAP))
+cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_report.tcl
+grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl
+route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
+final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before included, differs from what its own stamp recorded.
@@ -30,7 +34,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route signoff do-synth do-floorplan do-place
+.PHONY: synth floorplan place cts grt route final signoff do-synth do-floorplan do-place do-cts do-grt do-route do-final
 
 synth:
 	$(call stage,synth,$(synth_inputs))
@@ -41,8 +45,17 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(place_inputs))
 
-cts route signoff:
-	@echo "$@: not yet"; exit 1
+cts: place
+	$(call stage,cts,$(cts_inputs))
+
+grt: cts
+	$(call stage,grt,$(grt_inputs))
+
+route: grt
+	$(call stage,route,$(route_inputs))
+
+final: route
+	$(call stage,final,$(final_inputs))
 
 do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -62,6 +75,56 @@ do-place:
 	grep -q "^CHECK DONE" $(LOGS)/3_6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/3_6_check.log
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR)
+	python3 signoff/checks/scan_shift.py --netlist $(REPORTS)/place_check/netlist.v --top alc \
+		--clock 0-6=clk_dsp --clock 7=clk_cfg --out $(FLOW_DIR)/checks/scan_shift_place
+
+# clock arrivals at both corners, one corner a session
+clock_report = \
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_$$corner \
+			CORNERS=$$corner ALC_REPORT_DB=$(CURDIR)/$(RESULTS)/$(2) ALC_REPORT_SPEF=$(3) \
+			OUT=$(CURDIR)/$(REPORTS)/$(1)_clock_$$corner.txt || exit 1; \
+		grep -q "^CLOCK REPORT DONE" $(LOGS)/$(1)_clock_$$corner.log || exit 1; \
+	done
+
+do-cts:
+	$(ORFS) do-cts
+	$(call clock_report,4,4_cts.odb,)
+
+do-grt:
+	$(ORFS) do-5_1_grt
+
+do-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final design is checked as the placed one was, in a fresh session.
+do-final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call clock_report,6,6_final.odb,$(CURDIR)/$(RESULTS)/6_final.spef)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=6_check \
+		ALC_CHECK_DB=6_final.odb OUT=$(CURDIR)/$(REPORTS)/final_check
+	grep -q "^CHECK DONE" $(LOGS)/6_check.log
+	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/6_check.log
+
+# Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
+# tool and the project's own checks. Every check runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/alc
+signoff:
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory final
+	@failed=""; \
+	signoff run signoff/alc.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	python3 signoff/checks/four_state.py --netlist $(RESULTS)/6_final.v --out build/checks/four_state_final \
+		|| failed="$$failed four_state_final"; \
+	python3 signoff/checks/four_state.py --out build/checks/four_state_rtl || failed="$$failed four_state_rtl"; \
+	python3 signoff/checks/scan_shift.py --netlist $(RESULTS)/6_final.v --top alc \
+		--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/scan_shift || failed="$$failed scan_shift"; \
+	python3 flow/check_floorplan.py --flow $(FLOW_DIR) --checks final_check || failed="$$failed check_floorplan"; \
+	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # continuous integration: model, sign-off of the sources, the flow through
 # placement with its own checks, and the early sign-off of the placed design

@@ -55,11 +55,12 @@ def main():
     parser.add_argument("--flow", default="build/flow", help="flow folder (WORK_HOME)")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
+    parser.add_argument("--checks", default="place_check", help="report folder of flow/check_place.tcl")
     args = parser.parse_args()
 
     flow = Path(args.flow)
     base = "ihp-sg13g2/alc/base"
-    checks = flow / "reports" / base / "place_check"
+    checks = flow / "reports" / base / args.checks
     failures = []
     results = []
 

@@ -3,7 +3,8 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set database [expr {[info exists ::env(ALC_CHECK_DB)] ? $::env(ALC_CHECK_DB) : "3_place.odb"}]
+read_db $::env(RESULTS_DIR)/$database
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(ALC_SDC_FILE)
 set out $::env(OUT)
@@ -64,13 +65,30 @@ foreach inst [$block getInsts] {
 }
 close $report
 
-# SRAM clocks on the ungated tree, straight from the clock port before the tree is built
+# SRAM clocks on the ungated tree, through buffers and inverters only
 set clock_net [[$block findBTerm clk_dsp] getNet]
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $::clock_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_inv_*} [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {[string match {[AB]_CLK} $pin] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $clock_net} {
-      fail "SRAM clock [$macro getName]/$pin is not on clk_dsp itself"
+    if {[string match {[AB]_CLK} $pin] && [$iterm getNet] ne "NULL" && ![ungated [$iterm getNet]]} {
+      fail "SRAM clock [$macro getName]/$pin does not come from clk_dsp through buffers alone"
     }
   }
 }
@@ -237,4 +255,6 @@ set slow [sta::find_scene slow]
 puts $report "setup_wns_slow_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]"
 puts $report "setup_tns_slow_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]"
 close $report
+# netlist for the scan chain check
+write_verilog $out/netlist.v
 puts "CHECK DONE"

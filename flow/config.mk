@@ -50,13 +50,10 @@ export POST_DETAIL_PLACE_TCL = $(repo)/flow/detail_place_post.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.05
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
-
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree, routing and fill, kept apart so that a change there reruns only
+# the stages from the clock tree on
+include $(repo)/flow/backend.mk

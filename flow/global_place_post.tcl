@@ -16,3 +16,5 @@ foreach slice $::slices {
   $register setPlacementStatus PLACED
   [dict get $regions $box] addInst $register
 }
+
+source $::env(ALC_FLOW_DIR)/scan_stitch.tcl
