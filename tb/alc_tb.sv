@@ -205,6 +205,7 @@ module alc_tb;
   // streams, index 0 observation and 1 reference
   bit stream_on [2] = '{1'b0, 1'b0};
   bit streams_held = 1'b0;
+  bit marker_pause [2] = '{1'b0, 1'b0};
   int stream_signal [2] = '{0, 0};
   int stream_next [2] = '{0, 0};
   int stream_position [2] = '{0, 0};
@@ -235,7 +236,7 @@ module alc_tb;
     bit marker;
     logic [255:0] data;
 
-    valid = stream_on[t] && !streams_held;
+    valid = stream_on[t] && !streams_held && !(marker_pause[t] && stream_position[t] == 0);
     if (valid && gap_left[t] > 0) begin
       gap_left[t]--;
       valid = 1'b0;
@@ -1340,7 +1341,50 @@ module alc_tb;
     reg_write(ADDR_CONTROL, control);
     wait_completed(5);
     check_record(5, 1'b0);
-    complete_frame(6);
+
+    // both streams stop ahead of their next marker beat, so the block idles with none pending
+    step = "RUN cleared while the gain word is held";
+    frames = frames_done;
+    hold_last = 1'b1;
+    wait (sink_count == FRAME_BEATS - 1 && sink_pending);
+    check_record(6, 1'b1);
+    marker_pause = '{1'b1, 1'b1};
+    reg_write(ADDR_CONTROL, control & ~32'h1);
+    hold_last = 1'b0;
+    wait (frames_done > frames);
+
+    for (int j = 7; j <= record_count(); j++) begin
+      step = $sformatf("RUN set with marker beats %0d clk_dsp edges after the request", j - 5);
+      restart_on_marker(field32(j, FIELD_CONTROL), j - 5);
+      wait_phase(PHASE_FORWARD);
+      marker_pause = '{1'b1, 1'b1};
+      reg_write(ADDR_CONTROL, field32(j, FIELD_CONTROL) & ~32'h1);
+      wait_completed(j);
+      check_record(j, 1'b1);
+      wait_dsp(100);
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after the restarted iteration");
+    end
+  endtask
+
+  // RUN is written from a clk_cfg edge that the bench picks, and the paused streams deliver
+  // their marker beats at the given clk_dsp edge after it, so that a sweep of edges puts one
+  // marker beat on the edge where the write is performed
+  task automatic restart_on_marker(logic [31:0] control, int edges);
+    logic [31:0] rdata;
+    bit acked;
+    repeat (6) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    fork
+      cfg_access(1'b1, ADDR_CONTROL, control, rdata, acked, 1'b1);
+      begin
+        @(posedge clk_cfg);
+        repeat (edges - 1) @(posedge clk_dsp);
+        #(dsp_period / 4.0);
+        marker_pause = '{1'b0, 1'b0};
+      end
+    join
+    if (!acked)
+      fail("write of RUN not acknowledged");
   endtask
 
   // accumulators driven into saturation over 129 iterations without an update, then one update
@@ -1416,6 +1460,7 @@ module alc_tb;
       "resets": limit_ns = 1.2e6;
       "reset_frame": limit_ns = 6.0e6;
       "accumulate": limit_ns = 8.0e6;
+      "stop": limit_ns = 2.0e6;
       default: limit_ns = 1.0e6;
     endcase
     #(limit_ns);
