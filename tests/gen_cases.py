@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import random
 import sys
@@ -116,6 +117,7 @@ def make_signals():
     inverse_obs = [(-i, -q) for i, q in main_ref]
     corner_obs = quantize(corners(rng))
     corner_ref = quantize(corners(rng))
+    quiet_ref = quantize(zadoff_chu(3, 0.17 * FULL_SCALE))
 
     signals = [
         Signal("main", quantize(through_path(main_ref, 37, 1.5, 8.0, 3, 0.80 * FULL_SCALE)), main_ref),
@@ -128,6 +130,7 @@ def make_signals():
         Signal("delay511", quantize(through_path(second_ref, 511, 1.0, 4.0, 1, 0.80 * FULL_SCALE)), second_ref),
         Signal("corners", corner_obs, corner_ref),
         Signal("inverse", inverse_obs, main_ref),
+        Signal("quiet", quantize(through_path(quiet_ref, 0, 1.5, 8.0, 3, 0.19 * FULL_SCALE)), quiet_ref),
     ]
     return signals
 
@@ -258,6 +261,20 @@ def plan_shadow(signals):
     return plan
 
 
+def tie_bin(plan, signal, regs, part):
+    """First bin where one part of O conj(R) is a tie that round half to even takes down, and
+    whose new correction is clear of saturation."""
+    trial = copy.deepcopy(plan.alc)
+    result = trial.iteration(signal.obs_beats, signal.ref_beats, regs)
+    shift = regs.xspec_shift
+    for k in range(POINTS):
+        value = model.cmul(result.observation_spectrum[k], model.conj(result.reference_spectrum[k]))[part]
+        clear = all(abs(v) < 32000 for v in result.corrections[k])
+        if value & ((1 << shift) - 1) == 1 << (shift - 1) and not (value >> shift) & 1 and clear:
+            return k
+    raise ValueError(f"no tie at shift {shift}")
+
+
 def plan_saturate(signals):
     plan = Plan("saturate", signals)
     for name in ("delay0", "delay1", "delay256", "delay511"):
@@ -270,6 +287,20 @@ def plan_saturate(signals):
                                       tap_shift=2, threshold=40000, ref_bin=301))
     main = signals[0]
     plan.iteration("main", natural(main, update_log2=0, step=0, tap_shift=3, ref_bin=0))
+
+    # round half to even of the cross-spectrum at small shifts, with no bin saturated. Once the
+    # delay is 0 the rotation leaves C as it is and STEP 0 passes the error whole, so the gain
+    # word of a bin whose product is a tie shows which way the tie went.
+    quiet = signals[plan.index["quiet"]]
+    for shift, part in ((quiet.xspec_shift, None), (quiet.xspec_shift + 2, 0), (quiet.xspec_shift, 1)):
+        regs = natural(quiet, update_log2=0, xspec_shift=shift, step=0, ref_bin=0)
+        if part is not None:
+            regs.ref_bin = tie_bin(plan, quiet, regs, part)
+        result = plan.iteration("quiet", regs)
+        assert not any(v in (32767, -32768) for c in result.cross for v in c), f"saturation at shift {shift}"
+        if part is not None:
+            assert result.rotated == result.cross, "rotation by a delay other than 0"
+            assert not any(v in (32767, -32768) for v in result.corrections[regs.ref_bin]), "gain word saturates"
 
     delays = [r.delay for r in plan.results[:4]]
     assert delays == [0, 1, 256, 511], f"delay cases give {delays}"
