@@ -1366,9 +1366,9 @@ module alc_tb;
     end
   endtask
 
-  // RUN is written from a clk_cfg edge that the bench picks, and the paused streams deliver
-  // their marker beats at the given clk_dsp edge after it, so that a sweep of edges puts one
-  // marker beat on the edge where the write is performed
+  // the write of RUN starts on a known clk_cfg edge, and the paused streams reach the pins with
+  // their marker beats the given number of clk_dsp edges later, so that a sweep of edges puts a
+  // marker beat on the edge that performs the write
   task automatic restart_on_marker(logic [31:0] control, int edges);
     logic [31:0] rdata;
     bit acked;
