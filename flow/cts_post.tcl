@@ -1,10 +1,68 @@
+# The tree builder can leave more loads on a top buffer than the kit's fanout
+# limit of 8 allows (16 on clk_cfg), and repair_design skips clock nets. Such
+# loads are shared out, by location, over new buffers of the same kind.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [$load getAvgXY] 1] $load}]]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
+      set name "clkbuf_split_[$net getName]_$group"
+      set buffer [odb::dbInst_create $block $master [string map {/ _ [ _ ] _ \\ _} $name]]
+      set branch [odb::dbNet_create $block "[$buffer getName]_net"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      set x 0
+      set y 0
+      foreach member $members {
+        set load [lindex $member 1]
+        lassign [$load getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $load disconnect
+        $load connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 951 "$count clock buffers added for fanout"
+}
+
+split_clock_fanout 8
+detailed_placement
+global_connect
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair. SDC_FILE is unset by now.
 set ::clock_tree_built 1
 read_sdc $::env(ALC_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+report_worst_slack -max
+report_worst_slack -min
+
+# setup first, then hold at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 detailed_placement
 global_connect
 check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  utl::info FLW 950 [format "after the tree, %s corner: setup %.3f ns (TNS %.3f), hold %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
