@@ -1,0 +1,83 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench, ``tb/alc_tb.sv``,
+written from the interface description and the plan. Every value it checks
+is bit-exact against the reference model, ``model/alc_model.py``, through cases
+that ``tests/gen_cases.py`` writes into ``tests/cases/``. The sign-off command
+builds the testbench with Verilator and runs it once per entry of the bench's
+plusargs in ``design.json``.
+
+Runs
+----
+
+=======================  ================================================================
+Run                      Content
+=======================  ================================================================
+``test=workload``        17 iterations at the reset update interval with ``tap_ready``
+                         high, ``DELAY`` and ``PEAK`` after every iteration, one tap
+                         frame, the iteration figures. Also the power workload.
+``test=resets``          Register port against both resets, seeds 1 and 2: each reset
+                         alone swept across reads and writes, both together, resets at
+                         their minimum length, an access in the first cycle after each.
+``test=reset_frame``     ``rst_dsp_n`` during the correction update and at every tap
+                         beat 0 to 64, then a full frame.
+``test=stream``          ``tap_ready`` patterns, gaps in both streams, markers of the two
+                         streams at different phases, seeds 1 and 2.
+``test=shadow``          Writes to every shadowed register at each phase of an iteration.
+``test=saturate``        Delays 0, 1, 256 and 511, saturation of the cross-spectrum,
+                         correction, taps and gain word, ``THRESHOLD``, rounding ties.
+``test=stop``            ``RUN`` cleared in marker wait with the observation stream off,
+                         during capture, the transforms and a tap frame, and restarts
+                         with marker beats swept across the write of ``RUN``.
+``test=accumulate``      129 iterations at an interval of 256 until the accumulators
+                         saturate, then the update and its frame.
+=======================  ================================================================
+
+All runs take about 10 s of RTL simulation together. The figures that the
+README gives name the sign-off run that produced them.
+
+Project checks
+--------------
+
+Two checks that the sign-off command does not make are scripts of the
+project, under ``signoff/checks/``. The four-state check simulates the RTL and
+a netlist in Icarus from an all-unknown state and fails if ``cfg_ack``,
+``tap_valid``, ``tap_last`` or ``scan_out`` is unknown after a reset. The scan
+check traces every chain of a stitched netlist and shifts a pattern through
+it. Their coverage and limits are given in ``signoff/checks/README.rst``.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes with the default draw (27 of 30
+over all modules and 16 of 20 in control logic caught) and with
+``--seed 2`` (29 of 30 and 18 of 20). Each survivor was read against the RTL.
+None of the following can change a value at the block's ports, and the
+reasons rest on reading the RTL and on probes in simulation, not on a proof.
+
+=========================================  =================================================================
+Mutant                                     Why no port can show it
+=========================================  =================================================================
+Lane 1 clock gate's test enable stuck      Lane 1 and the twiddle ROM are then also clocked in idle, the
+at 1                                       init pass and capture. The sequencer issues nothing there and the
+                                           lane has drained before each of these states, so only power changes.
+``lane0_write_valid`` stuck at 1 in the    Tag bit 1 is set only with butterflies of the last inverse stage,
+peak valid                                 which always carry the write, and both travel in one pipeline.
+Window read of bank 1 added                The extra read reaches only the u operand, which only butterflies
+(``alc_sequencer.sv``, next read)          use, and every later operation reads its own banks again first.
+Gain word register loaded every cycle      Its source, the correction read of ``REF_BIN``, does not change
+                                           between the intended load and the transfer of the gain word.
+``update_q`` without reset                 It is written at the end of the forward transforms, before any
+                                           reader acts in that iteration.
+``!start`` stuck at 1 in the first beat    Start comes only while both streams are idle, so no beat can be a
+                                           first beat in that cycle.
+``bin_start_q`` stuck at 0                 The bin counters count exactly 512 per pass and are back at 0
+                                           whenever a pass begins.
+Tap credit limit 16 instead of 17          An issue is held back at most one cycle, and 15 beats ahead of it
+(seed 2)                                   keep the stream full, so every cycle at the pins is the same.
+Capture abort one cycle later (seed 2)     The sequencer is already idle in that cycle, and ``RUN`` cannot rise
+                                           again within two cycles.
+``started_q[14]`` stuck at 0 (seed 2)      Reaching it needs 16,384 started iterations, too long for the
+                                           testbench's time budget. It stays a survivor.
+=========================================  =================================================================
