@@ -1,14 +1,21 @@
 # Bit-sliced placement. Each row of the slice map (bus,bit,slice[,depth]) puts
 # one register bit into a horizontal slice that faces an SRAM pin, where slice
-# is INSTANCE/PIN of that pin. The slice is SLICE_ROWS rows tall around the pin
-# and reaches across the channel from the pin's macro to the next macro. Depth
-# places the register along the slice, 0 at the pin and 1 at the far side.
+# is INSTANCE/PIN of that pin. The slice is the SLICE_ROWS rows nearest to the
+# pin and reaches across the channel from the pin's macro to the next macro.
+# Depth places the register along the slice, 0 at the pin and 1 at the far
+# side. flow/check_slices.tcl draws the slices the same way.
 #
 # The registers are fixed in their slices through global placement, because
 # the timing-driven passes of global placement start at once, on cells still
 # heaped in the centre, when a region holds only a few cells (RSZ-2008). Once
-# global placement is over, each slice becomes a region that holds its
-# registers through every later legalization.
+# global placement is over, flow/global_place_post.tcl turns each box of
+# ::slices into a region that holds its registers through every later
+# legalization.
+#
+# Detailed placement keeps every other cell out of a region, so a region is
+# not the whole slice. It is one row tall and only a little wider than the
+# registers that were packed there, which leaves the rest of the channel to
+# the logic between them.
 
 set ::slices {}
 if {![info exists ::env(SLICE_MAP)] || ![file exists $::env(SLICE_MAP)]} {
@@ -33,13 +40,105 @@ foreach inst [$block getInsts] {
   }
 }
 
+# row segments and the cells already fixed in them
+set segments [dict create]
+set occupied [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend occupied $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc slice_box {macro pin macros core row_height slice_rows} {
+  set row_count [expr {[$core dy] / $row_height}]
+  set box [$macro getBBox]
+  set halo [$macro getHalo]
+
+  # the rows nearest to the pin, inside the core
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+  set first [expr {round(($y - [$core yMin]) / double($row_height) - $slice_rows / 2.0)}]
+  set first [expr {max(0, min($first, $row_count - $slice_rows))}]
+  set y_low [expr {[$core yMin] + $first * $row_height}]
+  set y_high [expr {$y_low + $slice_rows * $row_height}]
+
+  # across the channel that the pin faces
+  if {[$pin xMax] >= [$box xMax]} {
+    set facing east
+    set x_low [expr {[$box xMax] + [$halo xMax]}]
+    set x_high [$core xMax]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] > [$box xMax] && [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
+        set x_high [expr {min($x_high, [$other_box xMin] - [[$other getHalo] xMin])}]
+      }
+    }
+  } else {
+    set facing west
+    set x_high [expr {[$box xMin] - [$halo xMin]}]
+    set x_low [$core xMin]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] && [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
+        set x_low [expr {max($x_low, [$other_box xMax] + [[$other getHalo] xMax])}]
+      }
+    }
+  }
+  return [list $x_low $y_low $x_high $y_high $facing]
+}
+
+# Free x nearest to target for a cell of this width in one row, between low
+# and high, on the site grid of the row segments. Empty when it is full.
+proc free_site {segments taken site_width low high width target} {
+  set best ""
+  foreach segment $segments {
+    lassign $segment origin end orient
+    set lowest [expr {$origin + int(ceil(max(0, $low - $origin) / double($site_width))) * $site_width}]
+    set highest [expr {$origin + int(floor((min($high, $end) - $width - $origin) / double($site_width))) * $site_width}]
+    if {$highest < $lowest} continue
+    set candidates [list $target]
+    foreach interval $taken {
+      lappend candidates [lindex $interval 1] [expr {[lindex $interval 0] - $width}]
+    }
+    foreach x $candidates {
+      set x [expr {$origin + int(round(($x - $origin) / double($site_width))) * $site_width}]
+      foreach x [list $x [expr {$x - $site_width}] [expr {$x + $site_width}]] {
+        if {$x < $lowest || $x > $highest} continue
+        set free 1
+        foreach interval $taken {
+          if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free && ($best eq "" || abs($x - $target) < [lindex $best 1])} {
+          set best [list $x [expr {abs($x - $target)}] $orient]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# pack every register at the free site nearest to its depth
 set map [open $::env(SLICE_MAP)]
-gets $map
 set boxes [dict create]
-set cursors [dict create]
+set placed {}
+set gap 0
+set header 1
 while {[gets $map line] >= 0} {
-  lassign [split [string trim $line] ,] bus bit anchor depth
-  if {$bus eq ""} continue
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {$header} {
+    set header 0
+    continue
+  }
+  lassign [split $line ,] bus bit anchor depth
   if {$depth eq ""} {
     set depth 0.0
   }
@@ -48,8 +147,6 @@ while {[gets $map line] >= 0} {
     utl::error FLW 921 "slice map: no register $bus\[$bit\]"
   }
   set register [dict get $registers $key]
-
-  # the slice, across the channel that the pin faces
   if {![dict exists $boxes $anchor]} {
     lassign [split $anchor /] macro_name pin_name
     set macro [$block findInst $macro_name]
@@ -57,75 +154,72 @@ while {[gets $map line] >= 0} {
       utl::error FLW 922 "slice map: no pin $anchor"
     }
     set pin [[$macro findITerm $pin_name] getBBox]
-    set box [$macro getBBox]
-    set halo [$macro getHalo]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set row [expr {($y - [$core yMin]) / $row_height}]
-    set y_low [expr {[$core yMin] + ($row - $slice_rows / 2) * $row_height}]
-    set y_high [expr {$y_low + $slice_rows * $row_height}]
-    if {[$pin xMax] >= [$box xMax]} {
-      set facing east
-      set x_low [expr {[$box xMax] + [$halo xMax]}]
-      set x_high [$core xMax]
-      foreach other $macros {
-        set other_box [$other getBBox]
-        if {[$other_box xMin] > [$box xMax] && [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
-          set x_high [expr {min($x_high, [$other_box xMin] - [[$other getHalo] xMin])}]
-        }
-      }
-    } else {
-      set facing west
-      set x_high [expr {[$box xMin] - [$halo xMin]}]
-      set x_low [$core xMin]
-      foreach other $macros {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] && [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
-          set x_low [expr {max($x_low, [$other_box xMax] + [[$other getHalo] xMax])}]
-        }
-      }
-    }
-    dict set boxes $anchor [list $x_low $y_low $x_high $y_high $facing]
+    dict set boxes $anchor [slice_box $macro $pin $macros $core $row_height $slice_rows]
   }
   lassign [dict get $boxes $anchor] x_low y_low x_high y_high facing
 
-  # next free site at this depth, in the emptier row of the slice
-  set width [expr {round(($x_high - $x_low) * $depth)}]
-  set start [expr {$facing eq "east" ? $x_low + $width : $x_high - $width}]
+  set width [[$register getMaster] getWidth]
+  set gap [expr {max($gap, 2 * $width)}]
+  set reach [expr {($x_high - $x_low - $width) * $depth}]
+  set target [expr {$facing eq "east" ? $x_low + $reach : $x_high - $width - $reach}]
   set best ""
-  for {set row 0} {$row < $slice_rows} {incr row} {
-    set cursor_key [list $x_low $y_low $row $depth $facing]
-    set cursor [expr {[dict exists $cursors $cursor_key] ? [dict get $cursors $cursor_key] : $start}]
-    set used [expr {abs($cursor - $start)}]
-    if {$best eq "" || $used < [lindex $best 1]} {
-      set best [list $row $used $cursor $cursor_key]
+  for {set y $y_low} {$y < $y_high} {incr y $row_height} {
+    set row_segments [expr {[dict exists $segments $y] ? [dict get $segments $y] : {}}]
+    set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set site [free_site $row_segments $taken $site_width $x_low $x_high $width $target]
+    if {$site ne "" && ($best eq "" || [lindex $site 1] < [lindex $best 2])} {
+      set best [list $y {*}$site]
     }
   }
-  lassign $best row used cursor cursor_key
-  set cell_width [[$register getMaster] getWidth]
-  if {$facing eq "east"} {
-    set x $cursor
-    dict set cursors $cursor_key [expr {$cursor + $cell_width}]
-  } else {
-    set x [expr {$cursor - $cell_width}]
-    dict set cursors $cursor_key $x
+  if {$best eq ""} {
+    utl::error FLW 924 "slice map: the slice of $anchor is full"
   }
-  set sites [expr {($x - [$core xMin]) / double($site_width)}]
-  set sites [expr {$facing eq "east" ? ceil($sites) : floor($sites)}]
-  set x [expr {[$core xMin] + int($sites) * $site_width}]
-  if {$x < $x_low || $x + $cell_width > $x_high} {
-    utl::error FLW 924 "slice map: the slice of $anchor is full at depth $depth"
-  }
-  set y [expr {$y_low + $row * $row_height}]
-  foreach site_row [$block getRows] {
-    set row_box [$site_row getBBox]
-    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $cell_width} {
-      $register setOrient [$site_row getOrient]
-      break
-    }
-  }
+  lassign $best y x distance orient
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  $register setOrient $orient
   $register setLocation $x $y
   $register setPlacementStatus FIRM
-  lappend ::slices [list $register $x_low $y_low $x_high $y_high]
+  lappend placed [list $register $y $x [expr {$x + $width}] $x_low $x_high]
 }
 close $map
-utl::info FLW 923 "[llength $::slices] registers fixed in [llength [lsort -unique [lmap box [dict values $boxes] {lrange $box 0 3}]]] slices"
+
+# Regions, one row tall. Registers closer than two flops share a region, which
+# reaches four sites beyond them on either side, room for one flop to be
+# resized, but never into the next region or out of the slice.
+set clusters [dict create]
+foreach entry [lsort -integer -index 2 $placed] {
+  lassign $entry register y x_min x_max x_low x_high
+  if {[dict exists $clusters $y]} {
+    set row [dict get $clusters $y]
+    set last [lindex $row end]
+    if {$x_min - [lindex $last 1] < $gap} {
+      lassign $last low high members limit_low limit_high
+      lset row end [list $low [expr {max($high, $x_max)}] [concat $members [list $register]] \
+        [expr {max($limit_low, $x_low)}] [expr {min($limit_high, $x_high)}]]
+      dict set clusters $y $row
+      continue
+    }
+  }
+  dict lappend clusters $y [list $x_min $x_max [list $register] $x_low $x_high]
+}
+dict for {y row} $clusters {
+  set count [llength $row]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $row $i] low high members limit_low limit_high
+    set pad [expr {4 * $site_width}]
+    set left [expr {max($limit_low, $low - $pad)}]
+    set right [expr {min($limit_high, $high + $pad)}]
+    if {$i > 0} {
+      set previous [lindex $row [expr {$i - 1}] 1]
+      set left [expr {max($left, ($previous + $low) / 2)}]
+    }
+    if {$i < $count - 1} {
+      set next [lindex $row [expr {$i + 1}] 0]
+      set right [expr {min($right, ($high + $next) / 2)}]
+    }
+    foreach register $members {
+      lappend ::slices [list $register $left $y $right [expr {$y + $row_height}]]
+    }
+  }
+}
+utl::info FLW 923 "[llength $placed] registers fixed in [dict size $boxes] slices, held by [llength [lsort -unique [lmap entry $::slices {lrange $entry 1 end}]]] regions"
