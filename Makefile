@@ -15,12 +15,12 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard constraints/*)
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
-place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
-	$(wildcard $(SLICE_MAP))
+place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/macro_ties.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
+	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_report.tcl
 grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
-final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py
+final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before included, differs from what its own stamp recorded.
@@ -77,6 +77,7 @@ do-place:
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR)
 	python3 signoff/checks/scan_shift.py --netlist $(REPORTS)/place_check/netlist.v --top alc \
 		--clock 0-6=clk_dsp --clock 7=clk_cfg --out $(FLOW_DIR)/checks/scan_shift_place
+	ODB=$(RESULTS)/3_place.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl
 
 # clock arrivals at both corners, one corner a session
 clock_report = \
@@ -106,6 +107,7 @@ do-final:
 		ALC_CHECK_DB=6_final.odb OUT=$(CURDIR)/$(REPORTS)/final_check
 	grep -q "^CHECK DONE" $(LOGS)/6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/6_check.log
+	ODB=$(RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl
 
 # Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at

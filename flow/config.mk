@@ -42,6 +42,10 @@ export PDN_TCL = $(repo)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Pins at least 3 um apart, about the stream pins' even spacing. Packed at
+# the placer's default of two tracks, they asked for more Metal5 tracks across
+# the outer SRAM banks than global routing found there.
+export PLACE_PINS_ARGS = -min_distance 3
 # the port buffers go in ahead of global placement, in flow/global_place_pre.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_pre.tcl

@@ -17,4 +17,5 @@ foreach slice $::slices {
   [dict get $regions $box] addInst $register
 }
 
+source $::env(ALC_FLOW_DIR)/macro_ties.tcl
 source $::env(ALC_FLOW_DIR)/scan_stitch.tcl
