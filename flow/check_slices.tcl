@@ -127,7 +127,7 @@ if {$header || !$checked} {
   fail "slice map $::env(SLICE_MAP) holds no registers"
 }
 
-puts "slices: $inside of $checked registers inside their [dict size $boxes] slices, $::failures failures"
+puts "slices: $inside of $checked registers inside their [llength [lsort -unique [dict values $boxes]]] slices, $::failures failures"
 if {$::failures} {
   exit 1
 }

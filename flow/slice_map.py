@@ -18,34 +18,42 @@ CENTRE = 0.5
 
 
 def lane_rows(lane, bank0, bank1):
+    """The pipeline runs across the channel from bank 0 to bank 1, one stage
+    in every sixth of its width, so that the stages and the logic between
+    them alternate instead of piling up in one column."""
     rows = []
 
     def word(bus, anchor, pin, depth, width=32):
         for bit in range(width):
             rows.append((f"{lane}.{bus}", bit, f"{anchor}/{pin}[{bit}]", depth))
 
-    # read data, one clock after the macro
-    word("rd_b0_q", bank0, "A_DOUT", PIN_SIDE)
-    word("rd_b1_q", bank1, "A_DOUT", PIN_SIDE)
+    # read data at the pins of both banks
+    word("rd_b0_q", bank0, "A_DOUT", 0.0)
+    word("rd_b1_q", bank1, "A_DOUT", 0.0)
 
-    # operands and the u delay line, midway between the banks
-    for bus in ("op_u_q", "op_v_q", "u_a_q", "u_b_q", "u_c_q"):
-        word(bus, bank0, "A_DOUT", CENTRE)
+    # operands, then u along the multiplier
+    word("op_u_q", bank0, "A_DOUT", 1 / 6)
+    word("op_v_q", bank0, "A_DOUT", 1 / 6)
+    word("u_a_q", bank0, "A_DOUT", 2 / 6)
+    word("u_b_q", bank0, "A_DOUT", 3 / 6)
+    word("u_c_q", bank0, "A_DOUT", 4 / 6)
 
     # Sums are 2^16 times the result, so sum bit m belongs to result bit m - 16.
     # The rounding bit joins bit 0, the bits above the result feed only the
-    # saturation and join bit 15. The bits below the rounding bit are copies
-    # of the product's and stay free like the product itself.
+    # saturation and join bit 15. The fifteen bits below the rounding bit feed
+    # only the sticky term, four to a slice from bit 0 up. Left free, they
+    # follow the product to the tap output and the bin update.
     for half in range(2):
-        for m in range(15, 35):
-            anchor = f"{bank0}/A_DOUT[{16 * half + min(max(m - 16, 0), 15)}]"
+        for m in range(35):
+            data = m // 4 if m < 15 else min(max(m - 16, 0), 15)
+            anchor = f"{bank0}/A_DOUT[{16 * half + data}]"
             for bus in ("add_u_q", "add_v_q"):
-                rows.append((f"{lane}.{bus}", 35 * half + m, anchor, CENTRE))
+                rows.append((f"{lane}.{bus}", 35 * half + m, anchor, 5 / 6))
 
-    # Write data waits midway too, so the wire to the write pins falls into
-    # the stage after it, which has slack to spare.
-    word("write_word0", bank0, "B_DIN", CENTRE)
-    word("write_word1", bank1, "B_DIN", CENTRE)
+    # write data at the far side, the wire back to bank 0 falls into the
+    # stage after it, which has slack to spare
+    word("write_word0", bank0, "B_DIN", 1.0)
+    word("write_word1", bank1, "B_DIN", 0.0)
     return rows
 
 
@@ -53,19 +61,21 @@ def bin_update_rows():
     rows = []
     unit = "u_bin_update"
 
-    # read data at the pins, write data midway, saturation bits free
+    # Read data at the pins, write data midway. The saturation bits of a sum
+    # join its top slices.
     for bit in range(48):
         rows.append((f"{unit}.acc_rd0_q", bit, f"{ACC[0]}/A_DOUT[{bit}]", PIN_SIDE))
         rows.append((f"{unit}.acc_rd1_q", bit, f"{ACC[1]}/A_DOUT[{bit}]", PIN_SIDE))
     for half in range(2):
-        for m in range(24):
-            rows.append((f"{unit}.acc_q", 25 * half + m, f"{ACC[0]}/A_DIN[{24 * half + m}]", CENTRE))
+        for m in range(25):
+            rows.append((f"{unit}.acc_q", 25 * half + m, f"{ACC[0]}/A_DIN[{24 * half + min(m, 23)}]", CENTRE))
     for bit in range(32):
         rows.append((f"{unit}.cor_rd0_q", bit, f"{CORR[0]}/A_DOUT[{bit}]", PIN_SIDE))
         rows.append((f"{unit}.cor_rd1_q", bit, f"{CORR[1]}/A_DOUT[{bit}]", PIN_SIDE))
     for half in range(2):
-        for m in range(16):
-            rows.append((f"{unit}.cor_q", 25 * half + m, f"{CORR[0]}/A_DIN[{16 * half + m}]", CENTRE))
+        for m in range(25):
+            data = m if m < 16 else 15 - (m - 16) // 3
+            rows.append((f"{unit}.cor_q", 25 * half + m, f"{CORR[0]}/A_DIN[{16 * half + data}]", CENTRE))
     return rows
 
 

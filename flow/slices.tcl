@@ -222,4 +222,4 @@ dict for {y row} $clusters {
     }
   }
 }
-utl::info FLW 923 "[llength $placed] registers fixed in [dict size $boxes] slices, held by [llength [lsort -unique [lmap entry $::slices {lrange $entry 1 end}]]] regions"
+utl::info FLW 923 "[llength $placed] registers fixed in [llength [lsort -unique [lmap box [dict values $boxes] {lrange $box 0 3}]]] slices, held by [llength [lsort -unique [lmap entry $::slices {lrange $entry 1 end}]]] regions"
