@@ -47,6 +47,6 @@ worst, ``u_ref_bank1.u_macro/A_ADDR[4]``, started at -0.736 ns). The tree has
 below the lane gates. Design area grew from 61% to 64% of the core.
 
 Each SRAM clock pin arrives 0.03 to 0.34 ns after the registers that take its
-read data at the slow corner (``runs/clock_tree.rst``), so the read paths get
+read data at the slow corner (the same holds for route-1, ``clock_tree.rst``), so the read paths get
 no help from the tree. They still meet setup, and the SRAM pins have been
 left where the tree builder put them.

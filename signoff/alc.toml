@@ -40,3 +40,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so that the tester drives each reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_cfg_port.cfg_up", "u_regs.ack_level", "u_regs.dsp_up"]
+reason = "request and acknowledge levels of the four-phase handshake and the reset state of each side, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
+reason = "held from the request until the acknowledge returns, and taken in clk_dsp only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "held from the acknowledge until the next request, and taken in clk_cfg only once the synchronized acknowledge is high"

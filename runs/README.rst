@@ -1,0 +1,49 @@
+Runs
+====
+
+Every run of the back end that decided something, in order. Figures are from
+the run's own reports, at the slow corner unless marked, with the flow's
+parasitics of that stage (placement, global route or extraction). WNS and TNS
+are setup slack in sign-off's func mode, from ``flow/mode_timing.tcl``, where
+the run reached the clock tree. Hold is the worse of the two corners. Overflow
+is the global router's total. Area is the standard-cell area without fill,
+and cells the standard-cell count.
+
+=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
+Run        Stage reached            WNS (ns)   TNS    Hold (ns)    Overflow         DRC       Area     Cells
+=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
+place-1    placement                +0.28      0      not kept     not run          not run   not kept 47,910
+place-2    placement, chains        +0.205     0      -0.151 (1)   not run          not run   717,423  47,936
+cts-1      clock tree               +0.066     0      +0.016       not run          not run   777,458  not kept
+grt-1      global route, stopped    as cts-1          as cts-1     10,689 (2)       not run
+grt-2      global route, stopped    as cts-1          as cts-1     6,071 (3)        not run
+grt-3      global route, failed     +0.025 (4) 0      +0.017 (4)   2,361            not run   795,480  50,463
+grt-4      global route, failed     +0.017 (4) 0      +0.030 (4)   639              not run   not kept not kept
+grt-5      global route, failed     as grt-4          as grt-4     579              not run
+grt-6      global route, failed     +0.067     0      +0.022       194              not run   795,816  50,508
+route-1    global route, failed     +0.021     0      -0.010       196 (5)          not run   793,433  50,491
+route-2    global route, running    as route-1        as route-1   196 (5)          not run
+=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
+
+(1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
+run was stopped. (3) At iteration 10. (4) The flow's own view after the
+clock tree, with ``scan_en`` free; func mode was not measured for that run.
+(5) Before repair at global route.
+
+Area and cells of the clock-tree runs are counted on the database after the
+tree and timing repair. Placement density by floorplan region:
+
+============  =======  =======  =======
+Region        place-1  place-2  route-1
+============  =======  =======  =======
+observation   52.1%    52.1%    54.1%
+reference     54.1%    54.1%    56.6%
+bin update    45.6%    45.6%    47.6%
+north-east    50.7%    50.6%    38.9%
+north band    35.3%    35.3%    38.7%
+============  =======  =======  =======
+
+No run has reached detailed routing yet, so no DRC count, GDS or sign-off
+run exists. Records: ``place_1.rst``, ``place_2.rst``, ``cts_1.rst``,
+``grt_1.rst`` (grt-1 and grt-2), ``grt_3.rst``, ``grt_4.rst`` (grt-4 and
+grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2).
