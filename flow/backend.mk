@@ -9,8 +9,9 @@ export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
 # The global router takes each supply stack's outline as blocked on every
 # layer of the stack, so under the one VSS strap over each west bank it counts
 # almost no Metal5, although the stacks' Metal5 landings are 1.5 x 0.6 um.
-# The last 194 overflows of global routing lie mostly there, and detailed
-# routing is left to resolve them.
+# The last 194 overflows of global routing lie mostly there. Allowing them
+# lets the first route finish, but the incremental route after repair still
+# stops on them (GRT-0232).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(repo)/flow/detail_route_pre.tcl

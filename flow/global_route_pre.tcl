@@ -8,6 +8,3 @@ set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal Metal2-Metal5
 
-# The incremental routes after repair take no arguments from the stage, so
-# the allowance of flow/backend.mk is set here for them as well.
-grt::set_allow_congestion 1

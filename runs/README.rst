@@ -22,7 +22,7 @@ grt-4      global route, failed     +0.017 (4) 0      +0.030 (4)   639          
 grt-5      global route, failed     as grt-4          as grt-4     579              not run
 grt-6      global route, failed     +0.067     0      +0.022       194              not run   795,816  50,508
 route-1    global route, failed     +0.021     0      -0.010       196 (5)          not run   793,433  50,491
-route-2    global route, running    as route-1        as route-1   196 (5)          not run
+route-2    global route, failed     as route-1        as route-1   196 (5)          not run
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the

@@ -14,11 +14,18 @@ stage's arguments, and stopped the stage:
    [INFO RSZ-0038] Inserted 991 buffers in 63 nets.
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-``flow/global_route_pre.tcl`` now sets ``grt::set_allow_congestion 1`` for
-the incremental routes too, and route-2 reran global routing on route-1's
-tree. At the time of this record route-2 was still in its incremental route
-after the repair, more than 20 minutes in, and detailed routing had not
-started.
+route-2 reran global routing on route-1's tree with
+``grt::set_allow_congestion 1`` set ahead of it, for the incremental routes.
+It stopped in the same place after 13 minutes with the same GRT-0232, so
+that setting does not reach the incremental route's own congestion limit and
+was taken out again. Detailed routing has not started in any run.
+
+Next steps, in this order: remove the overflow under the VSS straps instead
+of allowing it (for example a macro grid whose own narrow TopMetal1 straps
+carry the stacks over the west banks, judged at global route), and only then
+route in detail. Skipping the repair at global route
+(``SKIP_INCREMENTAL_REPAIR``) would avoid the incremental route, but it
+leaves the 63 nets with fanout and slew misses to the final database.
 
 =====================================  ==========  ==========
 Figure, after the tree                 grt-6       route-1
