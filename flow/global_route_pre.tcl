@@ -7,4 +7,3 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal Metal2-Metal5
-
