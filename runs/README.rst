@@ -23,12 +23,16 @@ grt-5      global route, failed     as grt-4          as grt-4     579          
 grt-6      global route, failed     +0.067     0      +0.022       194              not run   795,816  50,508
 route-1    global route, failed     +0.021     0      -0.010       196 (5)          not run   793,433  50,491
 route-2    global route, failed     as route-1        as route-1   196 (5)          not run
+place-3    placement (6)            -0.029     -0.03  not run      not run          not run   not kept not kept
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
 run was stopped. (3) At iteration 10. (4) The flow's own view after the
 clock tree, with ``scan_en`` free; func mode was not measured for that run.
-(5) Before repair at global route.
+(5) Before repair at global route. (6) The CI target ``make test`` on a clean
+checkout of commit deb2b4a, with the final slice map and scan chains, timed in
+func mode with placement parasitics and ideal clocks. Its worst path runs
+through the lane datapath.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:

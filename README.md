@@ -7,10 +7,14 @@ and the reference signal of a 512-point periodic multitone, transforms both
 with two radix-2 butterfly lanes, accumulates the per-bin error against a
 tone-power target, aligns the two streams by a cross-correlation peak, and
 sends 64 windowed equalizer taps and a gain word to the signal path's
-equalizer. The block holds about 48,000 placed standard cells and eight SRAM
+equalizer. The block holds about 48,000 placed standard cells (50,500 after the clock tree and repair) and eight SRAM
 macros.
 
 ![Layout of alc](runs/alc_layout.png)
+
+The picture shows the block after the clock tree (run cts of route-1): cell
+density in grey and the eight SRAM macros in blue, drawn by
+`flow/density_image.py`. No routed layout exists yet.
 
 The block is **not signed off**. The open items are listed in
 `signoff/pending` and under Status below.
@@ -24,7 +28,9 @@ The block is **not signed off**. The open items are listed in
 | Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| clk_dsp | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | placed: +0.28 ns worst setup slack in `func` | placement run, see runs/ |
+| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | placed: -0.029 ns in `func` (within 5% of the period); after the clock tree: +0.021 ns | place-3 (CI build of deb2b4a), route-1, see runs/ |
+| Hold | met at the fast corner | after the clock tree: -0.010 ns in `func` | route-1 |
+| Routing | no overflow, no DRC | global route ends with 196 overflow, no detailed route | route-1 |
 | Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
 | Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
 
@@ -35,12 +41,18 @@ placement parasitics and ideal clocks and are not sign-off figures.
 
 Closed: the specification with its arithmetic, the reference model, the RTL,
 the self-checking testbench with the workload figures, coverage and mutants,
-the constraints for both modes, and the flow through placement on the
-designed floorplan with its own checks.
+the constraints for both modes, the flow through placement on the designed
+floorplan with its own checks, the bit-sliced placement and its check, the
+eight scan chains (checked by shift simulation on the placed netlist) and the
+clock tree.
 
-Open: clock tree, routing, GDS and the whole sign-off run, scan chain
-stitching, and every check that needs a routed block. Each open item is a
-row of `signoff/pending`.
+Open: global routing still ends with 196 overflow under the supply straps over
+the west SRAM banks, so no run has reached detailed routing, and there is no
+GDS and no whole sign-off run. Hold in `func` at the fast corner is -0.010 ns
+after the clock tree. Every check that needs a routed block is a row of
+`signoff/pending`, with the project's own checks on the final netlist. The RTL
+is not frozen yet. The run records in `runs/` give the diagnosis of each
+routing attempt and the next step.
 
 ## Using the repository
 
