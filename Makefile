@@ -18,7 +18,7 @@ floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_re
 place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/macro_ties.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
 	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_report.tcl
-grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl
+grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
 final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
 

@@ -6,14 +6,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
 
 # routing
-# The global router takes each supply stack's outline as blocked on every
-# layer of the stack, so under the one VSS strap over each west bank it counts
-# almost no Metal5, although the stacks' Metal5 landings are 1.5 x 0.6 um.
-# The last 194 overflows of global routing lie mostly there. Allowing them
-# lets the first route finish, but the incremental route after repair still
-# stops on them (GRT-0232).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing runs on variants of the SRAM abstracts (flow/sram_grt_lef.py,
+# swapped in by flow/global_route_pre.tcl and back by flow/global_route_post.tcl).
+# Congestion is not allowed: any overflow stops the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# No repair at global route: on route-1's clock-tree database the global-route
+# estimate read -0.61 ns of setup slack where the tree stage read +0.021 ns,
+# the pessimism that the tool notes report for this kit, and repair there
+# once added 991 buffers. Timing is judged on the extracted routed block and
+# closed by ECO there.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(repo)/flow/detail_route_pre.tcl
 
 # filler cells only, no decap

@@ -7,3 +7,43 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal Metal2-Metal5
+
+# Global routing sees the SRAMs through variants of their abstracts without
+# the Metal4 band between the supply bars (flow/sram_grt_lef.py says why);
+# flow/global_route_post.tcl puts the kit's abstracts back before the stage
+# writes its database. Timing needs a Liberty cell for each variant: the
+# kit's views are read again at run time under the variants' names.
+set ::alc_grt_lef $::env(RESULTS_DIR)/sram_grt.lef
+exec python3 $::env(ALC_FLOW_DIR)/sram_grt_lef.py --out $::alc_grt_lef \
+  {*}[lsearch -all -inline -glob $::env(ADDITIONAL_LEFS) *RM_IHPSG13_*]
+read_lef -library $::alc_grt_lef
+foreach corner $::env(CORNERS) {
+  set upper [string toupper $corner]
+  foreach lib [lsearch -all -inline -glob $::env(${upper}_LIB_FILES) *RM_IHPSG13_*] {
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    set cell [file rootname [file tail $lib]]
+    regexp {^(RM_IHPSG13_[^_]+_[^_]+_c[0-9]_bm_bist)} $cell -> cell
+    set n [regsub -all "(library|cell)\\((\"?)($cell\[A-Za-z0-9_]*)(\"?)\\)" $text {\1(\2\3_grt\4)} text]
+    if {$n != 2} {
+      utl::error FLW 966 "expected a library and a cell in $lib, renamed $n"
+    }
+    set copy $::env(RESULTS_DIR)/[file rootname [file tail $lib]]_grt.lib
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    read_liberty -corner $corner $copy
+  }
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set variant [[ord::get_db] findMaster "[$master getName]_grt"]
+  if {$variant eq "NULL" || ![$inst swapMaster $variant]} {
+    utl::error FLW 961 "no global-routing variant for [$inst getName]"
+  }
+  incr swapped
+}
+utl::info FLW 962 "$swapped SRAMs on global-routing abstracts"
