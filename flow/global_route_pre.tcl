@@ -47,3 +47,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr swapped
 }
 utl::info FLW 962 "$swapped SRAMs on global-routing abstracts"
+
+# The slice regions end here. They are one row tall, and the legalization
+# after antenna repair could not place a read register inside its own region
+# once diodes stood beside it (DPL-0017 on u_lane0.rd_b0_q[9], route-3). The
+# registers keep their places; the slice check after routing tells whether a
+# later legalization moved one out of its slice.
+set block [ord::get_db_block]
+set dissolved 0
+foreach group [$block getGroups] {
+  if {![string match slice_* [$group getName]]} continue
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  if {![string match slice_* [$region getName]]} continue
+  odb::dbRegion_destroy $region
+  incr dissolved
+}
+utl::info FLW 968 "$dissolved slice regions dissolved ahead of global routing"
