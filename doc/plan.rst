@@ -322,6 +322,18 @@ stream leaves on the east edge in the north-east region, and the register
 port, scan, clocks and resets enter on the north edge. Cell densities of each
 region at placement are recorded with the placement run.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 73cf1b5: the files under ``rtl/`` and the file
+list in ``design.json`` as they stand there. The outline that goes with it is
+the one above, from the 56% starting utilization and the 1.5:1 outline: die
+1,229.28 x 1,843.92 um, core 1,209.12 x 1,821.96 um at (10.08, 11.34). The
+runs up to route-3 (``runs/``) called for no RTL change: their misses lay in
+the floorplan, the power grid, the global router's view of the SRAMs and the
+placement of ties and registers. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, recorded in ``runs/``.
+
 Bit-sliced placement
 --------------------
 

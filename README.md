@@ -50,8 +50,13 @@ Open: global routing still ends with 196 overflow under the supply straps over
 the west SRAM banks, so no run has reached detailed routing, and there is no
 GDS and no whole sign-off run. Hold in `func` at the fast corner is -0.010 ns
 after the clock tree. Every check that needs a routed block is a row of
-`signoff/pending`, with the project's own checks on the final netlist. The RTL
-is not frozen yet. The run records in `runs/` give the diagnosis of each
+`signoff/pending`, with the project's own checks on the final netlist.
+
+RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
+the list in `design.json`), with a die of 1,229.28 x 1,843.92 um and a core of
+1,209.12 x 1,821.96 um from the 56% starting utilization and the 1.5:1
+outline (doc/plan.rst, RTL freeze). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`. The run records in `runs/` give the diagnosis of each
 routing attempt and the next step.
 
 ## Using the repository
