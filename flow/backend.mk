@@ -20,5 +20,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(repo)/flow/detail_route_pre.tcl
 
+# Antenna repair after detailed routing cannot place its diodes among the
+# filler cells, which go in ahead of detailed routing (flow/detail_route_pre.tcl);
+# flow/global_route_post.tcl repairs with a margin instead, and whatever the
+# router still breaks is left to check_antennas, sign-off and an ECO.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # filler cells only, no decap
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
