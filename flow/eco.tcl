@@ -1,0 +1,74 @@
+# Timing ECO on the routed block, a scripted stage after the final database.
+# Reads 6_final.odb with both corners' views and the extracted parasitics of
+# the final stage, repairs setup and then hold with the flow's margins,
+# legalizes only the new and resized cells, reroutes the nets that they touch
+# and writes 6_1_fill.odb for the ECO variant, whose report and GDS the
+# Makefile then makes. Inputs: ALC_ECO_SOURCE (results folder of the routed
+# block), RESULTS_DIR and REPORTS_DIR of the variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source $::env(ALC_ECO_SOURCE)
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set block [ord::get_db_block]
+
+proc state {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $result
+}
+
+proc slacks {when} {
+  puts "ECO $when: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+}
+slacks before
+remove_fillers
+set before [state]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set after [state]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 970 "ECO: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental
+slacks "after repair, before routing"
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO DONE"

@@ -55,7 +55,7 @@ after the clock tree. Every check that needs a routed block is a row of
 RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
 the list in `design.json`), with a die of 1,229.28 x 1,843.92 um and a core of
 1,209.12 x 1,821.96 um from the 56% starting utilization and the 1.5:1
-outline (doc/plan.rst, RTL freeze). After the freeze an RTL change needs a
+outline (Plan, section RTL freeze). After the freeze an RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The run records in `runs/` give the diagnosis of each
 routing attempt and the next step.
 
