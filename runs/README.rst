@@ -24,6 +24,7 @@ grt-6      global route, failed     +0.067     0      +0.022       194          
 route-1    global route, failed     +0.021     0      -0.010       196 (5)          not run   793,433  50,491
 route-2    global route, failed     as route-1        as route-1   196 (5)          not run
 place-3    placement (6)            -0.029     -0.03  not run      not run          not run   not kept not kept
+route-3    GDS, sign-off run (7)    -0.754     -10.2  -0.196       0                0 (8)     796,188  50,997
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -32,7 +33,9 @@ clock tree, with ``scan_en`` free; func mode was not measured for that run.
 (5) Before repair at global route. (6) The CI target ``make test`` on a clean
 checkout of commit deb2b4a, with the final slice map and scan chains, timed in
 func mode with placement parasitics and ideal clocks. Its worst path runs
-through the lane datapath.
+through the lane datapath. (7) From route-1's clock-tree database; WNS, TNS
+and hold from the whole sign-off run on its GDS. (8) The detailed router's
+count; sign-off's DRC result is in ``route_3.rst``.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -47,7 +50,6 @@ north-east    50.7%    50.6%    38.9%
 north band    35.3%    35.3%    38.7%
 ============  =======  =======  =======
 
-No run has reached detailed routing yet, so no DRC count, GDS or sign-off
-run exists. Records: ``place_1.rst``, ``place_2.rst``, ``cts_1.rst``,
+Route-3 is the first run to reach GDS and a whole sign-off run. Records: ``place_1.rst``, ``place_2.rst``, ``cts_1.rst``,
 ``grt_1.rst`` (grt-1 and grt-2), ``grt_3.rst``, ``grt_4.rst`` (grt-4 and
-grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2).
+grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``.

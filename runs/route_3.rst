@@ -55,3 +55,52 @@ known to read about 0.6 ns pessimistic on this kit, so repair at global route
 is skipped (``SKIP_INCREMENTAL_REPAIR``) and timing is judged on the
 extracted routed block. ``-allow_congestion`` is taken out: any overflow now
 stops the stage.
+
+Route-3 to GDS
+--------------
+
+Route-3 took route-1's clock-tree database through the committed global-route
+and routing stages to the final database and GDS, with 8 threads: global
+route with no overflow (usage 20.7%, 3.17 m), antenna repair on the global
+routes down to 0, then 77,258 filler cells and detailed routing, which ended
+with 0 violations after 18 minutes (1,079 s). The first attempt at this stage
+repaired antennas after detailed routing, and its diodes found no room among
+the fillers (DPL-0036), so that repair is off; an extra pass with a 30% ratio
+margin at global route found no net to repair, and 35 nets break the antenna
+rule on the routed block. A still earlier attempt stopped in the antenna
+legalization at global route on a one-row slice region (DPL-0017), so the
+slice regions now end at global routing.
+
+=====================================  ====================================
+Figure of route-3, final database      Value
+=====================================  ====================================
+Standard cells, without fill           50,997 (796,188 um2), 506 diodes
+Utilization, cells and macros          64.5% of the core
+Detailed-route violations              0
+Antenna violations (check_antennas)    35 nets
+Flow's setup / hold (slow / fast)      -0.244 ns / -0.283 ns
+Sign-off setup, func, slow             -0.754 ns, 43 endpoints
+Sign-off hold, func, slow / typ / fast -0.196 / -0.153 / -0.143 ns
+Clock insertion, clk_dsp registers     2.498 ns mean, spread 0.498 ns (slow)
+SRAM clock pins against read registers 0.03 to 0.58 ns late (slow)
+Registers inside their slices          1,089 of 1,112
+=====================================  ====================================
+
+Sign-off (``signoff run signoff/alc.toml``, whole run on route-3's GDS, both
+modes, every corner): lock, design, size, bench, coverage, mutants,
+placement, grid, crossings, parasitics, equiv, corners, macros, exceptions,
+constrained, gatesim, sdc, power, routing, ir, rtl and lvs had every item
+met; those that the run marked FAIL failed only because a pending row no
+longer had a miss under it. Misses:
+antenna (35 nets), electrical (slew at 25 SRAM data inputs, 0.763 ns against
+0.595 ns; 123 ports without a port buffer), slack (above), clocks (clock slew
+244.77 ps against 150 ps at the typical corner on 2 pins), structure (17
+unread register-port bits, since allowed with their reason). The project's
+own checks on the final netlist and database: scan shift through all 8
+chains and the four-state reset check pass; the floorplan check passes; the
+slice check fails with 23 registers out of their slices.
+
+The SRAM clock pins arrive after their read registers, against the plan's
+early SRAM clock, and the hold misses at the SRAM data inputs follow from it.
+The tree needs the SRAM clock pins earlier (or their read registers later)
+before the next full run.

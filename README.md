@@ -12,9 +12,8 @@ macros.
 
 ![Layout of alc](runs/alc_layout.png)
 
-The picture shows the block after the clock tree (run cts of route-1): cell
-density in grey and the eight SRAM macros in blue, drawn by
-`flow/density_image.py`. No routed layout exists yet.
+The picture shows the routed layout of run route-3 (metals and supply
+straps), drawn from its GDS by `flow/layout_image.py`.
 
 The block is **not signed off**. The open items are listed in
 `signoff/pending` and under Status below.
@@ -28,9 +27,10 @@ The block is **not signed off**. The open items are listed in
 | Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | placed: -0.029 ns in `func` (within 5% of the period); after the clock tree: +0.021 ns | place-3 (CI build of deb2b4a), route-1, see runs/ |
-| Hold | met at the fast corner | after the clock tree: -0.010 ns in `func` | route-1 |
-| Routing | no overflow, no DRC | global route ends with 196 overflow, no detailed route | route-1 |
+| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | routed, sign-off: -0.754 ns in `func` (43 endpoints); placed: -0.029 ns | route-3 whole sign-off run; place-3 (CI build of deb2b4a) |
+| Hold | met at every corner | routed, sign-off: -0.196 ns slow, -0.153 ns typical, -0.143 ns fast, at SRAM data inputs | route-3 whole sign-off run |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, 35 antenna nets | route-3 |
+| Scan and resets | chains shift, no unknown control output after reset | 8 chains shift through; four-state check passes | own checks on route-3's final netlist |
 | Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
 | Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
 
@@ -46,11 +46,18 @@ floorplan with its own checks, the bit-sliced placement and its check, the
 eight scan chains (checked by shift simulation on the placed netlist) and the
 clock tree.
 
-Open: global routing still ends with 196 overflow under the supply straps over
-the west SRAM banks, so no run has reached detailed routing, and there is no
-GDS and no whole sign-off run. Hold in `func` at the fast corner is -0.010 ns
-after the clock tree. Every check that needs a routed block is a row of
-`signoff/pending`, with the project's own checks on the final netlist.
+Route-3 reached GDS and a whole sign-off run (runs/route_3.rst): global
+routing without overflow, detailed routing with no violation, and lock,
+design, bench, coverage, mutants, placement, grid, crossings, parasitics,
+equivalence, corners, macros, exceptions, constraints, gate simulation, SDC,
+power, routing, IR drop, RTL and LVS met. Open, each a row of
+`signoff/pending` with its figure: setup (-0.754 ns) and hold (-0.196 ns) at
+sign-off, antennas (35 nets), slew at 25 SRAM data inputs and 123 unbuffered
+ports, clock slew on 2 pins at the typical corner, the DRC result, 23
+registers moved out of their slices, and the run record. The timing ECO on
+the routed block (`flow/eco.tcl`) exists as a stage but has not been judged
+by sign-off. Route-3 started from the clock tree of an earlier placement, so
+`make signoff` from a clean checkout has not been run end to end.
 
 RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
 the list in `design.json`), with a die of 1,229.28 x 1,843.92 um and a core of
