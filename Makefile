@@ -21,6 +21,8 @@ cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_repor
 grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
 final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
+eco_inputs := $(STAMPS)/final flow/eco.tcl
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before included, differs from what its own stamp recorded.
@@ -34,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final signoff do-synth do-floorplan do-place do-cts do-grt do-route do-final
+.PHONY: synth floorplan place cts grt route final eco signoff do-synth do-floorplan do-place do-cts do-grt do-route do-final do-eco
 
 synth:
 	$(call stage,synth,$(synth_inputs))
@@ -56,6 +58,9 @@ route: grt
 
 final: route
 	$(call stage,final,$(final_inputs))
+
+eco: final
+	$(call stage,eco,$(eco_inputs))
 
 do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -107,7 +112,16 @@ do-final:
 		ALC_CHECK_DB=6_final.odb OUT=$(CURDIR)/$(REPORTS)/final_check
 	grep -q "^CHECK DONE" $(LOGS)/6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/6_check.log
-	ODB=$(RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl
+
+# Timing ECO on the routed block (flow/eco.tcl), written as the final
+# database of the flow variant eco, with its own report and GDS.
+do-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ALC_ECO_SOURCE=$(CURDIR)/$(RESULTS)
+	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco/6_eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
@@ -115,15 +129,17 @@ do-final:
 SIGNOFF_OUT ?= build/signoff/alc
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
 	@failed=""; \
-	signoff run signoff/alc.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	python3 signoff/checks/four_state.py --netlist $(RESULTS)/6_final.v --out build/checks/four_state_final \
+	signoff run signoff/alc.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	python3 signoff/checks/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out build/checks/four_state_final \
 		|| failed="$$failed four_state_final"; \
 	python3 signoff/checks/four_state.py --out build/checks/four_state_rtl || failed="$$failed four_state_rtl"; \
-	python3 signoff/checks/scan_shift.py --netlist $(RESULTS)/6_final.v --top alc \
+	python3 signoff/checks/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --top alc \
 		--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/scan_shift || failed="$$failed scan_shift"; \
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR) --checks final_check || failed="$$failed check_floorplan"; \
+	ODB=$(ECO_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
+		|| failed="$$failed slices_routed"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

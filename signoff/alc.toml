@@ -1,10 +1,15 @@
 include = "signoff/alc.limits.toml"
 design = "design.json"
 
+# the flow's results folder; -D results=... judges another variant, such as
+# the routed block after the timing ECO
+[vars]
+results = "build/flow/results/ihp-sg13g2/alc/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/alc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/alc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/alc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
