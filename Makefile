@@ -113,13 +113,15 @@ do-final:
 	grep -q "^CHECK DONE" $(LOGS)/6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/6_check.log
 
-# Timing ECO on the routed block (flow/eco.tcl), written as the final
-# database of the flow variant eco, with its own report and GDS.
+# Timing ECO on the routed block (flow/eco.tcl) with sign-off's extraction of
+# it, written as the final database of the flow variant eco, with its own
+# report and GDS.
 do-eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	signoff run signoff/alc.toml --only parasitics --out $(FLOW_DIR)/eco_parasitics
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ALC_ECO_SOURCE=$(CURDIR)/$(RESULTS)
+		ALC_ECO_SOURCE=$(CURDIR)/$(RESULTS) ALC_ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/eco_parasitics/parasitics
 	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco/6_eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -1,6 +1,6 @@
 # Timing ECO on the routed block, a scripted stage after the final database.
-# Reads 6_final.odb with both corners' views and the extracted parasitics of
-# the final stage, repairs setup and then hold with the flow's margins,
+# Reads 6_final.odb with both corners' views and the extracted parasitics
+# (sign-off's, when given), repairs slew and fanout, setup and then hold with the flow's margins,
 # legalizes only the new and resized cells, reroutes the nets that they touch
 # and writes 6_1_fill.odb for the ECO variant, whose report and GDS the
 # Makefile then makes. Inputs: ALC_ECO_SOURCE (results folder of the routed
@@ -13,8 +13,16 @@ read_sdc $source/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+# Sign-off's own extraction when ALC_ECO_SPEF_DIR names its parasitics
+# folder (one SPEF a corner, with its via resistances), else the flow's.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source/6_final.spef
+  set spef $source/6_final.spef
+  if {[info exists ::env(ALC_ECO_SPEF_DIR)] && $::env(ALC_ECO_SPEF_DIR) ne ""} {
+    set spef [glob $::env(ALC_ECO_SPEF_DIR)/${corner}_*.spef]
+    if {[llength $spef] != 1} { utl::error FLW 971 "no single $corner SPEF in $::env(ALC_ECO_SPEF_DIR)" }
+  }
+  utl::info FLW 972 "corner $corner parasitics from $spef"
+  read_spef -corner $corner $spef
 }
 set block [ord::get_db_block]
 
@@ -33,6 +41,7 @@ slacks before
 remove_fillers
 set before [state]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # only new and resized cells move
