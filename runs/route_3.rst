@@ -89,8 +89,9 @@ Registers inside their slices          1,089 of 1,112
 Sign-off (``signoff run signoff/alc.toml``, whole run on route-3's GDS, both
 modes, every corner): lock, design, size, bench, coverage, mutants,
 placement, grid, crossings, parasitics, equiv, corners, macros, exceptions,
-constrained, gatesim, sdc, power, routing, ir, rtl and lvs had every item
-met; those that the run marked FAIL failed only because a pending row no
+constrained, gatesim, sdc, power, routing, ir, rtl, lvs and drc had every
+item met (drc in 1,541 s, with the SRAMs as the kit's black boxes and
+density not checked, as the run notes); those that the run marked FAIL failed only because a pending row no
 longer had a miss under it. Misses:
 antenna (35 nets), electrical (slew at 25 SRAM data inputs, 0.763 ns against
 0.595 ns; 123 ports without a port buffer), slack (above), clocks (clock slew
@@ -104,3 +105,20 @@ The SRAM clock pins arrive after their read registers, against the plan's
 early SRAM clock, and the hold misses at the SRAM data inputs follow from it.
 The tree needs the SRAM clock pins earlier (or their read registers later)
 before the next full run.
+
+ECO-1
+-----
+
+``flow/eco.tcl`` on route-3's final database, with the flow's own extraction
+(``6_final.spef``) for both corners: 8 setup endpoints and 135 hold
+endpoints repaired, 136 cells added, 764 nets rerouted, detailed routing
+back to 0 violations. The flow's report then read +0.058 ns setup and
++0.006 ns hold. The whole sign-off run on its GDS (``-D results=`` the ECO
+variant) read setup -0.389 ns in func at the slow corner (7 endpoints,
+``u_bin_update.acc_q[49]`` to ``step_round_q[1]``) and hold -0.022 ns at the
+fast corner (24 endpoints, SRAM data inputs), with slow and typical hold
+met; antennas 36 nets, the SRAM input slew and 116 unbuffered ports as
+before. The flow's extraction reads the via resistances of the technology
+LEF, and sign-off's sets its own, so the ECO now reads sign-off's SPEF of
+the routed block instead: with it, the ECO's starting slack (-0.754 ns
+setup, -0.196 ns hold) equals sign-off's.
