@@ -45,7 +45,13 @@ project, under ``signoff/checks/``. The four-state check simulates the RTL and
 a netlist in Icarus from an all-unknown state and fails if ``cfg_ack``,
 ``tap_valid``, ``tap_last`` or ``scan_out`` is unknown after a reset. The scan
 check traces every chain of a stitched netlist and shifts a pattern through
-it. Their coverage and limits are given in ``signoff/checks/README.rst``.
+it. Their coverage and limits are given in the checks' own README.
+
+On the final netlist of route-3 both pass: the four-state check with ten
+acknowledged transfers and no unknown control output after either reset, the
+scan check through all eight chains (chain 7, on ``clk_cfg``, 78 flops; the
+others 735 to 738). The flow's slice check, run on route-3's final database,
+finds 23 of 1,112 registers outside their slices, and is listed as a miss.
 
 Surviving mutants
 -----------------
