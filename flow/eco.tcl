@@ -74,6 +74,16 @@ utl::info FLW 970 "ECO: [expr {[dict size $after] - [dict size $before]}] cells 
 global_route -end_incremental
 slacks "after repair, before routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Rerouted nets can break antenna rules again, and the fillers are out of
+# the way here: diodes and another detailed route, up to three rounds.
+set rounds 0
+while {$rounds < 3 && [check_antennas]} {
+  repair_antennas
+  check_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+utl::info FLW 973 "ECO: $rounds rounds of antenna repair"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
