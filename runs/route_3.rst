@@ -122,3 +122,30 @@ before. The flow's extraction reads the via resistances of the technology
 LEF, and sign-off's sets its own, so the ECO now reads sign-off's SPEF of
 the routed block instead: with it, the ECO's starting slack (-0.754 ns
 setup, -0.196 ns hold) equals sign-off's.
+
+ECO-2
+-----
+
+``flow/eco.tcl`` again on route-3's final database, now with sign-off's SPEF
+of route-3 for each corner and ``repair_design`` ahead of timing repair. Its
+starting slack equalled sign-off's (-0.754 ns setup, -0.196 ns hold). It
+repaired 16 slew violations (6 buffers, 13 cells sized up) and 181 hold
+endpoints (178 hold buffers): 184 cells added, 404 nets rerouted, detailed
+routing back to 0 violations, 51,181 standard cells (799,182 um2). Whole
+sign-off run on its GDS (``signoff run signoff/alc.toml -D results=`` the
+eco2 variant), items as the run reported them while its DRC was still
+running:
+
+=====================================  ====================================
+Check                                  ECO-2 at sign-off
+=====================================  ====================================
+Setup, func, slow                      -0.0996 ns, 1 endpoint
+                                       (``u_lane1.u_cmul.p_re[1]`` to
+                                       ``u_lane1.add_v_q[34]``)
+Hold, both modes, every corner         met
+Antenna                                43 nets
+SRAM data-input slew, slow             20 pins, worst 0.769 ns (0.595)
+Unbuffered ports                       115
+Clock slew, typical                    2 pins, 245.97 ps (150)
+Every other check before DRC           met
+=====================================  ====================================
