@@ -25,6 +25,8 @@ route-1    global route, failed     +0.021     0      -0.010       196 (5)      
 route-2    global route, failed     as route-1        as route-1   196 (5)          not run
 place-3    placement (6)            -0.029     -0.03  not run      not run          not run   not kept not kept
 route-3    GDS, sign-off run (7)    -0.754     -10.2  -0.196       0                0 (8)     796,188  50,997
+eco-1      ECO, sign-off run (9)    -0.389     -0.91  -0.022       0                0 (8)     798,427  51,133
+eco-2      ECO, sign-off run (9)    -0.0996    -0.10  met          0                met       799,182  51,181
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -35,7 +37,8 @@ checkout of commit deb2b4a, with the final slice map and scan chains, timed in
 func mode with placement parasitics and ideal clocks. Its worst path runs
 through the lane datapath. (7) From route-1's clock-tree database; WNS, TNS
 and hold from the whole sign-off run on its GDS. (8) The detailed router's
-count; sign-off's DRC result is in ``route_3.rst``.
+count; sign-off's DRC result is in ``route_3.rst``. (9) ``flow/eco.tcl`` on
+route-3's final database, judged by a whole sign-off run on its GDS.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:

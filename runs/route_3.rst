@@ -133,8 +133,9 @@ repaired 16 slew violations (6 buffers, 13 cells sized up) and 181 hold
 endpoints (178 hold buffers): 184 cells added, 404 nets rerouted, detailed
 routing back to 0 violations, 51,181 standard cells (799,182 um2). Whole
 sign-off run on its GDS (``signoff run signoff/alc.toml -D results=`` the
-eco2 variant), items as the run reported them while its DRC was still
-running:
+eco2 variant), verdict SIGNOFF OPEN: 25 checks passed, DRC among them in
+1,432 s, and antenna, slack, clocks, electrical and record open on their
+pending rows:
 
 =====================================  ====================================
 Check                                  ECO-2 at sign-off
@@ -147,5 +148,5 @@ Antenna                                43 nets
 SRAM data-input slew, slow             20 pins, worst 0.769 ns (0.595)
 Unbuffered ports                       115
 Clock slew, typical                    2 pins, 245.97 ps (150)
-Every other check before DRC           met
+Every other check, DRC and LVS too     met
 =====================================  ====================================

@@ -12,8 +12,9 @@ macros.
 
 ![Layout of alc](runs/alc_layout.png)
 
-The picture shows the routed layout of run route-3 (metals and supply
-straps), drawn from its GDS by `flow/layout_image.py`.
+The picture shows the routed layout after the timing ECO (run eco-3 on
+route-3; metals and supply straps), drawn from its GDS by
+`flow/layout_image.py`.
 
 The block is **not signed off**. The open items are listed in
 `signoff/pending` and under Status below.
