@@ -27,6 +27,7 @@ place-3    placement (6)            -0.029     -0.03  not run      not run      
 route-3    GDS, sign-off run (7)    -0.754     -10.2  -0.196       0                0 (8)     796,188  50,997
 eco-1      ECO, sign-off run (9)    -0.389     -0.91  -0.022       0                0 (8)     798,427  51,133
 eco-2      ECO, sign-off run (9)    -0.0996    -0.10  met          0                met       799,182  51,181
+eco-3      ECO, sign-off run (9)    -0.1002    -0.10  met          0                (10)      799,519  51,243
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -38,7 +39,8 @@ func mode with placement parasitics and ideal clocks. Its worst path runs
 through the lane datapath. (7) From route-1's clock-tree database; WNS, TNS
 and hold from the whole sign-off run on its GDS. (8) The detailed router's
 count; sign-off's DRC result is in ``route_3.rst``. (9) ``flow/eco.tcl`` on
-route-3's final database, judged by a whole sign-off run on its GDS.
+route-3's final database, judged by a whole sign-off run on its GDS. (10) See
+``route_3.rst``.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:

@@ -150,3 +150,23 @@ Unbuffered ports                       115
 Clock slew, typical                    2 pins, 245.97 ps (150)
 Every other check, DRC and LVS too     met
 =====================================  ====================================
+
+ECO-3
+-----
+
+The ECO stage as committed: ECO-2's repairs (the same 184 cells and 404
+rerouted nets, since the run repeats at a fixed thread count), then, with the
+fillers still out, antenna repair and another detailed route until
+``check_antennas`` is clean: one round turned 43 antenna nets into 0 (568
+diodes in all), and detailed routing ended with 0 violations. 51,243
+standard cells (799,519 um2). The flow's report read +0.147 ns setup and
++0.026 ns hold.
+
+Whole sign-off run on its GDS (``-D results=`` the eco3 variant): antenna
+met; setup -0.1002 ns in func at the slow corner on 1 endpoint
+(``u_lane1.u_cmul.p_re[1]`` to ``u_lane1.add_v_q[34]``); hold met at every
+corner in both modes; SRAM data-input slew on 20 pins (0.7685 ns against
+0.5952 ns); 115 unbuffered ports; clock slew 245.27 ps against 150 ps on 2
+pins at the typical corner. On its final netlist the four-state and scan
+shift checks pass, and the slice check finds the same 23 registers outside
+their slices.

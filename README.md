@@ -28,9 +28,9 @@ The block is **not signed off**. The open items are listed in
 | Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | routed, sign-off: -0.0996 ns in `func` (1 endpoint) after the ECO; -0.754 ns before it | ECO-2 and route-3 sign-off runs, see runs/ |
-| Hold | met at every corner | routed, sign-off: met at every corner after the ECO; -0.196 ns before it | ECO-2 and route-3 sign-off runs |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off DRC met; antennas: 35 nets (route-3), 43 after the ECO | route-3, ECO-2 |
+| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | routed, sign-off: -0.1002 ns in `func` (1 endpoint) after the ECO; -0.754 ns before it | eco-3 and route-3 sign-off runs, see runs/ |
+| Hold | met at every corner | routed, sign-off: met at every corner after the ECO; -0.196 ns before it | eco-3 and route-3 sign-off runs |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off DRC met (route-3, eco-2); antennas met after the ECO (eco-3), 35 nets before it | route-3, eco-2, eco-3 |
 | Scan and resets | chains shift, no unknown control output after reset | 8 chains shift through; four-state check passes | own checks on route-3's final netlist |
 | Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
 | Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
@@ -51,13 +51,13 @@ Route-3 reached GDS and a whole sign-off run (runs/route_3.rst): global
 routing without overflow, detailed routing with no violation, and lock,
 design, bench, coverage, mutants, placement, grid, crossings, parasitics,
 equivalence, corners, macros, exceptions, constraints, gate simulation, SDC,
-power, routing, IR drop, RTL, LVS and DRC met. The timing ECO on the routed
-block (`flow/eco.tcl`, ECO-2, on sign-off's extraction) brought setup from
--0.754 to -0.0996 ns and met hold at every corner. Open, each a row of
-`signoff/pending` with its figure: setup on 1 endpoint, antennas (43 nets),
-slew at 20 SRAM data inputs and 115 unbuffered ports, clock slew on 2 pins
-at the typical corner, 23 registers moved out of their slices, and the run
-record. Route-3 started from the clock tree of an earlier placement, so
+power, routing, IR drop, RTL, LVS and DRC met. The ECO on the routed
+block (`flow/eco.tcl`, run eco-3, on sign-off's extraction) brought setup
+from -0.754 to -0.1002 ns, met hold at every corner and repaired every
+antenna. Open, each a row of `signoff/pending` with its figure: setup on 1
+endpoint, slew at 20 SRAM data inputs and 115 unbuffered ports, clock slew
+on 2 pins at the typical corner, 23 registers moved out of their slices, and
+the run record. Route-3 started from the clock tree of an earlier placement, so
 `make signoff` from a clean checkout has not been run end to end.
 
 RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
