@@ -163,10 +163,15 @@ standard cells (799,519 um2). The flow's report read +0.147 ns setup and
 +0.026 ns hold.
 
 Whole sign-off run on its GDS (``-D results=`` the eco3 variant): antenna
-met; setup -0.1002 ns in func at the slow corner on 1 endpoint
+met; DRC met (1,441 s); LVS met; setup -0.1002 ns in func at the slow corner on 1 endpoint
 (``u_lane1.u_cmul.p_re[1]`` to ``u_lane1.add_v_q[34]``); hold met at every
 corner in both modes; SRAM data-input slew on 20 pins (0.7685 ns against
 0.5952 ns); 115 unbuffered ports; clock slew 245.27 ps against 150 ps on 2
 pins at the typical corner. On its final netlist the four-state and scan
 shift checks pass, and the slice check finds the same 23 registers outside
 their slices.
+
+The run's verdict was SIGNOFF FAIL only because the antenna pending row
+still stood while nothing failed under it; that row is removed, so the
+remaining misses are the open rows of the pending list. Its summary is in
+``signoff_eco3.txt``.

@@ -30,7 +30,7 @@ The block is **not signed off**. The open items are listed in
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
 | clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | routed, sign-off: -0.1002 ns in `func` (1 endpoint) after the ECO; -0.754 ns before it | eco-3 and route-3 sign-off runs, see runs/ |
 | Hold | met at every corner | routed, sign-off: met at every corner after the ECO; -0.196 ns before it | eco-3 and route-3 sign-off runs |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off DRC met (route-3, eco-2); antennas met after the ECO (eco-3), 35 nets before it | route-3, eco-2, eco-3 |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off DRC met (route-3, eco-2, eco-3); antennas met after the ECO (eco-3), 35 nets before it | route-3, eco-2, eco-3 |
 | Scan and resets | chains shift, no unknown control output after reset | 8 chains shift through; four-state check passes | own checks on route-3's final netlist |
 | Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
 | Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
