@@ -17,11 +17,12 @@ floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_re
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/macro_ties.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
 	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
-cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_report.tcl
+cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_tree_edits.tcl flow/port_buffers.tcl \
+	flow/clock_report.tcl
 grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
 final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
-eco_inputs := $(STAMPS)/final flow/eco.tcl
+eco_inputs := $(STAMPS)/final flow/eco.tcl flow/port_buffers.tcl
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco
 
 # A stage runs again only when the content of its inputs, the stamp of the
@@ -128,12 +129,14 @@ do-eco:
 # Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
 # the end if any of them failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/alc
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco
 	@failed=""; \
-	signoff run signoff/alc.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/alc.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	python3 signoff/checks/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out build/checks/four_state_final \
 		|| failed="$$failed four_state_final"; \
 	python3 signoff/checks/four_state.py --out build/checks/four_state_rtl || failed="$$failed four_state_rtl"; \

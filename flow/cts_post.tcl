@@ -50,10 +50,28 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# SRAM clocks early, far registers off upper clock nets, a buffer at each
+# port that has lost its own (flow/clock_tree_edits.tcl, flow/port_buffers.tcl)
+source $::env(ALC_FLOW_DIR)/clock_tree_edits.tcl
+source $::env(ALC_FLOW_DIR)/port_buffers.tcl
+alc_advance_sram_clocks 0.5
+alc_isolate_tapped_sinks 200
+alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Slew and capacitance with a margin of 20%: the kit's SRAM pins allow
+# 0.5952 ns, and routed wires came out longer than the placement estimate
+# (route-3: 20 SRAM data inputs over the limit at sign-off).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
 # setup first, then hold at both corners
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# timing repair can take a port buffer out again
+alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,6 +1,6 @@
 # Timing ECO on the routed block, a scripted stage after the final database.
 # Reads 6_final.odb with both corners' views and the extracted parasitics
-# (sign-off's, when given), repairs slew and fanout, setup and then hold with the flow's margins,
+# (sign-off's, when given), buffers bare ports, repairs slew and fanout, setup and then hold with the flow's margins,
 # legalizes only the new and resized cells, reroutes the nets that they touch
 # and writes 6_1_fill.odb for the ECO variant, whose report and GDS the
 # Makefile then makes. Inputs: ALC_ECO_SOURCE (results folder of the routed
@@ -41,7 +41,13 @@ slacks before
 remove_fillers
 set before [state]
 global_route -start_incremental
-repair_design
+# a buffer at each port that has none (flow/port_buffers.tcl)
+source $::env(ALC_FLOW_DIR)/port_buffers.tcl
+alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
+# Slew and capacitance with a margin of 20%: rerouted nets come out longer
+# than the estimate of the new ones (eco-3: 20 SRAM data inputs over the
+# kit's 0.5952 ns at sign-off after a plain repair_design).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # only new and resized cells move

@@ -1,4 +1,5 @@
 unset_dont_touch [get_nets $::held_nets]
+unset_dont_touch [get_cells $::port_buffers]
 
 # every slice becomes a region that keeps its registers through legalization
 set block [ord::get_db_block]

@@ -5,6 +5,7 @@
 # with a margin of 30% on the ratio.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
+foreach inst $::alc_slice_locked { $inst setPlacementStatus PLACED }
 
 # The kit's SRAM abstracts come back before the global-routing stage writes
 # its database (the stage routed on the variants of flow/sram_grt_lef.py),

@@ -53,11 +53,21 @@ utl::info FLW 962 "$swapped SRAMs on global-routing abstracts"
 # once diodes stood beside it (DPL-0017 on u_lane0.rd_b0_q[9], route-3). The
 # registers keep their places; the slice check after routing tells whether a
 # later legalization moved one out of its slice.
+# Antenna repair in flow/global_route_post.tcl legalizes its diodes; the
+# slice registers are locked through it, so that the other cells make room
+# (route-3 without the lock: 23 registers moved out of their slices).
 set block [ord::get_db_block]
 set dissolved 0
+set ::alc_slice_locked {}
 foreach group [$block getGroups] {
   if {![string match slice_* [$group getName]]} continue
-  foreach inst [$group getInsts] { $group removeInst $inst }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::alc_slice_locked $inst
+    }
+  }
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
@@ -65,4 +75,4 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dissolved
 }
-utl::info FLW 968 "$dissolved slice regions dissolved ahead of global routing"
+utl::info FLW 968 "$dissolved slice regions dissolved ahead of global routing, [llength $::alc_slice_locked] registers locked"
