@@ -134,7 +134,12 @@ SIGNOFF_OUT ?= build/signoff/alc
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-checks
+
+# the same on the flow folder as it stands, each stage redone only when its
+# inputs changed
+.PHONY: signoff-checks
+signoff-checks: eco
 	@failed=""; \
 	signoff run signoff/alc.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	python3 signoff/checks/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out build/checks/four_state_final \

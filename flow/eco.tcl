@@ -24,6 +24,12 @@ foreach corner $::env(CORNERS) {
   utl::info FLW 972 "corner $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
+# A net that repair resizes a cell on, swaps pins on or buffers loses its
+# extracted parasitics. With no source of estimates it then falls back to the
+# wire-load model, which has no wire here (EST-0027): route-4's ECO read setup
+# +0.055 ns after repair on a path that sign-off then put at -0.441 ns. With
+# placement as the source such nets are estimated again from their pins.
+est::set_parasitics_src placement
 set block [ord::get_db_block]
 
 proc state {} {
@@ -48,6 +54,42 @@ alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
 # than the estimate of the new ones (eco-3: 20 SRAM data inputs over the
 # kit's 0.5952 ns at sign-off after a plain repair_design).
 repair_design -slew_margin 20 -cap_margin 20
+# repair_design judges a net by its own wire model, which put route-4's
+# 203 um net from a sg13g2_buf_1 to u_ref_bank1 B_ADDR[0] at 0.408 ns where
+# the extraction gives 0.656 ns against the kit's 0.5952 ns. An SRAM input
+# over 85% of that limit on the extracted net gets a sg13g2_buf_4 at its
+# driver, which then drives the long wire.
+proc alc_fix_macro_input_slew {limit} {
+  set block [ord::get_db_block]
+  set fixed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.85 * $limit} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found x y
+      set name "slew_buffer_[$inst getName]_[string map {[ _ ] _} [[$iterm getMTerm] getName]]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      $iterm connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 974 [format "%s/%s: slew %.3f ns, buffered at its driver" [$inst getName] [[$iterm getMTerm] getName] $slew]
+      incr fixed
+    }
+  }
+  utl::info FLW 975 "$fixed SRAM inputs buffered for slew"
+}
+alc_fix_macro_input_slew 0.5952
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # only new and resized cells move
