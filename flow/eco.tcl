@@ -90,7 +90,10 @@ proc alc_fix_macro_input_slew {limit} {
   utl::info FLW 975 "$fixed SRAM inputs buffered for slew"
 }
 alc_fix_macro_input_slew 0.5952
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+# Setup margin of 0.15 ns: the nets that repair changes are only estimated
+# until they are routed, and clean-2's ECO, repaired to +0.054 ns with the
+# flow's 0.05 ns, read -0.019 ns at sign-off on one lane 1 adder path.
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # only new and resized cells move
 foreach inst [$block getInsts] {
