@@ -23,7 +23,11 @@ grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/globa
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
 final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
 eco_inputs := $(STAMPS)/final flow/eco.tcl flow/port_buffers.tcl
+eco2_inputs := $(STAMPS)/eco flow/eco.tcl flow/port_buffers.tcl
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco
+ECO2_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco2
+# the block that sign-off judges
+SIGNED_RESULTS := $(ECO2_RESULTS)
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before included, differs from what its own stamp recorded.
@@ -37,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final eco signoff do-synth do-floorplan do-place do-cts do-grt do-route do-final do-eco
+.PHONY: synth floorplan place cts grt route final eco eco2 signoff do-synth do-floorplan do-place do-cts do-grt do-route do-final do-eco do-eco2
 
 synth:
 	$(call stage,synth,$(synth_inputs))
@@ -62,6 +66,9 @@ final: route
 
 eco: final
 	$(call stage,eco,$(eco_inputs))
+
+eco2: eco
+	$(call stage,eco2,$(eco2_inputs))
 
 do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -126,6 +133,22 @@ do-eco:
 	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco/6_eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# A second round of the same ECO on the first one's result, with sign-off's
+# extraction of it: the first round's changed nets are only estimated until
+# they are routed (clean-3: -0.006 ns on 1 endpoint at sign-off after repair
+# to +0.157 ns). Its source folder holds the first round's database and SDC
+# under the names that flow/eco.tcl reads.
+do-eco2:
+	mkdir -p $(ECO2_RESULTS) $(FLOW_DIR)/eco2_source
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_RESULTS)/clock_period.txt $(ECO2_RESULTS)/
+	ln -sfn $(CURDIR)/$(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/eco2_source/6_final.odb
+	ln -sfn $(CURDIR)/$(ECO_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/eco2_source/6_final.sdc
+	signoff run signoff/alc.toml --only parasitics -D results=$(ECO_RESULTS) --out $(FLOW_DIR)/eco2_parasitics
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ALC_ECO_SOURCE=$(CURDIR)/$(FLOW_DIR)/eco2_source ALC_ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/eco2_parasitics/parasitics
+	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco2/6_eco.log
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
 # Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
 # the end if any of them failed.
@@ -139,16 +162,16 @@ signoff:
 # the same on the flow folder as it stands, each stage redone only when its
 # inputs changed
 .PHONY: signoff-checks
-signoff-checks: eco
+signoff-checks: eco2
 	@failed=""; \
-	signoff run signoff/alc.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	python3 signoff/checks/four_state.py --netlist $(ECO_RESULTS)/6_final.v --out build/checks/four_state_final \
+	signoff run signoff/alc.toml -D results=$(SIGNED_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	python3 signoff/checks/four_state.py --netlist $(SIGNED_RESULTS)/6_final.v --out build/checks/four_state_final \
 		|| failed="$$failed four_state_final"; \
 	python3 signoff/checks/four_state.py --out build/checks/four_state_rtl || failed="$$failed four_state_rtl"; \
-	python3 signoff/checks/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --top alc \
+	python3 signoff/checks/scan_shift.py --netlist $(SIGNED_RESULTS)/6_final.v --top alc \
 		--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/scan_shift || failed="$$failed scan_shift"; \
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR) --checks final_check || failed="$$failed check_floorplan"; \
-	ODB=$(ECO_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
+	ODB=$(SIGNED_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
 		|| failed="$$failed slices_routed"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

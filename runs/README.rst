@@ -28,6 +28,11 @@ route-3    GDS, sign-off run (7)    -0.754     -10.2  -0.196       0            
 eco-1      ECO, sign-off run (9)    -0.389     -0.91  -0.022       0                0 (8)     798,427  51,133
 eco-2      ECO, sign-off run (9)    -0.0996    -0.10  met          0                met       799,182  51,181
 eco-3      ECO, sign-off run (9)    -0.1002    -0.10  met          0                (10)      799,519  51,243
+clean-1    clean make signoff (11)  -0.391     -1.02  +0.019       0                met       804,792  51,378
+route-4    ECO, partial runs (12)   met        0      not run      0                0 (8)     not kept not kept
+clean-2    clean make signoff (11)  -0.0558    -0.10  +0.020       0                met       802,850  not kept
+clean-2b   ECO again, sign-off      -0.0188    -0.02  +0.021       0                met       802,986  51,664
+CLEAN3_ROW
 =========  =======================  =========  =====  ===========  ===============  ========  =======  ======
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -40,7 +45,11 @@ through the lane datapath. (7) From route-1's clock-tree database; WNS, TNS
 and hold from the whole sign-off run on its GDS. (8) The detailed router's
 count; sign-off's DRC result is in ``route_3.rst``. (9) ``flow/eco.tcl`` on
 route-3's final database, judged by a whole sign-off run on its GDS. (10) See
-``route_3.rst``.
+``route_3.rst``. (11) ``make signoff`` from a clean
+checkout, through the ECO stage and a whole sign-off run; figures from that
+run, area and cells from its report (``clean_runs.rst``). (12) The stages
+from the clock tree on, on clean-1's placement, with two ECO trials judged by
+sign-off's electrical, slack, clocks and antenna checks alone.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -57,4 +66,5 @@ north band    35.3%    35.3%    38.7%
 
 Route-3 is the first run to reach GDS and a whole sign-off run. Records: ``place_1.rst``, ``place_2.rst``, ``cts_1.rst``,
 ``grt_1.rst`` (grt-1 and grt-2), ``grt_3.rst``, ``grt_4.rst`` (grt-4 and
-grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``.
+grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``,
+``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3).

@@ -1,5 +1,10 @@
-Clean-1 and route-4: make signoff from a clean checkout, and the tree edits
-==========================================================================
+Clean runs: make signoff from a clean checkout
+==============================================
+
+Each clean run is ``make signoff NUM_CORES=8`` in a fresh clone of the
+repository with an empty build folder, with no lock folder beside it, so that
+sign-off's lock check had nothing to compare (N/A). Sign-off ran on the ECO's
+GDS in both modes at every corner.
 
 Clean-1
 -------
@@ -111,5 +116,54 @@ Clock after routing (slow)         registers 2.611 ns mean, spread 0.385 ns;
 Slice check after routing          1,112 of 1,112 inside
 =================================  ==========================================
 
-The changes then went into a second clean run, clean-2, whose figures are
-in the run table.
+Clean-2
+-------
+
+``make signoff`` on a clean checkout of commit f005127 (the changes above),
+87 minutes. The stages from synthesis to the final database gave:
+
+=================================  ==========================================
+Stage                              Figure
+=================================  ==========================================
+Placement                          625 port buffers held, ``remove_buffers``
+                                   removed 0
+After the tree (flow, slow)        setup +0.051 ns, hold +0.036 ns, 782 hold
+                                   buffers; 33 delay buffers taken off the
+                                   SRAM branches, 44 registers given a
+                                   buffer of their own, 0 bare ports
+Global route                       0 overflow
+Detailed route                     0 violations in 19.5 minutes, 30 antenna
+                                   nets
+ECO (sign-off's SPEF)              setup -0.592 ns and hold -0.073 ns before
+Clock after routing (slow)         registers 2.630 ns mean, spread 0.495 ns;
+                                   SRAM clock pins 0.28 to 0.58 ns before
+                                   their read registers
+=================================  ==========================================
+
+Its sign-off run: antenna, clocks, port buffers, DRC (1,421 s) and LVS met;
+setup -0.055765 ns on 3 endpoints (u_lane1.u_cmul.p_re[2] to
+u_lane1.add_v_q[32]), 2 SRAM inputs over the slew limit
+(u_ref_bank0 B_DIN[20] 0.6866 ns, u_corr_bank1 A_WEN 0.6141 ns); the
+project's checks all passed (four-state, scan shift through 5,236 flops in 8
+chains, floorplan, 1,112 of 1,112 registers in their slices).
+
+Diagnosis: the ECO's repair resized cells and swapped pins on the failing
+path, and each changed net lost its extracted parasitics and fell back to
+the wire-load model, which has no wire here (EST-0027 in its log). Route-4's
+ECO read +0.055 ns after repair on a path that a sign-off run then put at
+-0.441 ns. And ``repair_design`` judges a long net by its own wire model: it
+put a 203 um net from a sg13g2_buf_1 to an SRAM address pin at 0.408 ns where
+the extraction gives 0.656 ns. Commit 62cea87 gave the ECO placement as the
+source of estimates for changed nets (``est::set_parasitics_src``) and a
+sg13g2_buf_4 at the driver of any SRAM input over 85% of its limit on the
+extracted net.
+
+Clean-2b: the ECO stage and sign-off again on clean-2's flow folder at
+commit 62cea87 (``make signoff-checks``: every stage up to the final
+database reported unchanged inputs). The ECO buffered one SRAM input, added
+48 cells and ended repair at +0.054 ns. Sign-off: 27 checks passed, electrical
+met; setup -0.018802 ns on 1 endpoint (u_lane1.u_cmul.p_re[2] to
+u_lane1.add_v_q[32]), hold +0.020561 ns. Commit 3f52576 raised the ECO's setup
+margin from the flow's 0.05 ns to 0.15 ns.
+
+CLEAN3_SECTION
