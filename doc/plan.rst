@@ -113,7 +113,7 @@ and d is the delay held in ``DELAY`` at the start of the iteration.
    C is written to the observation buffer at position bitrev9(k).
 2. Rotation by the delay: with e = (k d) mod 512, D = C W*(e) exactly, and
    A = (sat16(rhe(Dr, 15)), sat16(rhe(Di, 15))).
-3. Error: when |Ar| + |Ai| < THRESHOLD the error is E = 0. Otherwise
+3. Error: when ``|Ar| + |Ai| < THRESHOLD`` the error is E = 0. Otherwise
    E = (TONE_POWER - Ar, -Ai), with ``TONE_POWER`` read as a 16-bit two's
    complement number.
 4. Accumulation: N = (sat24(Mr + Er), sat24(Mi + Ei)), where M is the
@@ -191,14 +191,14 @@ persistent error near full scale.
 Clocks and modes
 ----------------
 
-=========  =========  ====================  ===================================
-Clock      Period     Uncertainty           Domain
-=========  =========  ====================  ===================================
-clk_dsp    7.142 ns   0.2 ns setup, 0.05 ns datapath, memories, register file
+=========  =========  =====================  ===================================
+Clock      Period     Uncertainty            Domain
+=========  =========  =====================  ===================================
+clk_dsp    7.142 ns   0.2 ns setup, 0.05 ns  datapath, memories, register file
                       hold
-clk_cfg    20 ns      0.6 ns setup, 0.05 ns register port shell
+clk_cfg    20 ns      0.6 ns setup, 0.05 ns  register port shell
                       hold
-=========  =========  ====================  ===================================
+=========  =========  =====================  ===================================
 
 The two clocks are asynchronous. The register port crosses between them by a
 four-phase handshake of levels through two-stage synchronizers, with the
@@ -213,14 +213,14 @@ and the fast corner (1.32 V, -40 C, minimum RC) with 5% on-chip variation.
 Memories
 --------
 
-==================  ==================================  =====  ================  ==========================
-Use                 Macro                               Count  Size (um)         Read clock to output, slow
-==================  ==================================  =====  ================  ==========================
-Observation buffer  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.8 x 137.0     5.25 to 5.39 ns
-Reference buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.8 x 137.0     5.25 to 5.39 ns
-Accumulators        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  2      596.5 x 118.8     5.26 to 5.40 ns
-Correction table    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.6 x 118.8     5.13 to 5.26 ns
-==================  ==================================  =====  ================  ==========================
+==================  ===================================  =====  ================  ==========================
+Use                 Macro                                Count  Size (um)         Read clock to output, slow
+==================  ===================================  =====  ================  ==========================
+Observation buffer  ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.8 x 137.0     5.25 to 5.39 ns
+Reference buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.8 x 137.0     5.25 to 5.39 ns
+Accumulators        ``RM_IHPSG13_1P_256x48_c2_bm_bist``   2      596.5 x 118.8     5.26 to 5.40 ns
+Correction table    ``RM_IHPSG13_1P_256x32_c2_bm_bist``   2      416.6 x 118.8     5.13 to 5.26 ns
+==================  ===================================  =====  ================  ==========================
 
 The eight macros take 625,743 um2. Every macro is instantiated through a
 wrapper that ties the bit masks to all ones (a mask bit of 1 enables the write
@@ -322,6 +322,25 @@ stream leaves on the east edge in the north-east region, and the register
 port, scan, clocks and resets enter on the north edge. Cell densities of each
 region at placement are recorded with the placement run.
 
+Clock tree
+----------
+
+``clk_dsp`` is built by the tree builder with leaves of at most 8 sinks and
+the six clock gates (``sg13g2_slgcp_1``) and the 12 SRAM clock pins on its
+macro tree, so the SRAM pins stay on ungated branches. The builder balances
+that tree against the registers with chains of delay buffers, which put the
+SRAM clock pins at or after their read registers. ``flow/clock_tree_edits.tcl``
+then takes delay buffers off the branches that reach only SRAM clock pins
+until each pin arrives about 0.5 ns before the mean of the registers, which
+shortens the SRAM read path and the hold at the SRAM inputs at the cost of
+input setup. It also gives a register that hangs on a long upper-level net a
+leaf buffer of its own, so that its clock slew stays within the limit.
+
+After routing (clean-3, the flow's extraction, slow corner) the ``clk_dsp``
+registers see 2.630 ns of insertion delay with a spread of 0.495 ns, and
+the SRAM clock pins arrive 0.28 to 0.58 ns before their read registers
+(fast corner: 0.16 to 0.28 ns). ``runs/clock_tree.rst`` holds the report.
+
 RTL freeze
 ----------
 
@@ -329,9 +348,10 @@ The RTL is frozen at commit 73cf1b5: the files under ``rtl/`` and the file
 list in ``design.json`` as they stand there. The outline that goes with it is
 the one above, from the 56% starting utilization and the 1.5:1 outline: die
 1,229.28 x 1,843.92 um, core 1,209.12 x 1,821.96 um at (10.08, 11.34). The
-runs up to route-3 (``runs/``) called for no RTL change: their misses lay in
-the floorplan, the power grid, the global router's view of the SRAMs and the
-placement of ties and registers. After the freeze an RTL change needs a
+runs up to clean-3 (``runs/``) called for no RTL change: their misses lay in
+the floorplan, the power grid, the global router's view of the SRAMs, the
+placement of ties and registers, the port buffers, the SRAM branches of the
+clock tree and the parasitics that the ECO saw. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, recorded in ``runs/``.
 
 Bit-sliced placement

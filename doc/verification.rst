@@ -47,11 +47,12 @@ a netlist in Icarus from an all-unknown state and fails if ``cfg_ack``,
 check traces every chain of a stitched netlist and shifts a pattern through
 it. Their coverage and limits are given in the checks' own README.
 
-On the final netlist of route-3 both pass: the four-state check with ten
-acknowledged transfers and no unknown control output after either reset, the
-scan check through all eight chains (chain 7, on ``clk_cfg``, 78 flops; the
-others 735 to 738). The flow's slice check, run on route-3's final database,
-finds 23 of 1,112 registers outside their slices, and is listed as a miss.
+On the final netlist of clean-3 (after its second ECO round) both pass: the
+four-state check on the RTL and on the netlist with no unknown control
+output after either reset, the scan check through all eight chains (5,236
+flops). The flow's slice check finds all 1,112 sliced registers inside their
+slices on clean-3's final database; on route-3 it found 23 outside, and on
+clean-1 12 (``runs/clean_runs.rst``).
 
 Surviving mutants
 -----------------

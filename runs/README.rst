@@ -9,31 +9,31 @@ the run reached the clock tree. Hold is the worse of the two corners. Overflow
 is the global router's total. Area is the standard-cell area without fill,
 and cells the standard-cell count.
 
-=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
-Run        Stage reached            WNS (ns)   TNS    Hold (ns)    Overflow         DRC       Area     Cells
-=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
-place-1    placement                +0.28      0      not kept     not run          not run   not kept 47,910
-place-2    placement, chains        +0.205     0      -0.151 (1)   not run          not run   717,423  47,936
-cts-1      clock tree               +0.066     0      +0.016       not run          not run   777,458  not kept
-grt-1      global route, stopped    as cts-1          as cts-1     10,689 (2)       not run
-grt-2      global route, stopped    as cts-1          as cts-1     6,071 (3)        not run
-grt-3      global route, failed     +0.025 (4) 0      +0.017 (4)   2,361            not run   795,480  50,463
-grt-4      global route, failed     +0.017 (4) 0      +0.030 (4)   639              not run   not kept not kept
-grt-5      global route, failed     as grt-4          as grt-4     579              not run
-grt-6      global route, failed     +0.067     0      +0.022       194              not run   795,816  50,508
-route-1    global route, failed     +0.021     0      -0.010       196 (5)          not run   793,433  50,491
-route-2    global route, failed     as route-1        as route-1   196 (5)          not run
-place-3    placement (6)            -0.029     -0.03  not run      not run          not run   not kept not kept
-route-3    GDS, sign-off run (7)    -0.754     -10.2  -0.196       0                0 (8)     796,188  50,997
-eco-1      ECO, sign-off run (9)    -0.389     -0.91  -0.022       0                0 (8)     798,427  51,133
-eco-2      ECO, sign-off run (9)    -0.0996    -0.10  met          0                met       799,182  51,181
-eco-3      ECO, sign-off run (9)    -0.1002    -0.10  met          0                (10)      799,519  51,243
-clean-1    clean make signoff (11)  -0.391     -1.02  +0.019       0                met       804,792  51,378
-route-4    ECO, partial runs (12)   met        0      not run      0                0 (8)     not kept not kept
-clean-2    clean make signoff (11)  -0.0558    -0.10  +0.020       0                met       802,850  not kept
-clean-2b   ECO again, sign-off      -0.0188    -0.02  +0.021       0                met       802,986  51,664
-CLEAN3_ROW
-=========  =======================  =========  =====  ===========  ===============  ========  =======  ======
+=========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
+Run        Stage reached            WNS (ns)    TNS    Hold (ns)    Overflow         DRC       Area      Cells
+=========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
+place-1    placement                +0.28       0      not kept     not run          not run   not kept  47,910
+place-2    placement, chains        +0.205      0      -0.151 (1)   not run          not run   717,423   47,936
+cts-1      clock tree               +0.066      0      +0.016       not run          not run   777,458   not kept
+grt-1      global route, stopped    as cts-1           as cts-1     10,689 (2)       not run
+grt-2      global route, stopped    as cts-1           as cts-1     6,071 (3)        not run
+grt-3      global route, failed     +0.025 (4)  0      +0.017 (4)   2,361            not run   795,480   50,463
+grt-4      global route, failed     +0.017 (4)  0      +0.030 (4)   639              not run   not kept  not kept
+grt-5      global route, failed     as grt-4           as grt-4     579              not run
+grt-6      global route, failed     +0.067      0      +0.022       194              not run   795,816   50,508
+route-1    global route, failed     +0.021      0      -0.010       196 (5)          not run   793,433   50,491
+route-2    global route, failed     as route-1         as route-1   196 (5)          not run
+place-3    placement (6)            -0.029      -0.03  not run      not run          not run   not kept  not kept
+route-3    GDS, sign-off run (7)    -0.754      -10.2  -0.196       0                0 (8)     796,188   50,997
+eco-1      ECO, sign-off run (9)    -0.389      -0.91  -0.022       0                0 (8)     798,427   51,133
+eco-2      ECO, sign-off run (9)    -0.0996     -0.10  met          0                met       799,182   51,181
+eco-3      ECO, sign-off run (9)    -0.1002     -0.10  met          0                (10)      799,519   51,243
+clean-1    clean make signoff (11)  -0.391      -1.02  +0.019       0                met       804,792   51,378
+route-4    ECO, partial runs (12)   met         0      not run      0                0 (8)     not kept  not kept
+clean-2    clean make signoff (11)  -0.0558     -0.10  +0.020       0                met       802,850   not kept
+clean-2b   ECO again, sign-off      -0.0188     -0.02  +0.021       0                met       802,986   51,664
+clean-3    clean make signoff (13)  +0.0375     0      +0.021       0                met       803,159   51,676
+=========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
 run was stopped. (3) At iteration 10. (4) The flow's own view after the
@@ -49,7 +49,8 @@ route-3's final database, judged by a whole sign-off run on its GDS. (10) See
 checkout, through the ECO stage and a whole sign-off run; figures from that
 run, area and cells from its report (``clean_runs.rst``). (12) The stages
 from the clock tree on, on clean-1's placement, with two ECO trials judged by
-sign-off's electrical, slack, clocks and antenna checks alone.
+sign-off's electrical, slack, clocks and antenna checks alone. (13) As (11),
+with a second ECO round; its whole sign-off run gave SIGNOFF PASS.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -68,3 +69,9 @@ Route-3 is the first run to reach GDS and a whole sign-off run. Records: ``place
 ``grt_1.rst`` (grt-1 and grt-2), ``grt_3.rst``, ``grt_4.rst`` (grt-4 and
 grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``,
 ``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3).
+
+Generated files here: ``signoff.csv`` is written by the sign-off command with
+``--record`` (``make signoff SIGNOFF_FLAGS=--record``), from clean-3's run;
+``alc_layout.png`` by ``flow/layout_image.py`` from clean-3's GDS;
+``signoff_eco3.txt`` and ``signoff_clean3.txt`` are excerpts of those runs'
+output.

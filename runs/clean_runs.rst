@@ -166,4 +166,54 @@ met; setup -0.018802 ns on 1 endpoint (u_lane1.u_cmul.p_re[2] to
 u_lane1.add_v_q[32]), hold +0.020561 ns. Commit 3f52576 raised the ECO's setup
 margin from the flow's 0.05 ns to 0.15 ns.
 
-CLEAN3_SECTION
+Clean-3
+-------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 62cea87, started at 19:54. Its checkout was brought to commit 3f52576
+(the ECO's setup margin of 0.15 ns, a change to ``flow/eco.tcl`` alone) while
+detailed routing ran, so that its ECO stage ran from 3f52576. Synthesis to the
+final database gave the same figures as clean-2, and the same clock report
+to the last digit.
+
+- First ECO round: setup -0.592 ns and hold -0.073 ns before (sign-off's
+  SPEF), one SRAM input buffered for slew, 52 cells added, 166 nets
+  rerouted, repair ended at +0.157 ns, one round of antenna repair. Its
+  sign-off run passed every check up to LVS except setup: -0.006329 ns on 1
+  endpoint (u_lane1.u_cmul.p_re[2] to u_lane1.add_v_q[32]). That run was
+  stopped during its DRC.
+- Commit 8a0ef71 added a second round of the same ECO on the first round's
+  result, with sign-off's extraction of it (``make eco2``), and made it the
+  block that sign-off judges. ``make signoff-checks`` on clean-3's flow
+  folder at 8a0ef71 reported every stage up to the first ECO round
+  unchanged and ran the second round: setup -0.007 ns before, 8 cells
+  added, 23 nets rerouted, repair ended at +0.150 ns, no antenna to repair.
+  The round and the sign-off run took 34 minutes.
+
+Its whole sign-off run (``runs/signoff_clean3.txt``): **SIGNOFF PASS**, 28
+checks passed; not applicable: lock (no lock folder beside that checkout;
+the lock check passes in the project's checkout), frozen, rebuilt, levels,
+faults, and record (``--record`` wrote ``runs/signoff.csv``). The project's
+checks in the same target all passed: four-state on the final netlist and
+the RTL, scan shift through 5,236 flops in 8 chains, the floorplan check,
+and 1,112 of 1,112 registers in their slices.
+
+=================================  ==========================================
+Figure (sign-off run)              Value
+=================================  ==========================================
+Setup, func, slow                  +0.037485 ns
+Hold, worst (fast)                 +0.020643 ns
+Clock latency, skew (clk_dsp)      2.566 ns, 0.468 ns
+Port skew                          0.272 ns
+Clock slew, typical                55.8 ps
+Placed cells, cell area            51,676, 803,159 um2 (64.9% with macros)
+Wire length                        2.46 m
+Power (workload)                   83.4 mW
+IR drop                            0.15%
+DRC                                0 (1,328 s)
+=================================  ==========================================
+
+Because the first ECO round was not judged by a whole run, ``make signoff``
+from a clean checkout of 8a0ef71 in one piece has not been run; the stage
+stamps show that its stages up to the first ECO round have the same inputs
+as clean-3's.

@@ -50,3 +50,55 @@ SRAM rows give the registers that take each read port's data, and after
    clk_cfg    registers                        78    0.196    0.202    0.205    0.009
    clk_cfg    port inputs from mean            35   -0.006   -0.000    0.002    0.008
    clk_cfg    port outputs from mean           33   -0.006   -0.000    0.003    0.009
+
+Clean-3, after routing
+----------------------
+
+The same report on clean-3's final database before the ECO, with the flow's
+extraction (identical in clean-2). The SRAM clock pins now arrive ahead of
+their read registers ("readers" positive), after the tree edits of
+``flow/clock_tree_edits.tcl`` (``clean_runs.rst``).
+
+.. code-block:: text
+
+   corner slow
+   clock      group                          pins   min_ns  mean_ns   max_ns spread_ns
+   clk_dsp    registers                      5158    2.426    2.630    2.921    0.495
+   clk_dsp    port inputs from mean           569    0.040    0.069    0.290    0.251
+   clk_dsp    port outputs from mean           38    0.063    0.078    0.239    0.176
+   clk_dsp    u_acc_bank0.u_macro/A_CLK        48    2.496    2.531    2.573    0.077  pin 2.121, readers +0.374 to +0.452
+   clk_dsp    u_acc_bank1.u_macro/A_CLK        48    2.504    2.536    2.567    0.063  pin 2.121, readers +0.383 to +0.446
+   clk_dsp    u_corr_bank0.u_macro/A_CLK       32    2.517    2.530    2.555    0.039  pin 2.234, readers +0.283 to +0.321
+   clk_dsp    u_corr_bank1.u_macro/A_CLK       32    2.511    2.526    2.552    0.041  pin 2.234, readers +0.277 to +0.318
+   clk_dsp    u_obs_bank0.u_macro/A_CLK        32    2.517    2.529    2.534    0.018  pin 2.084, readers +0.433 to +0.451
+   clk_dsp    u_obs_bank0.u_macro/B_CLK         0    2.177
+   clk_dsp    u_obs_bank1.u_macro/A_CLK        32    2.522    2.534    2.545    0.023  pin 2.128, readers +0.394 to +0.417
+   clk_dsp    u_obs_bank1.u_macro/B_CLK         0    2.128
+   clk_dsp    u_ref_bank0.u_macro/A_CLK        32    2.630    2.651    2.665    0.035  pin 2.084, readers +0.546 to +0.581
+   clk_dsp    u_ref_bank0.u_macro/B_CLK         0    2.084
+   clk_dsp    u_ref_bank1.u_macro/A_CLK        32    2.514    2.653    2.696    0.182  pin 2.182, readers +0.331 to +0.513
+   clk_dsp    u_ref_bank1.u_macro/B_CLK         0    2.182
+   clk_cfg    registers                        78    0.450    0.454    0.461    0.010
+   clk_cfg    port inputs from mean            35   -0.004    0.001    0.006    0.010
+   clk_cfg    port outputs from mean           33   -0.004   -0.002    0.003    0.007
+
+   corner fast
+   clock      group                          pins   min_ns  mean_ns   max_ns spread_ns
+   clk_dsp    registers                      5158    1.132    1.218    1.346    0.214
+   clk_dsp    port inputs from mean           569   -0.031    0.027    0.108    0.139
+   clk_dsp    port outputs from mean           38    0.023    0.033    0.108    0.084
+   clk_dsp    u_acc_bank0.u_macro/A_CLK        48    1.183    1.229    1.269    0.085  pin 0.989, readers +0.194 to +0.280
+   clk_dsp    u_acc_bank1.u_macro/A_CLK        48    1.189    1.232    1.265    0.076  pin 0.989, readers +0.199 to +0.275
+   clk_dsp    u_corr_bank0.u_macro/A_CLK       32    1.220    1.229    1.250    0.030  pin 1.049, readers +0.171 to +0.201
+   clk_dsp    u_corr_bank1.u_macro/A_CLK       32    1.217    1.227    1.240    0.023  pin 1.049, readers +0.167 to +0.191
+   clk_dsp    u_obs_bank0.u_macro/A_CLK        32    1.183    1.189    1.200    0.017  pin 0.979, readers +0.204 to +0.221
+   clk_dsp    u_obs_bank0.u_macro/B_CLK         0    1.004
+   clk_dsp    u_obs_bank1.u_macro/A_CLK        32    1.194    1.200    1.208    0.015  pin 0.995, readers +0.198 to +0.213
+   clk_dsp    u_obs_bank1.u_macro/B_CLK         0    0.995
+   clk_dsp    u_ref_bank0.u_macro/A_CLK        32    1.219    1.228    1.235    0.016  pin 0.980, readers +0.239 to +0.255
+   clk_dsp    u_ref_bank0.u_macro/B_CLK         0    0.980
+   clk_dsp    u_ref_bank1.u_macro/A_CLK        32    1.173    1.238    1.272    0.100  pin 1.017, readers +0.156 to +0.255
+   clk_dsp    u_ref_bank1.u_macro/B_CLK         0    1.017
+   clk_cfg    registers                        78    0.198    0.202    0.207    0.009
+   clk_cfg    port inputs from mean            35   -0.003    0.001    0.005    0.009
+   clk_cfg    port outputs from mean           33   -0.004   -0.001    0.002    0.005

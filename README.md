@@ -7,17 +7,20 @@ and the reference signal of a 512-point periodic multitone, transforms both
 with two radix-2 butterfly lanes, accumulates the per-bin error against a
 tone-power target, aligns the two streams by a cross-correlation peak, and
 sends 64 windowed equalizer taps and a gain word to the signal path's
-equalizer. The block holds about 48,000 placed standard cells (50,500 after the clock tree and repair) and eight SRAM
-macros.
+equalizer. The block holds 51,676 placed standard cells (803,159 um2, from
+47,497 after synthesis) and eight SRAM macros (clean-3's sign-off run).
 
 ![Layout of alc](runs/alc_layout.png)
 
-The picture shows the routed layout after the timing ECO (run eco-3 on
-route-3; metals and supply straps), drawn from its GDS by
+The picture shows the signed-off layout (run clean-3, after its second ECO
+round; metals and supply straps), drawn from its GDS by
 `flow/layout_image.py`.
 
-The block is **not signed off**. The open items are listed in
-`signoff/pending` and under Status below.
+The block is **signed off**: the whole sign-off run of clean-3,
+`signoff run signoff/alc.toml` in both modes at every corner on the GDS that
+`make signoff` builds, ended in SIGNOFF PASS (runs/signoff_clean3.txt), and
+the project's own checks in the same target passed. `signoff/pending` is
+empty. What that run did not cover is listed under Status.
 
 ## Targets and results
 
@@ -28,10 +31,12 @@ The block is **not signed off**. The open items are listed in
 | Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | routed, sign-off: -0.1002 ns in `func` (1 endpoint) after the ECO; -0.754 ns before it | eco-3 and route-3 sign-off runs, see runs/ |
-| Hold | met at every corner | routed, sign-off: met at every corner after the ECO; -0.196 ns before it | eco-3 and route-3 sign-off runs |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off DRC met (route-3, eco-2, eco-3); antennas met after the ECO (eco-3), 35 nets before it | route-3, eco-2, eco-3 |
-| Scan and resets | chains shift, no unknown control output after reset | 8 chains shift through; four-state check passes | own checks on route-3's final netlist |
+| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | +0.0375 ns in `func` at the slow corner, routed and extracted | clean-3 sign-off run, runs/clean_runs.rst |
+| Hold | met at every corner | +0.0206 ns worst (fast corner), both modes | clean-3 sign-off run |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, antennas met, sign-off DRC and LVS met | clean-3 |
+| Clock | clock slew at most 150 ps at typical | 55.8 ps; clk_dsp latency 2.566 ns, skew 0.468 ns; SRAM clock pins 0.28 to 0.58 ns before their read registers (slow, flow's extraction) | clean-3 sign-off run and clock report |
+| IR drop | at most 3% | 0.15% | clean-3 sign-off run |
+| Scan and resets | chains shift, no unknown control output after reset | 8 chains (5,236 flops) shift through; four-state check passes on the RTL and the final netlist | own checks in clean-3's `make signoff-checks` |
 | Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
 | Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
 
@@ -47,25 +52,35 @@ floorplan with its own checks, the bit-sliced placement and its check, the
 eight scan chains (checked by shift simulation on the placed netlist) and the
 clock tree.
 
-Route-3 reached GDS and a whole sign-off run (runs/route_3.rst): global
-routing without overflow, detailed routing with no violation, and lock,
-design, bench, coverage, mutants, placement, grid, crossings, parasitics,
-equivalence, corners, macros, exceptions, constraints, gate simulation, SDC,
-power, routing, IR drop, RTL, LVS and DRC met. The ECO on the routed
-block (`flow/eco.tcl`, run eco-3, on sign-off's extraction) brought setup
-from -0.754 to -0.1002 ns, met hold at every corner and repaired every
-antenna. Open, each a row of `signoff/pending` with its figure: setup on 1
-endpoint, slew at 20 SRAM data inputs and 115 unbuffered ports, clock slew
-on 2 pins at the typical corner, 23 registers moved out of their slices, and
-the run record. Route-3 started from the clock tree of an earlier placement, so
-`make signoff` from a clean checkout has not been run end to end.
+`make signoff` builds the block from a clean flow folder to GDS, runs the
+timing ECO in two rounds on sign-off's own extraction (`flow/eco.tcl`, stages
+`eco` and `eco2`), then the whole sign-off run and the project's checks
+(runs/clean_runs.rst). Clean-1 (commit ca4ed31) ran it end to end in 93
+minutes and left setup, slew, port buffers and slices open; the fixes that
+followed (port buffers kept through placement, SRAM clocks early, registers
+off long upper clock nets, slice registers locked through antenna repair,
+the ECO's estimates for the nets it changes, a second ECO round) closed them.
+
+Clean-3, whose sign-off passed, started from a clean checkout of commit
+62cea87; its first ECO round ran from commit 3f52576 and its second round and
+sign-off run from commit 8a0ef71, on the same flow folder (the stage stamps
+showed the earlier stages' inputs unchanged). `make signoff` in one piece
+from a clean checkout of the final commit has not been run. In clean-3's run
+the lock check was not applicable (no lock folder beside that checkout); it
+passes in the project's own checkout. The record check compares later runs
+with runs/signoff.csv, which that run wrote.
+
+Known weaknesses: setup and hold margins are small (+0.0375 and +0.0206 ns);
+the SRAM clock edit and the far-sink edit find the tree builder's buffers by
+their names (delaybuf_*, clkbuf_*); every register without a reset has a tie
+cell of its own; the cell count is above the plan's estimate of 32,000.
 
 RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
 the list in `design.json`), with a die of 1,229.28 x 1,843.92 um and a core of
 1,209.12 x 1,821.96 um from the 56% starting utilization and the 1.5:1
 outline (Plan, section RTL freeze). After the freeze an RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The run records in `runs/` give the diagnosis of each
-routing attempt and the next step.
+run and the fix that followed.
 
 ## Using the repository
 
@@ -77,6 +92,15 @@ It runs the model's tests, sign-off of the sources (`signoff run
 signoff/alc.toml --only lock,design,bench,coverage,mutants`), the flow
 through placement with its own checks, and the early sign-off of the placed
 design. `make place` builds synthesis, floorplan and placement alone.
+
+`make signoff` rebuilds the block from an empty flow folder through GDS and
+both ECO rounds, runs the whole sign-off (`signoff run signoff/alc.toml` on
+the second ECO round's results) and the project's checks, and fails if any
+of them fails; at `NUM_CORES=8` clean-1 took 93 minutes with one ECO round,
+and clean-3's second round with its sign-off run 34 minutes.
+`make signoff-checks` does the same on the flow folder as it stands, redoing
+only the stages whose inputs changed. `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv.
 
 Tools that the project needs, all installed on the build machine:
 
