@@ -19,11 +19,13 @@ place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl fl
 	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_tree_edits.tcl flow/port_buffers.tcl \
 	flow/clock_report.tcl
-grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py
+grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py \
+	flow/mode_timing.tcl
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
-final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl
+final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl \
+	flow/mode_timing.tcl
 eco_inputs := $(STAMPS)/final flow/eco.tcl flow/port_buffers.tcl
-eco2_inputs := $(STAMPS)/eco flow/eco.tcl flow/port_buffers.tcl
+eco2_inputs := $(STAMPS)/eco flow/eco.tcl flow/port_buffers.tcl flow/mode_timing.tcl
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco
 ECO2_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco2
 # the block that sign-off judges
@@ -78,7 +80,7 @@ do-floorplan:
 		--out $(FLOW_DIR)/floorplan
 	$(ORFS) do-floorplan
 
-# The placed design is checked in a fresh session with the committed SDC. The
+# the placed design is checked in a fresh session with the committed SDC. The
 # stage fails on any FAIL line, on a name in the SDC that matches nothing, and
 # when the check did not run to its end.
 do-place:
@@ -105,13 +107,25 @@ do-cts:
 	$(ORFS) do-cts
 	$(call clock_report,4,4_cts.odb,)
 
+# func-mode slack at one corner a session, on a database and optionally its
+# SPEF, whose path may hold $${corner}
+mode_timing = \
+	for corner in slow fast; do \
+		spef=$(if $(3),$$(ls $(3)) || exit 1,); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$corner \
+			CORNERS=$$corner ALC_REPORT_DB=$(2) ALC_REPORT_SPEF=$$spef \
+			OUT=$(CURDIR)/$(REPORTS)/$(1)_timing_$$corner.txt || exit 1; \
+		head -1 $(REPORTS)/$(1)_timing_$$corner.txt | grep -q "^$$corner setup" || exit 1; \
+	done
+
 do-grt:
 	$(ORFS) do-5_1_grt
+	$(call mode_timing,5,$(CURDIR)/$(RESULTS)/5_1_grt.odb,)
 
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final design is checked as the placed one was, in a fresh session.
+# the final design is checked as the placed one was, in a fresh session.
 do-final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -120,16 +134,18 @@ do-final:
 		ALC_CHECK_DB=6_final.odb OUT=$(CURDIR)/$(REPORTS)/final_check
 	grep -q "^CHECK DONE" $(LOGS)/6_check.log
 	! grep -E "^FAIL|STA-[0-9]+.*not found" $(LOGS)/6_check.log
+	signoff run signoff/alc.toml --only parasitics -D results=$(RESULTS) --out $(FLOW_DIR)/final_parasitics
+	$(call mode_timing,6_flow,$(CURDIR)/$(RESULTS)/6_final.odb,$(CURDIR)/$(RESULTS)/6_final.spef)
+	$(call mode_timing,6,$(CURDIR)/$(RESULTS)/6_final.odb,$(CURDIR)/$(FLOW_DIR)/final_parasitics/parasitics/$${corner}_*.spef)
 
-# Timing ECO on the routed block (flow/eco.tcl) with sign-off's extraction of
+# timing ECO on the routed block (flow/eco.tcl) with sign-off's extraction of
 # it, written as the final database of the flow variant eco, with its own
 # report and GDS.
 do-eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	signoff run signoff/alc.toml --only parasitics --out $(FLOW_DIR)/eco_parasitics
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ALC_ECO_SOURCE=$(CURDIR)/$(RESULTS) ALC_ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/eco_parasitics/parasitics
+		ALC_ECO_SOURCE=$(CURDIR)/$(RESULTS) ALC_ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/final_parasitics/parasitics
 	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco/6_eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -144,12 +160,13 @@ do-eco2:
 	ln -sfn $(CURDIR)/$(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/eco2_source/6_final.odb
 	ln -sfn $(CURDIR)/$(ECO_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/eco2_source/6_final.sdc
 	signoff run signoff/alc.toml --only parasitics -D results=$(ECO_RESULTS) --out $(FLOW_DIR)/eco2_parasitics
+	$(call mode_timing,6_eco,$(CURDIR)/$(ECO_RESULTS)/6_final.odb,$(CURDIR)/$(FLOW_DIR)/eco2_parasitics/parasitics/$${corner}_*.spef)
 	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ALC_ECO_SOURCE=$(CURDIR)/$(FLOW_DIR)/eco2_source ALC_ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/eco2_parasitics/parasitics
 	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco2/6_eco.log
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
-# Sign-off rebuilds the block from a clean flow folder, then runs the sign-off
+# sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
 # the end if any of them failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

@@ -10,7 +10,7 @@ export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
 # swapped in by flow/global_route_pre.tcl and back by flow/global_route_post.tcl).
 # Congestion is not allowed: any overflow stops the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# No repair at global route: on route-1's clock-tree database the global-route
+# no repair at global route: on route-1's clock-tree database the global-route
 # estimate read -0.61 ns of setup slack where the tree stage read +0.021 ns,
 # the pessimism that the tool notes report for this kit, and repair there
 # once added 991 buffers. Timing is judged on the extracted routed block and
@@ -20,7 +20,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(repo)/flow/detail_route_pre.tcl
 
-# Antenna repair after detailed routing cannot place its diodes among the
+# antenna repair after detailed routing cannot place its diodes among the
 # filler cells, which go in ahead of detailed routing (flow/detail_route_pre.tcl);
 # flow/global_route_post.tcl repairs with a margin instead, and whatever the
 # router still breaks is left to check_antennas, sign-off and an ECO.

@@ -1,11 +1,10 @@
-# Fresh session on the placed design with the committed constraints. Every
-# failure prints a line that starts with FAIL, and the Makefile fails on it.
+# every failure prints a line that starts with FAIL
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database [expr {[info exists ::env(ALC_CHECK_DB)] ? $::env(ALC_CHECK_DB) : "3_place.odb"}]
 read_db $::env(RESULTS_DIR)/$database
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(ALC_SDC_FILE)
 set out $::env(OUT)
 file mkdir $out

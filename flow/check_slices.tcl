@@ -1,7 +1,4 @@
-# Every register of the slice map must lie inside its slice, which is drawn
-# from the pins of the database as flow/slices.tcl draws it. Each register
-# outside prints a FAIL line with its distance from the slice, and the script
-# exits with status 1 on any failure.
+# a register outside its slice prints a FAIL line and the script exits with 1
 
 set ::failures 0
 proc fail {message} {

@@ -1,12 +1,9 @@
-# Clock arrivals at one corner: insertion delay and skew over the registers of
-# each clock, the port registers against that mean, and each SRAM clock pin
-# against the registers that capture its read data. Reports only, it judges
-# nothing.
+# reports only, it judges nothing
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ALC_REPORT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(ALC_SDC_FILE)
 if {[info exists ::env(ALC_REPORT_SPEF)] && $::env(ALC_REPORT_SPEF) ne ""} {

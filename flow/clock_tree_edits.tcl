@@ -1,24 +1,3 @@
-# Edits of the built clock tree, run by flow/cts_post.tcl once the SDC is read
-# with the tree built and parasitics are estimated.
-#
-# alc_advance_sram_clocks: the tree builder balances the SRAM clock pins
-# against the registers with chains of delay buffers (delaybuf_*), which
-# left the SRAM clock pins 0.03 to 0.58 ns after their read registers in
-# route-3. The plan clocks the SRAMs early instead (Plan, section Power and
-# clock tree): it shortens the SRAM read path and the hold at the SRAM
-# inputs, at the cost of input setup, which has about 5 ns to spare. Delay
-# buffers whose fan-out reaches only SRAM clock pins are taken out, nearest
-# to their driver first, until each SRAM clock pin arrives about `early` ns
-# before the mean of the clock's registers.
-#
-# alc_isolate_tapped_sinks: the tree builder hangs a few registers straight
-# on a net of an upper level, which spans hundreds of microns (route-3:
-# u_bin_update.err_q[10] on clknet_4_8_0_bin_clk, 245 ps of clock slew at
-# the typical corner against 150 ps). On a net that also drives clock
-# buffers or gates and spans more than span_um (half perimeter), each such
-# register gets a buffer of the net's own kind beside it, as a leaf of the
-# same level would.
-
 proc alc_arrival {pin_name} {
   set latest ""
   foreach pin [get_pins $pin_name] {
@@ -35,8 +14,20 @@ proc alc_iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# a cell of the built tree: input and output on clock nets, or a dummy load
+# of the tree builder with its output left open
+proc alc_is_clock_cell {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+  if {[[$input getNet] getSigType] ne "CLOCK"} { return 0 }
+  return [expr {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
 proc alc_is_clock_buffer {inst} {
-  return [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]
+  set output [$inst findITerm X]
+  return [expr {[alc_is_clock_cell $inst] && $output ne "NULL" && [$output getNet] ne "NULL"}]
 }
 
 # sinks below a clock buffer, through further clock buffers
@@ -47,9 +38,9 @@ proc alc_clock_sinks {inst} {
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     set load [$iterm getInst]
-    if {[alc_is_clock_buffer $load] && [$load findITerm X] ne "NULL"} {
+    if {[alc_is_clock_buffer $load]} {
       lappend sinks {*}[alc_clock_sinks $load]
-    } else {
+    } elseif {![alc_is_clock_cell $load]} {
       lappend sinks $iterm
     }
   }
@@ -68,6 +59,10 @@ proc alc_remove_clock_buffer {inst} {
   odb::dbNet_destroy $out
 }
 
+# the plan clocks the SRAMs early, which shortens the SRAM read paths at the
+# cost of input setup, where about 5 ns is spare. Clock buffers whose fan-out
+# reaches only SRAM clock pins are taken out, nearest to their driver first,
+# until each SRAM pin arrives about `early` ns before the register mean.
 proc alc_advance_sram_clocks {early} {
   set block [ord::get_db_block]
   sta::find_timing_cmd 1
@@ -101,18 +96,16 @@ proc alc_advance_sram_clocks {early} {
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
         if {![alc_is_clock_buffer $inst]} break
-        if {[string match delaybuf_* [$inst getName]]} {
-          set own 1
-          foreach sink [alc_clock_sinks $inst] {
-            set sink_name [alc_iterm_name $sink]
-            if {![dict exists $excess $sink_name] || [dict get $excess $sink_name] < 0.05} { set own 0 }
-          }
-          if {$own} {
-            set delay [expr {[alc_arrival [$inst getName]/X] - [alc_arrival [$inst getName]/A]}]
-            lassign [[$inst findITerm A] getAvgXY] found x0 y0
-            lassign [$driver getAvgXY] found x1 y1
-            lappend candidates [list [expr {abs($x0 - $x1) + abs($y0 - $y1)}] $inst $delay]
-          }
+        set own 1
+        foreach sink [alc_clock_sinks $inst] {
+          set sink_name [alc_iterm_name $sink]
+          if {![dict exists $excess $sink_name] || [dict get $excess $sink_name] < 0.05} { set own 0 }
+        }
+        if {$own} {
+          set delay [expr {[alc_arrival [$inst getName]/X] - [alc_arrival [$inst getName]/A]}]
+          lassign [[$inst findITerm A] getAvgXY] found x0 y0
+          lassign [$driver getAvgXY] found x1 y1
+          lappend candidates [list [expr {abs($x0 - $x1) + abs($y0 - $y1)}] $inst $delay]
         }
         set net [[$inst findITerm A] getNet]
       }
@@ -132,19 +125,31 @@ proc alc_advance_sram_clocks {early} {
     estimate_parasitics -placement
     sta::find_timing_cmd 1
   }
-  utl::info FLW 983 [format "%d delay buffers taken off the SRAM clock branches; register mean %.3f ns, SRAM target %.3f ns" \
+  utl::info FLW 983 [format "%d clock buffers taken off the SRAM clock branches; register mean %.3f ns, SRAM target %.3f ns" \
     $removed $mean $target]
+  set late 0
   foreach iterm $macro_pins {
     set name [alc_iterm_name $iterm]
-    utl::info FLW 984 [format "%s arrives at %.3f ns" $name [alc_arrival $name]]
+    set arrival [alc_arrival $name]
+    utl::info FLW 984 [format "%s arrives at %.3f ns" $name $arrival]
+    if {$arrival > $target + 0.1} { incr late }
+  }
+
+  # the plan clocks every SRAM early, so a pin left late stops the stage
+  if {$late} {
+    utl::error FLW 986 "$late SRAM clock pins arrive more than 0.1 ns after their target of [format %.3f $target] ns"
   }
 }
 
-proc alc_isolate_tapped_sinks {span_um} {
-  set block [ord::get_db_block]
-  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
-  set added 0
-  foreach net [$block getNets] {
+# the tree builder hangs a few registers straight on an upper-level net that
+# spans hundreds of microns, which broke the clock slew limit at typical.
+# Each gets a buffer of the net's own kind beside it.
+
+# registers on a clock net that also drives clock cells or gates and spans
+# more than span (half perimeter, database units), as {net {iterm ...}}
+proc alc_tapped_sinks {span} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![alc_is_clock_buffer [$driver getInst]]} continue
     set buffers 0
@@ -152,7 +157,7 @@ proc alc_isolate_tapped_sinks {span_um} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [$iterm getInst]
-      if {[alc_is_clock_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+      if {[alc_is_clock_cell $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
         incr buffers
       } elseif {![[$load getMaster] isBlock]} {
         lappend registers $iterm
@@ -162,14 +167,24 @@ proc alc_isolate_tapped_sinks {span_um} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
+      lassign [$iterm getAvgXY] found_xy x y
       lappend xs $x
       lappend ys $y
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height < $span} continue
-    set master [[$driver getInst] getMaster]
+    if {$width + $height >= $span} { lappend found [list $net $registers] }
+  }
+  return $found
+}
+
+proc alc_isolate_tapped_sinks {span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach entry [alc_tapped_sinks $span] {
+    lassign $entry net registers
+    set master [[[$net getFirstOutput] getInst] getMaster]
     foreach iterm $registers {
       set name "clkbuf_tap_[llength [$block getInsts]]"
       set buffer [odb::dbInst_create $block $master $name]
@@ -186,4 +201,6 @@ proc alc_isolate_tapped_sinks {span_um} {
     }
   }
   utl::info FLW 985 "$added registers on upper clock nets given a buffer of their own"
+  set left [llength [alc_tapped_sinks $span]]
+  if {$left} { utl::error FLW 987 "$left upper clock nets still drive registers directly" }
 }

@@ -40,9 +40,12 @@ export MACRO_PLACEMENT_TCL = $(repo)/flow/macro_place.tcl
 export TAPCELL_TCL = $(repo)/flow/tapcell.tcl
 export PDN_TCL = $(repo)/flow/pdn.tcl
 
+# parasitics of every stage from placement on
+export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
-# Pins at least 3 um apart, about the stream pins' even spacing. Packed at
+# pins at least 3 um apart, about the stream pins' even spacing. Packed at
 # the placer's default of two tracks, they asked for more Metal5 tracks across
 # the outer SRAM banks than global routing found there.
 export PLACE_PINS_ARGS = -min_distance 3

@@ -1,12 +1,15 @@
-# The tree builder can leave more loads on a top buffer than the kit's fanout
-# limit of 8 allows (16 on clk_cfg), and repair_design skips clock nets. Such
-# loads are shared out, by location, over new buffers of the same kind.
+source $::env(ALC_FLOW_DIR)/clock_tree_edits.tcl
+source $::env(ALC_FLOW_DIR)/port_buffers.tcl
+
+# the tree builder can leave more loads on a top buffer than the kit's fanout
+# limit of 8 allows, and repair_design skips clock nets. Such loads are shared
+# out by location over new buffers of the same kind.
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![alc_is_clock_buffer [$driver getInst]]} continue
     set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
     if {[llength $loads] <= $limit} continue
     set master [[$driver getInst] getMaster]
@@ -42,7 +45,7 @@ split_clock_fanout 8
 detailed_placement
 global_connect
 
-# Port budgets count from the mean arrival of the built tree, so the
+# port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair. SDC_FILE is unset by now.
 set ::clock_tree_built 1
 read_sdc $::env(ALC_SDC_FILE)
@@ -50,10 +53,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# SRAM clocks early, far registers off upper clock nets, a buffer at each
-# port that has lost its own (flow/clock_tree_edits.tcl, flow/port_buffers.tcl)
-source $::env(ALC_FLOW_DIR)/clock_tree_edits.tcl
-source $::env(ALC_FLOW_DIR)/port_buffers.tcl
+# tree edits and bare ports
 alc_advance_sram_clocks 0.5
 alc_isolate_tapped_sinks 200
 alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
@@ -61,7 +61,7 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Slew and capacitance with a margin of 20%: the kit's SRAM pins allow
+# slew and capacitance with a margin of 20%: the kit's SRAM pins allow
 # 0.5952 ns, and routed wires came out longer than the placement estimate
 # (route-3: 20 SRAM data inputs over the limit at sign-off).
 repair_design -slew_margin 20 -cap_margin 20 -verbose

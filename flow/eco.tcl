@@ -1,20 +1,13 @@
-# Timing ECO on the routed block, a scripted stage after the final database.
-# Reads 6_final.odb with both corners' views and the extracted parasitics
-# (sign-off's, when given), buffers bare ports, repairs slew and fanout, setup and then hold with the flow's margins,
-# legalizes only the new and resized cells, reroutes the nets that they touch
-# and writes 6_1_fill.odb for the ECO variant, whose report and GDS the
-# Makefile then makes. Inputs: ALC_ECO_SOURCE (results folder of the routed
-# block), RESULTS_DIR and REPORTS_DIR of the variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source $::env(ALC_ECO_SOURCE)
 read_db $source/6_final.odb
 read_sdc $source/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
-# Sign-off's own extraction when ALC_ECO_SPEF_DIR names its parasitics
-# folder (one SPEF a corner, with its via resistances), else the flow's.
+
+# sign-off's extraction when given, one SPEF a corner
 foreach corner $::env(CORNERS) {
   set spef $source/6_final.spef
   if {[info exists ::env(ALC_ECO_SPEF_DIR)] && $::env(ALC_ECO_SPEF_DIR) ne ""} {
@@ -24,11 +17,10 @@ foreach corner $::env(CORNERS) {
   utl::info FLW 972 "corner $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
-# A net that repair resizes a cell on, swaps pins on or buffers loses its
-# extracted parasitics. With no source of estimates it then falls back to the
-# wire-load model, which has no wire here (EST-0027): route-4's ECO read setup
-# +0.055 ns after repair on a path that sign-off then put at -0.441 ns. With
-# placement as the source such nets are estimated again from their pins.
+
+# a net that repair resizes a cell on, swaps pins on or buffers loses its
+# extracted parasitics and would fall back to the wire-load model, which has
+# no wire here (EST-0027), so such nets are estimated from placement again
 est::set_parasitics_src placement
 set block [ord::get_db_block]
 
@@ -47,18 +39,20 @@ slacks before
 remove_fillers
 set before [state]
 global_route -start_incremental
-# a buffer at each port that has none (flow/port_buffers.tcl)
+
+# bare ports
 source $::env(ALC_FLOW_DIR)/port_buffers.tcl
 alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
-# Slew and capacitance with a margin of 20%: rerouted nets come out longer
-# than the estimate of the new ones (eco-3: 20 SRAM data inputs over the
-# kit's 0.5952 ns at sign-off after a plain repair_design).
+
+# slew and capacitance with 20% margin, since rerouted nets come out longer
+# than their estimate (eco-3: 20 SRAM data inputs over the limit after a
+# plain repair_design)
 repair_design -slew_margin 20 -cap_margin 20
+
 # repair_design judges a net by its own wire model, which put route-4's
-# 203 um net from a sg13g2_buf_1 to u_ref_bank1 B_ADDR[0] at 0.408 ns where
-# the extraction gives 0.656 ns against the kit's 0.5952 ns. An SRAM input
-# over 85% of that limit on the extracted net gets a sg13g2_buf_4 at its
-# driver, which then drives the long wire.
+# 203 um net to u_ref_bank1 B_ADDR[0] at 0.408 ns where the extraction gives
+# 0.656 ns against the kit's 0.5952 ns, so an SRAM input over 85% of that
+# limit gets a sg13g2_buf_4 at its driver
 proc alc_fix_macro_input_slew {limit} {
   set block [ord::get_db_block]
   set fixed 0
@@ -90,11 +84,12 @@ proc alc_fix_macro_input_slew {limit} {
   utl::info FLW 975 "$fixed SRAM inputs buffered for slew"
 }
 alc_fix_macro_input_slew 0.5952
-# Setup margin of 0.15 ns: the nets that repair changes are only estimated
-# until they are routed, and clean-2's ECO, repaired to +0.054 ns with the
-# flow's 0.05 ns, read -0.019 ns at sign-off on one lane 1 adder path.
+
+# setup margin of 0.15 ns, since changed nets are only estimated until they
+# are routed (clean-2: repaired to +0.054 ns, -0.019 ns at sign-off)
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 # only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,6 +101,8 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+
+# reroute the nets of changed cells
 set after [state]
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -125,8 +122,9 @@ utl::info FLW 970 "ECO: [expr {[dict size $after] - [dict size $before]}] cells 
 global_route -end_incremental
 slacks "after repair, before routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-# Rerouted nets can break antenna rules again, and the fillers are out of
-# the way here: diodes and another detailed route, up to three rounds.
+
+# rerouted nets can break antenna rules again, and with the fillers out of
+# the way diodes still fit, so up to three rounds of repair
 set rounds 0
 while {$rounds < 3 && [check_antennas]} {
   repair_antennas
@@ -135,6 +133,8 @@ while {$rounds < 3 && [check_antennas]} {
   incr rounds
 }
 utl::info FLW 973 "ECO: $rounds rounds of antenna repair"
+
+# fill and write
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the alc die, core, macro placement and regions from the synthesized area."""
+"""Draw the alc floorplan in its frozen outline and report the netlist's starting utilization."""
 
 import argparse
 import csv
@@ -9,10 +9,13 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.56
-ASPECT = 1.5
+UTILIZATION_TOLERANCE = 0.01
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN = 10.08
+# frozen outline, die and core in um
+DIE = (1229.28, 1843.92)
+CORE = (10.08, 11.34, 1219.2, 1833.3)
 HALO = 10.0
 GRID = 0.005
 BIN_CHANNEL = 100.0
@@ -48,10 +51,6 @@ def snap(value, step):
     return round(round(value / step) * step, 3)
 
 
-def snap_down(value, step):
-    return round(math.floor(value / step + 1e-9) * step, 3)
-
-
 TIE_AREA = 7.258
 
 
@@ -85,22 +84,6 @@ def logic_area(stat_file, netlist):
 
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
-
-
-def core_size(cell_area):
-    """Core width and height on the site grid, closest to the target utilization."""
-    area = cell_area / UTILIZATION
-    width = snap(math.sqrt(area / ASPECT), SITE_WIDTH)
-    core_y = snap_up(MARGIN, ROW_HEIGHT)
-    best = None
-    for step in range(-20, 21):
-        w = round(width + step * SITE_WIDTH, 3)
-        die_width = round(w + 2 * MARGIN, 3)
-        h = snap_down(ASPECT * die_width - MARGIN - core_y, ROW_HEIGHT)
-        error = abs(cell_area / (w * h) - UTILIZATION)
-        if best is None or error < best[0]:
-            best = (error, w, h)
-    return best[1], best[2]
 
 
 def reaches_both_bands(master, orient, x, offset):
@@ -168,14 +151,18 @@ def main():
 
     macro_area = sum(w * h for w, h in (MACROS[m] for m in BANKS.values()))
     logic = logic_area(args.stat, args.netlist)
-    width, height = core_size(logic + macro_area)
+    die_width, die_height = DIE
+    core = CORE
+    width = round(core[2] - core[0], 3)
+    height = round(core[3] - core[1], 3)
+    utilization = (logic + macro_area) / (width * height)
+    print(f"die {die_width} x {die_height} um, core {width} x {height} um, "
+          f"starting utilization {100 * utilization:.2f}%")
 
-    # die at exactly 1.5:1, core origin on the site grid as the rows need it
-    die_width = round(width + 2 * MARGIN, 3)
-    die_height = round(ASPECT * die_width, 3)
-    core_x = MARGIN
-    core_y = snap_up(MARGIN, ROW_HEIGHT)
-    core = (core_x, core_y, round(core_x + width, 3), round(core_y + height, 3))
+    # the outline is frozen, so a netlist that no longer fits it stops here
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        raise SystemExit(f"starting utilization {100 * utilization:.2f}% lies outside "
+                         f"{100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}% in the frozen outline")
 
     bank_width, bank_height = MACROS["RM_IHPSG13_2P_256x32_c2_bm_bist"]
     bin_width, acc_height = MACROS["RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -242,14 +229,12 @@ def main():
         "core": list(core),
         "logic_area_um2": round(logic, 1),
         "macro_area_um2": round(macro_area, 1),
-        "utilization": round((logic + macro_area) / (width * height), 4),
+        "utilization": round(utilization, 4),
         "target_utilization": UTILIZATION,
-        "aspect": ASPECT,
+        "aspect": round(die_height / die_width, 4),
         "halo_um": HALO,
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
-    print(f"die {die_width} x {die_height} um, core {width} x {height} um, "
-          f"utilization {100 * summary['utilization']:.2f}%")
     for name, x0, y0, x1, y1, _ in regions:
         print(f"  {name:12s} {x1 - x0:7.1f} x {y1 - y0:7.1f} um")
 

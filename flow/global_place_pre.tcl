@@ -1,6 +1,6 @@
 source $::env(ALC_FLOW_DIR)/slices.tcl
 
-# Buffer the ports here instead of in the stage, so that the nets behind the
+# buffer the ports here instead of in the stage, so that the nets behind the
 # port buffers exist before global placement starts. The stage removes every
 # buffer ahead of timing-driven placement (remove_buffers), and these went
 # with them in route-3, which left 115 ports without a buffer at sign-off;
@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_cells $::port_buffers]
 utl::info FLW 931 "[llength $::port_buffers] port buffers held through global placement"
 
-# The timing-driven passes of global placement rebuffer on their own and stop
+# the timing-driven passes of global placement rebuffer on their own and stop
 # on nets of thousands of loads (RSZ-2008 on scan_en behind its port buffer).
 # Such nets are held until global placement ends, repair_design buffers them.
 set ::held_nets {}

@@ -1,4 +1,4 @@
-# Antenna margin: the stage's own repair leaves every net at most at the
+# antenna margin: the stage's own repair leaves every net at most at the
 # limit on the global routes, and detailed routing then broke 35 of them
 # (route-3). Diodes cannot be added after detailed routing, since the filler
 # cells are placed ahead of it, so the global routes are repaired again here
@@ -7,7 +7,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 foreach inst $::alc_slice_locked { $inst setPlacementStatus PLACED }
 
-# The kit's SRAM abstracts come back before the global-routing stage writes
+# the kit's SRAM abstracts come back before the global-routing stage writes
 # its database (the stage routed on the variants of flow/sram_grt_lef.py),
 # and the variants' library is removed, so that no later stage, the layout
 # or sign-off can meet it.

@@ -8,7 +8,7 @@ set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal Metal2-Metal5
 
-# Global routing sees the SRAMs through variants of their abstracts without
+# global routing sees the SRAMs through variants of their abstracts without
 # the Metal4 band between the supply bars (flow/sram_grt_lef.py says why);
 # flow/global_route_post.tcl puts the kit's abstracts back before the stage
 # writes its database. Timing needs a Liberty cell for each variant: the
@@ -48,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 962 "$swapped SRAMs on global-routing abstracts"
 
-# The slice regions end here. They are one row tall, and the legalization
+# the slice regions end here. They are one row tall, and the legalization
 # after antenna repair could not place a read register inside its own region
 # once diodes stood beside it (DPL-0017 on u_lane0.rd_b0_q[9], route-3). The
 # registers keep their places; the slice check after routing tells whether a

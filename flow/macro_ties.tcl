@@ -1,4 +1,4 @@
-# Global placement leaves the tie cells of the SRAMs' test and margin pins
+# global placement leaves the tie cells of the SRAMs' test and margin pins
 # where density pushes them, up to 560 um from their pin and across other
 # macros, and global routing then overflows on Metal5 over the macros. Each
 # such tie goes to its pin, just outside the macro's halo, and detailed

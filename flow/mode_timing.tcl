@@ -1,10 +1,9 @@
-# Slack as sign-off's func mode sees it, with scan_en and scan_mode held at 0,
-# on any stage's database. The flow itself leaves both free.
+# func mode as sign-off reads it, scan_en and scan_mode held at 0
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ALC_REPORT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built [expr {![string match 3_* [file tail $::env(ALC_REPORT_DB)]]}]
 read_sdc $::env(ALC_SDC_FILE)

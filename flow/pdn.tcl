@@ -30,6 +30,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name sram -macro -instances $srams -grid_over_boundary -voltage_domains CORE -halo {0 0}
-# One row of two cuts a stack, because larger stacks under the 6 um straps
+# one row of two cuts a stack, because larger stacks under the 6 um straps
 # left global routing almost no Metal5 across a macro there.
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 2

@@ -1,8 +1,6 @@
-# Every port that switches needs a buffer of its own between it and the
-# logic. A port is bare when its net reaches any cell other than a buffer, a
-# delay cell or an antenna diode. Clock ports, supply nets and inputs that
-# nothing reads are left alone. Each bare port gets a buffer next to its pin:
-# an input's buffer drives the old net, an output's buffer is driven by it.
+# A port is bare when its net reaches any cell other than a buffer, a delay
+# cell or an antenna diode. Clock ports, supply nets and unread inputs are
+# left alone.
 
 proc alc_is_port_buffer {master} {
   return [regexp {^sg13g2_(buf_[0-9]+|dlygate[0-9a-z_]+|antennanp)$} [$master getName]]
@@ -31,7 +29,7 @@ proc alc_bare_ports {} {
   return $bare
 }
 
-# Buffers the bare ports with the given cells and returns the new instances,
+# buffers the bare ports with the given cells and returns the new instances,
 # placed at their pins and not yet legalized.
 proc alc_buffer_bare_ports {input_cell output_cell} {
   set block [ord::get_db_block]

@@ -1,8 +1,8 @@
-# Swap every flop for its scan twin here, before the power grid, because
+# swap every flop for its scan twin here, before the power grid, because
 # scan_replace stops on a design that already has one.
 scan_replace
 
-# Every scan enable takes scan_en now. Until the chains are stitched after
+# every scan enable takes scan_en now. Until the chains are stitched after
 # global placement, each scan input takes its own flop's output, so that no
 # input floats and every path stays constrained.
 set block [ord::get_db_block]

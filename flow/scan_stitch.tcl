@@ -1,7 +1,5 @@
-# Scan chains by location, after global placement. Chain 7 takes every clk_cfg
-# flop, chains 0 to 6 share the clk_dsp flops in vertical strips of equal count.
-# Each chain runs down the left half of its strip and back up the right half,
-# so that both of its ends lie near the scan pins on the north edge.
+# chain 7 takes every clk_cfg flop, chains 0 to 6 share the clk_dsp flops in
+# vertical strips and run down and back up, so both ends lie near the north pins
 
 # hooks are sourced inside a proc, the procs below share these
 set ::block [ord::get_db_block]

@@ -1,21 +1,11 @@
-# Bit-sliced placement. Each row of the slice map (bus,bit,slice[,depth]) puts
-# one register bit into a horizontal slice that faces an SRAM pin, where slice
-# is INSTANCE/PIN of that pin. The slice is the SLICE_ROWS rows nearest to the
-# pin and reaches across the channel from the pin's macro to the next macro.
-# Depth places the register along the slice, 0 at the pin and 1 at the far
-# side. flow/check_slices.tcl draws the slices the same way.
-#
-# The registers are fixed in their slices through global placement, because
-# the timing-driven passes of global placement start at once, on cells still
-# heaped in the centre, when a region holds only a few cells (RSZ-2008). Once
-# global placement is over, flow/global_place_post.tcl turns each box of
-# ::slices into a region that holds its registers through every later
-# legalization.
-#
-# Detailed placement keeps every other cell out of a region, so a region is
-# not the whole slice. It is one row tall and only a little wider than the
-# registers that were packed there, which leaves the rest of the channel to
-# the logic between them.
+# each row of the slice map (bus,bit,slice[,depth]) puts one register bit in
+# the SLICE_ROWS rows nearest to an SRAM pin (slice is INSTANCE/PIN), depth 0
+# at the pin and 1 at the far side of the channel.
+
+# the registers are fixed through global placement, because its timing-driven
+# passes start at once on cells still heaped in the centre when a region holds
+# only a few cells (RSZ-2008). Afterwards each region is one row tall and only
+# a little wider than its registers, which leaves the channel to the logic.
 
 set ::slices {}
 if {![info exists ::env(SLICE_MAP)] || ![file exists $::env(SLICE_MAP)]} {
@@ -92,7 +82,7 @@ proc slice_box {macro pin macros core row_height slice_rows} {
   return [list $x_low $y_low $x_high $y_high $facing]
 }
 
-# Free x nearest to target for a cell of this width in one row, between low
+# free x nearest to target for a cell of this width in one row, between low
 # and high, on the site grid of the row segments. Empty when it is full.
 proc free_site {segments taken site_width low high width target} {
   set best ""
@@ -183,7 +173,7 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
-# Regions, one row tall. Registers closer than two flops share a region, which
+# regions, one row tall. Registers closer than two flops share a region, which
 # reaches four sites beyond them on either side, room for one flop to be
 # resized, but never into the next region or out of the slice.
 set clusters [dict create]

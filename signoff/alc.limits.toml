@@ -85,3 +85,7 @@ max = 6500
 [[goal]]
 figure = "bench_tap_iteration_cycles"
 max = 9500
+
+[[goal]]
+figure = "die_area_um2"
+max = 2266700
