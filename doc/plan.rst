@@ -288,8 +288,12 @@ utilization of 56%, counted as cell and macro area over core area, the core
 needs 2,202,000 um2. A rectangle of 1.5:1, taller than wide, gives a core of
 about 1,212 x 1,817 um, which the row and site grid rounds to
 1,209.12 x 1,821.96 um (56.0%). With a margin of 10.08 um for the power ring
-the die is 1,229.28 x 1,843.92 um, exactly 1.5:1. ``flow/floorplan.py``
-derives these figures from the synthesis report on every run.
+the die is 1,229.28 x 1,843.92 um, exactly 1.5:1.
+
+The outline has been fixed since the RTL freeze. ``flow/floorplan.py`` draws
+the frozen die and core on every run, reports the starting utilization of the
+synthesized netlist inside them, and stops when it lies outside 56% +- 1%, the
+floorplan check's tolerance, instead of drawing another die.
 
 The macros are placed upright, so that Metal5, which runs horizontally, can
 cross them from the west inputs through the lanes to the bin update and the
@@ -346,8 +350,7 @@ RTL freeze
 
 The RTL is frozen at commit 73cf1b5: the files under ``rtl/`` and the file
 list in ``design.json`` as they stand there. The outline that goes with it is
-the one above, from the 56% starting utilization and the 1.5:1 outline: die
-1,229.28 x 1,843.92 um, core 1,209.12 x 1,821.96 um at (10.08, 11.34). The
+the frozen one above. The
 runs up to clean-3 (``runs/``) called for no RTL change: their misses lay in
 the floorplan, the power grid, the global router's view of the SRAMs, the
 placement of ties and registers, the port buffers, the SRAM branches of the

@@ -145,7 +145,7 @@ proc alc_advance_sram_clocks {early} {
 # spans hundreds of microns, which broke the clock slew limit at typical.
 # Each gets a buffer of the net's own kind beside it.
 
-# registers on a clock net that also drives clock cells or gates and spans
+# registers on a clock net that also drives clock buffers or gates and spans
 # more than span (half perimeter, database units), as {net {iterm ...}}
 proc alc_tapped_sinks {span} {
   set found {}
@@ -157,9 +157,9 @@ proc alc_tapped_sinks {span} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [$iterm getInst]
-      if {[alc_is_clock_cell $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+      if {[alc_is_clock_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
         incr buffers
-      } elseif {![[$load getMaster] isBlock]} {
+      } elseif {![alc_is_clock_cell $load] && ![[$load getMaster] isBlock]} {
         lappend registers $iterm
       }
     }

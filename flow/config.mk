@@ -40,8 +40,9 @@ export MACRO_PLACEMENT_TCL = $(repo)/flow/macro_place.tcl
 export TAPCELL_TCL = $(repo)/flow/tapcell.tcl
 export PDN_TCL = $(repo)/flow/pdn.tcl
 
-# parasitics of every stage from placement on
-export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+# per-corner RC of every stage from the floorplan on, fitted to sign-off's
+# extraction by flow/rc_triage.py
+export LAYER_PARASITICS_FILE = $(repo)/flow/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
