@@ -177,10 +177,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks
 
 # the same on the flow folder as it stands, each stage redone only when its
-# inputs changed
+# inputs changed, with the hand-off views that sign-off compares
 .PHONY: signoff-checks
 signoff-checks: eco2
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/alc.toml -D results=$(SIGNED_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	python3 signoff/checks/four_state.py --netlist $(SIGNED_RESULTS)/6_final.v --out build/checks/four_state_final \
 		|| failed="$$failed four_state_final"; \
@@ -190,9 +191,18 @@ signoff-checks: eco2
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR) --checks final_check || failed="$$failed check_floorplan"; \
 	ODB=$(SIGNED_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
 		|| failed="$$failed slices_routed"; \
+	ODB=$(SIGNED_RESULTS)/6_final.odb CSV=build/checks/cell_classes.csv openroad -exit -no_init -threads 2 \
+		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+include flow/handoff.mk
+
+# the layout picture of the README, from the signed GDS and DEF
+.PHONY: layout-image
+layout-image:
+	$(PYTHON_EXE) flow/layout_image.py $(SIGNED_RESULTS)/6_final.gds runs/alc_layout.png $(SIGNED_RESULTS)/6_final.def
 
 # continuous integration: model, sign-off of the sources, the flow through
 # placement with its own checks, and the early sign-off of the placed design

@@ -10,12 +10,11 @@ export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
 # swapped in by flow/global_route_pre.tcl and back by flow/global_route_post.tcl).
 # Congestion is not allowed: any overflow stops the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# no repair at global route: on route-1's clock-tree database the global-route
-# estimate read -0.61 ns of setup slack where the tree stage read +0.021 ns,
-# the pessimism that the tool notes report for this kit, and repair there
-# once added 991 buffers. Timing is judged on the extracted routed block and
-# closed by ECO there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again at global route, whose estimate under the fitted
+# RC is the one view before routing that is not kinder than sign-off's
+# (clean-3: -0.663 ns there against -0.592 ns at sign-off, and -0.104 ns at
+# the tree stage).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(repo)/flow/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(repo)/flow/detail_route_pre.tcl
