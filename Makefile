@@ -199,6 +199,18 @@ signoff-checks: eco2
 
 include flow/handoff.mk
 
+# worst slack of each interface in func mode on sign-off's extraction of the
+# signed block, from the hand-off SPEFs
+.PHONY: port-timing
+port-timing:
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_$$corner CORNERS=$$corner \
+			ALC_REPORT_DB=$(abspath $(SIGNED_RESULTS))/6_final.odb ALC_REPORT_SPEF=$$(ls $(abspath $(HANDOFF_DIR))/alc_$${corner}_*.spef) \
+			OUT=$(CURDIR)/build/checks/port_timing_$$corner.txt || exit 1; \
+		grep -q "^PORT TIMING DONE" $(LOGS)/port_timing_$$corner.log || exit 1; \
+	done
+	cat build/checks/port_timing_slow.txt build/checks/port_timing_fast.txt
+
 # the layout picture of the README, from the signed GDS and DEF
 .PHONY: layout-image
 layout-image:

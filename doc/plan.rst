@@ -345,6 +345,37 @@ registers see 2.630 ns of insertion delay with a spread of 0.495 ns, and
 the SRAM clock pins arrive 0.28 to 0.58 ns before their read registers
 (fast corner: 0.16 to 0.28 ns). ``runs/clock_tree.rst`` holds the report.
 
+Parasitics
+----------
+
+Sign-off extracts the routed block with OpenRCX and the kit's rules, with
+20 ohm per cut on Via1 to Via4, and scales the capacitance by 1.12 for the
+slow corner and 0.88 for the fast one. The resistance is the same at every
+corner. The flow times every stage from the floorplan on with one RC set per
+corner from ``flow/set_rc.tcl``, which ``flow/rc_triage.py`` generates from a
+routed block and sign-off's extraction of it.
+
+=================================  ============================================
+Figure                             Source
+=================================  ============================================
+Metal2 to Metal5, r                least squares of sign-off's net resistance
+                                   on routed length per layer and cuts per layer
+Via1 to Via4, r                    the same fit, 20.1 to 20.3 ohm a cut
+Metal2 to Metal5, c per corner     least squares of sign-off's net capacitance
+                                   at that corner on routed length per layer
+Metal1, TopMetal1, TopMetal2       technology LEF, capacitance scaled 1.12 and
+                                   0.88, since the block routes no signal there
+Signal and clock wire, r and c     sign-off's net totals per micron of the
+                                   placement estimate's length
+=================================  ============================================
+
+The placement estimate stays kinder than sign-off on the densest datapath
+nets, whose coupling no length model carries (about 0.5 ns of setup on
+clean-3's block). Timing is therefore repaired once more at global route,
+whose estimate reads a little below sign-off, and the final stage times the
+routed block with sign-off's own extraction. ``runs/correlation.rst`` gives
+the fit and the figures of each view.
+
 RTL freeze
 ----------
 

@@ -1,4 +1,4 @@
-# Hand-off views of the signed block, for the chip. HANDOFF_DIR holds the
+# hand-off views of the signed block, for the chip. HANDOFF_DIR holds the
 # views, HANDOFF_WORK the derived constraints, session logs and slacks.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(FLOW_DIR)/handoff
@@ -46,17 +46,19 @@ handoff:
 	done
 
 	for mode in $(HANDOFF_MODES); do \
-		$(handoff_run) RUN_SCRIPT=$(CURDIR)/flow/handoff/constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
-			CORNERS="$(handoff_keys)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_DIR=$(handoff_spefs) \
-			HANDOFF_ODB=$(handoff_odb) HANDOFF_MODE=$$mode HANDOFF_OUT=$(abspath $(HANDOFF_DIR))/alc_$$mode.sdc || exit 1; \
-		grep -q "^CONSTRAINTS DONE" $(handoff_logs)/handoff_sdc_$$mode.log || exit 1; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(handoff_run) RUN_SCRIPT=$(CURDIR)/flow/handoff/constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+				CORNERS=$${corner%%_*} HANDOFF_CORNERS=$$corner HANDOFF_SPEF_DIR=$(handoff_spefs) \
+				HANDOFF_ODB=$(handoff_odb) HANDOFF_MODE=$$mode HANDOFF_OUT=$(abspath $(HANDOFF_DIR))/alc_$${mode}_$$corner.sdc || exit 1; \
+			grep -q "^CONSTRAINTS DONE" $(handoff_logs)/handoff_sdc_$${mode}_$$corner.log || exit 1; \
+		done; \
 	done
 
 	python3 flow/handoff/check_views.py --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) | tee $(HANDOFF_WORK)/views.txt
 	grep -q "^VIEWS CHECKED" $(HANDOFF_WORK)/views.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 
-# The written SDC, timed in sta on the hand-off netlist, against the
+# the written SDC, timed in sta on the hand-off netlist, against the
 # project's constraints in openroad on the database, as sign-off reads them.
 # HANDOFF_CHECKED names another folder of written SDCs to time instead.
 handoff-check:
@@ -71,7 +73,7 @@ handoff-check:
 			$(handoff_run) RUN_SCRIPT=$(CURDIR)/flow/handoff/slack.tcl RUN_LOG_NAME_STEM=handoff_slack_written_$${mode}_$$corner \
 				OPENROAD_EXE=$$(command -v sta) \
 				CORNERS=$${corner%%_*} HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR))/alc.v \
-				HANDOFF_SPEF=$(handoff_spefs)/$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF_CHECKED))/alc_$$mode.sdc \
+				HANDOFF_SPEF=$(handoff_spefs)/$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF_CHECKED))/alc_$${mode}_$$corner.sdc \
 				HANDOFF_OUT=$(abspath $(HANDOFF_SLACK))/written/$${mode}_$$corner.txt || exit 1; \
 		done; \
 	done

@@ -1,9 +1,6 @@
-# Draws the block from its GDS as a PNG: the SRAMs, the standard cells
-# coloured by unit and the pins on the die edge, with a legend. Instance names
-# come from the DEF that the flow wrote with the GDS, by default the file
-# beside it.
-#   klayout -zz -rd gds=GDS -rd png=PNG [-rd def_file=DEF] -r flow/layout_image.py
-#   $PYTHON_EXE flow/layout_image.py GDS PNG [DEF]
+# usage: $PYTHON_EXE flow/layout_image.py GDS PNG [DEF], or under klayout -zz
+# with -rd gds=GDS -rd png=PNG [-rd def_file=DEF]; instance names come from
+# the DEF, since the GDS has none
 import re
 import struct
 import sys
@@ -108,7 +105,7 @@ def assign_units(names, nets):
         if unit:
             units[name] = unit
 
-    # Cells named by the logic mapper or by repair take the unit that most of
+    # cells named by the logic mapper or by repair take the unit that most of
     # their neighbours on small signal nets have, wave by wave from the named
     # registers and tie cells. An even vote goes to the unit listed first.
     neighbours = {}
@@ -230,7 +227,7 @@ def main(gds_path, png_path, def_path):
         return sum(padded[row:row + values.shape[0], col:col + values.shape[1]]
                    for row in range(3) for col in range(3)) / 9.0
 
-    # Cells by unit, pale where the rows are sparse. A cell is about one
+    # cells by unit, pale where the rows are sparse. A cell is about one
     # pixel wide, so the coverage is smoothed over 3 x 3 pixels to show
     # density rather than single cells.
     weights = {}

@@ -80,3 +80,12 @@ reason = "held from the acknowledge until the next request, and taken in clk_cfg
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "byte addresses with bits 1:0 ignored, and no register wider than 17 bits (THRESHOLD); the port is 32 bits wide for the chip's register bus"
+
+# hand-off views, built by make handoff and committed by make handoff-commit
+[[rebuilt]]
+committed = "handoff/alc.lef"
+built = "build/handoff/alc.lef"
+
+[[rebuilt]]
+committed = "handoff/alc_*.lib"
+built = "build/handoff/alc_*.lib"

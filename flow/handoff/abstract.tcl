@@ -2,9 +2,7 @@ read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]
 
-# supply straps as pins
-# The grid normally leaves VDD and VSS as pins on their TopMetal1 straps.
-# Where it does not, the straps are made the pins here, in this session only.
+# supply straps as pins, where the grid left none
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   set bterm [$block findBTerm [$net getName]]

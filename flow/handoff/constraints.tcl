@@ -1,6 +1,5 @@
-# The constraints as sign-off reads them in one mode, with every corner
-# loaded, so that each port budget counts from the register nearest the mean
-# clock arrival at all of them.
+# one corner a session, since each port budget counts from the register
+# nearest the mean clock arrival of that corner
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -1,7 +1,7 @@
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 
-# The timing netlist keeps the antenna diodes, since the sign-off SPEF has
+# the timing netlist keeps the antenna diodes, since the sign-off SPEF has
 # their pins on the port nets (6_final.v leaves them out). Only cells
 # without a signal pin, fill and decap, are left out.
 set unwired {}

@@ -1,4 +1,4 @@
-# Runs in openroad on the database or in sta on the netlist.
+# runs in openroad on the database or in sta on the netlist.
 
 set corner $::env(CORNERS)
 foreach library $::env([string toupper $corner]_LIB_FILES) {

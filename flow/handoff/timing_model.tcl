@@ -1,4 +1,4 @@
-# One corner a session. With several loaded, the fast view gets the slow
+# one corner a session. With several loaded, the fast view gets the slow
 # corner's clock-to-output and hides hold at the top.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -16,8 +16,7 @@ set input [open $raw]
 set text [read $input]
 close $input
 
-# footprint as area
-# The model counts the cells' area. The top places the block by its outline.
+# outline as area, since the model counts the cells' area
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,9 +25,8 @@ if {[regsub {\n(\s*)area : [0-9.]+} $text "\n\\1area : $area;" text] != 1} {
   error "no area in the timing model"
 }
 
-# supplies as pg_pin
 # write_timing_model gives VDD and VSS as signal inputs, which a top would
-# then see as unconnected data pins.
+# see as unconnected data pins, so they become pg_pins
 regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
 foreach {name type level} [list VDD primary_power $voltage VSS primary_ground 0.0] {
   set pin "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
