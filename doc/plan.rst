@@ -326,24 +326,237 @@ stream leaves on the east edge in the north-east region, and the register
 port, scan, clocks and resets enter on the north edge. Cell densities of each
 region at placement are recorded with the placement run.
 
+Cell count
+----------
+
+The architecture's estimate was 27,000 to 32,000 placed cells (Craiova-ALC
+architecture, section Floorplan). Built with two lanes, which stay because
+one lane misses the 6,500-cycle limit (section Lanes), the signed block of
+clean-6 holds 51,661 placed standard cells with 803,133 um2.
+``flow/cell_classes.tcl`` sorts every placed cell into one class by its
+master, its connections and the names that OpenROAD and the flow give the
+cells they insert, and stops on a cell that fits no class. Fill cells and the
+eight SRAMs are counted apart. The kit has no tap cells.
+
+===========================  =========  ==========  =======  ===========  ========
+Class                        Placement  Clock tree  Final    Area (um2)   Kind
+===========================  =========  ==========  =======  ===========  ========
+Flip-flops                   5,236      5,236       5,236    332,570      function
+Logic                        32,350     32,350      32,350   306,002      function
+Clock gates                  6          6           6        185          function
+Tie cells, other inputs      4          4           4        29           function
+Tie cells, register resets   4,643      4,643       4,643    33,697       overhead
+Tie cells, SRAM pins         1,552      1,552       1,552    11,264       overhead
+Port buffers                 641        641         641      4,698        overhead
+Fanout repair                3,288      3,286       3,286    25,901       overhead
+Slew and timing repair       1,119      1,151       1,211    11,852       overhead
+Hold buffers                 0          571         611      9,977        overhead
+Clock buffers                0          1,207       1,207    54,750       overhead
+Clock delay buffers          0          56          56       2,540        overhead
+Clock-load cells             0          356         356      6,937        overhead
+Antenna diodes               0          0           502      2,733        overhead
+Placed standard cells        48,839     51,059      51,661   803,133
+===========================  =========  ==========  =======  ===========  ========
+
+The function takes 37,596 cells and 638,787 um2, which alone lies above the
+estimate. The other 14,065 cells (27%) and 164,346 um2 are overhead of the
+kit and the flow. The placer's repair names all its buffers ``place*``, so
+such a buffer counts as fanout repair when the net it went into had more than
+8 sinks, and as slew and timing repair otherwise. The four ties on other
+inputs hold the first stages of the two reset synchronizers and the two
+flags that show each side of the register port out of reset.
+
+The corrected planned size of two lanes is the block as built, about 51,700
+placed cells and 803,000 um2. The recoveries below are estimates from the
+final database, and none of them has been made.
+
+===========================  =======  =========  ==============================================
+Class                        Cells    Recovery   Change
+===========================  =======  =========  ==============================================
+Tie cells, register resets   4,643    4,062      one tie for up to 8 reset pins
+Tie cells, SRAM pins         1,552    1,348      one tie for up to 8 pins of one macro
+Clock-load cells             356      356        a tree built without dummy loads
+Hold buffers                 611      most       minimum input delays from the interface
+Fanout repair                3,286    283        trees of the least size, at most
+===========================  =======  =========  ==============================================
+
+Every flip-flop of the kit has a reset pin, so a register without a reset in
+the RTL gets a tie cell of its own on ``RESET_B``. Sharing the ties with
+``repair_tie_fanout -max_fanout 8`` would leave 581 ties for the 4,643 pins
+and 204 for the 1,552 SRAM mask, test and delay pins, about 39,300 um2 in
+all. The clock-load cells balance the leaves of the tree, and their removal
+would cost skew that has not been measured. Most hold buffers lie behind input
+ports (499 of 814 in clean-3), since the minimum input delay is 0 ns at the
+mean clock arrival. The 504 nets of more than 8 sinks need at least 3,003
+buffers at the fanout limit, and ``scan_en`` alone, with 5,245 sinks, takes
+936 of them. The tie and clock-load recoveries would bring the block to about
+45,900 cells and 757,000 um2. No recovery of overhead reaches the estimate.
+
 Clock tree
 ----------
 
-``clk_dsp`` is built by the tree builder with leaves of at most 8 sinks and
-the six clock gates (``sg13g2_slgcp_1``) and the 12 SRAM clock pins on its
-macro tree, so the SRAM pins stay on ungated branches. The builder balances
-that tree against the registers with chains of delay buffers, which put the
-SRAM clock pins at or after their read registers. ``flow/clock_tree_edits.tcl``
-then takes delay buffers off the branches that reach only SRAM clock pins
-until each pin arrives about 0.5 ns before the mean of the registers, which
-shortens the SRAM read path and the hold at the SRAM inputs at the cost of
-input setup. It also gives a register that hangs on a long upper-level net a
-leaf buffer of its own, so that its clock slew stays within the limit.
+``clk_dsp`` enters on the north edge and drives two trees from its port. The
+register tree clocks the 943 registers that no clock gate controls. It begins
+with a chain of eight delay buffers and the buffer ``clkbuf_regs_0``, and its
+H-tree reaches these registers after 19 or 20 cells. The macro tree carries
+the six clock gates (``sg13g2_slgcp_1``) of the RTL and the 12 SRAM clock
+pins, so the SRAM pins stay on ungated branches. The tree builder builds the
+net below each gate as a tree of its own and then balances all trees against
+the register tree with delay buffers on the macro tree, ahead of the gates.
+The builder and every later stage estimate the clock wires with the per-corner
+RC of ``flow/set_rc.tcl``, 1.05 ohm/um for a clock wire at the placement
+estimate.
 
-After routing (clean-3, the flow's extraction, slow corner) the ``clk_dsp``
-registers see 2.630 ns of insertion delay with a spread of 0.495 ns, and
-the SRAM clock pins arrive 0.28 to 0.58 ns before their read registers
-(fast corner: 0.16 to 0.28 ns). ``runs/clock_tree.rst`` holds the report.
+Every buffer of the tree is an ``sg13g2_buf_16``, the only buffer the builder
+is given. A leaf buffer drives at most 8 registers, and 354 dummy loads
+(inverters and buffers without a load of their own) even out the leaf nets.
+In clean-6 the tree holds 1,250 cells on ``clk_dsp``. They are 56 delay
+buffers, 387 buffers of the H-trees, 770 leaf buffers, 31 tap buffers and the
+six gates.
+
+==================  =========  ==========  =================  ===============  ===========
+Branch              Registers  Gate level  Delay buffers      Levels below     Register
+                                           above              the gate         level
+==================  =========  ==========  =================  ===============  ===========
+``bin_clk``         667        5           0                  10               15
+``lane0_clk``       1,027      6           1                  9 to 10          15 to 16
+``lane1_clk``       1,091      8           3                  8 to 9           16 to 17
+``u_tap_out.gclk``  774        8           3                  7 to 8           15 to 16
+stream 1 capture    328        11          6                  6 to 7           17 to 18
+stream 0 capture    328        13          8                  5                18
+ungated registers   943        none        8                  10 to 11         19 to 20
+==================  =========  ==========  =================  ===============  ===========
+
+Levels count the cells from the port, so a register at level 16 has 16 cells
+ahead of its clock pin. The gates with the deepest trees below them, those of
+the bin update and of the lanes, sit highest in the macro tree. The capture
+gates, whose trees are shallow, sit lowest behind six or eight delay buffers.
+
+The builder leaves a few registers directly on upper nets, beside the
+buffers of the next level. ``flow/clock_tree_edits.tcl`` gives each register
+on an upper net that spans 200 um or more (half perimeter) a buffer of its
+own, the tap buffer, since such nets broke the clock slew limit at the typical
+corner. Only driven buffers and gates mark a net as an upper one, and a dummy
+load does not. In clean-6 the edit adds 31 tap buffers, all on upper nets. In
+clean-3 a dummy load still counted, so 13 registers on leaf nets gained a
+level, and six of them were the latest registers of the block.
+
+``clk_cfg`` has a tree of its own with three levels, a root buffer, the two
+buffers that ``flow/cts_post.tcl`` adds to keep the root within the fanout
+limit, and 16 leaf buffers for its 78 registers.
+
+SRAM branches
+~~~~~~~~~~~~~
+
+The builder balances the SRAM clock pins against the registers with chains of
+delay buffers, which put the pins at or after their read registers.
+``flow/clock_tree_edits.tcl`` takes clock buffers off the branches that reach
+only SRAM clock pins, 34 in clean-6, until each pin arrives about 0.5 ns
+before the mean of the registers under the estimate of the tree stage. This
+shortens the SRAM read path and the hold at the SRAM inputs at the cost of
+input setup. Each SRAM pin keeps 11 or 12 delay buffers on its branch. After
+routing, the pins arrive as follows.
+
+==============================  =====================  =====================
+SRAM clock pins                 Slow, from mean (ns)   Fast, from mean (ns)
+==============================  =====================  =====================
+Accumulator banks               -0.455                 -0.200
+Correction banks                -0.494                 -0.217
+Observation banks               -0.523 to -0.415       -0.224 to -0.185
+Reference banks                 -0.525 to -0.521       -0.230 to -0.222
+==============================  =====================  =====================
+
+Insertion delay and spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the final block after the second ECO round, timed with
+the extraction of sign-off. They are late arrivals, with the 5% derate that
+sign-off puts on the clock path, so they lie 5% above sign-off's own mean
+arrival and skew (clean-6 at slow: 2.518 ns and 0.340 ns). Clean-3 built its tree with the platform's clock
+wire RC of 2.49 ohm/um and clean-6 with the fitted RC. The spread runs from
+the earliest to the latest register, and the middle 98 % leaves out the
+earliest and the latest 1 % of the registers.
+
+=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
+Clock      Corner  Run      Pins    Min (ns)  Mean    Max     Spread   Middle 98%  SD (ps)
+=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
+clk_dsp    slow    clean-3  5,158   2.490     2.694   2.982   0.492    0.318       85
+clk_dsp    slow    clean-6  5,158   2.438     2.643   2.795   0.357    0.279       61
+clk_dsp    fast    clean-3  5,158   1.106     1.190   1.306   0.200    0.131       28
+clk_dsp    fast    clean-6  5,158   1.078     1.162   1.252   0.174    0.138       28
+clk_cfg    slow    clean-3  78      0.456     0.460   0.467   0.011
+clk_cfg    slow    clean-6  78      0.448     0.453   0.459   0.011
+clk_cfg    fast    clean-3  78      0.196     0.199   0.204   0.009
+clk_cfg    fast    clean-6  78      0.192     0.197   0.200   0.008
+=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
+
+The next table gives each branch's mean less the mean of all registers. The
+tree builder's figures are those at the slow corner after the tree, with the
+wire estimate each run built its tree with. The routed ones use the
+extraction of sign-off.
+
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+Branch              Builder,    Builder,    Slow,       Slow,       Fast,       Fast,
+                    clean-3     clean-6     clean-3     clean-6     clean-3     clean-6
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+``bin_clk``         +0.016      -0.053      -0.122      -0.087      -0.021      -0.012
+``lane0_clk``       -0.037      -0.066      -0.103      -0.054      -0.028      -0.008
+ungated registers   -0.077      -0.010      +0.062      +0.001      -0.007      -0.025
+``u_tap_out.gclk``  +0.106      +0.035      +0.084      +0.003      +0.025      -0.011
+``lane1_clk``       -0.007      +0.037      +0.020      +0.043      +0.011      +0.018
+stream 1 capture    +0.047      +0.063      +0.069      +0.073      +0.031      +0.034
+stream 0 capture    +0.032      +0.075      +0.057      +0.118      +0.023      +0.052
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+
+In clean-3 the builder's estimate put twice the routed delay on the long
+clock wires, so the branches that hold their latency in long wires, those of
+the bin update and of lane 0, came out early after routing. In clean-6 the
+routed clock wires carry 0.83 to 0.89 of the estimated wire delay in every
+branch, and routing moves no branch against the mean by more than 0.043 ns.
+
+The spread that remains lies mostly between the branches, which hold 84 % of
+the variance at the slow corner and 60 % at the fast corner. These offsets
+are already in the tree as the builder leaves it, and under the flow's own
+estimate the branch means lie 0.14 ns apart. The builder evens out the gated
+trees with whole delay buffers, each 0.103 ns at the slow corner and 0.045 ns
+at the fast corner. Stream 0 capture keeps eight delay buffers ahead of its gate as
+in clean-3, while the ungated registers, the tap output and stream 1 capture
+have one fewer each. It is the latest branch at both corners, by about one
+delay buffer. The bin update and lane 0, whose gates sit highest, are the
+earliest.
+
+Within the branches, three nets of the fifth level are far longer than their
+neighbours. Each driver stands 390 to 780 um from the leaf buffers it drives,
+and the registers below these nets arrive late against their branch.
+
+==================================  ===========  =========  ===========  ===========
+Net                                 Routed (um)  Registers  Slow, from   Fast, from
+                                                            branch (ns)  branch (ns)
+==================================  ===========  =========  ===========  ===========
+``clknet_5_13_0_lane0_clk``         926          31         +0.143       +0.091
+``clknet_5_0_0_u_tap_out.gclk``     821          12         +0.138       +0.088
+``clknet_5_27_0_clk_dsp_regs``      718          14         +0.066       +0.046
+==================================  ===========  =========  ===========  ===========
+
+The driver of the first stands in the observation region, while 30 of its
+31 registers of lane 0 sit in the reference region. These registers set the
+late end at the fast corner. The other two are the north-east nets of clean-3.
+Each still runs between the north-east region and the reference region, with
+its driver at one end and its leaf buffers at the other. At the slow corner
+stream 0 capture and the tap output registers below
+``clknet_5_0_0_u_tap_out.gclk`` hold the late end.
+
+At the early end, 16 registers hang on buffers of the H-tree instead of leaf
+buffers and so have one cell fewer than the rest of their branch. Thirteen of
+them sit on upper nets shorter than 200 um, which the edit leaves alone, and
+three on a net of stream 1 capture that drives no further buffer. Three of them, in lane 0, are the earliest registers of the block at
+the slow corner, 0.045 ns ahead of the next one. At the fast corner three
+such ungated registers and two of lane 0 are the earliest.
+
+The leaf wires add at most 15 ps and the leaf buffers 0.11 to 0.20 ns, so the
+distance of a register from its leaf buffer plays no part. ``clk_dsp`` has no
+clock multiplexer, the scan flip-flops take the functional tree, and the
+``clk_cfg`` tree is separate.
 
 Parasitics
 ----------
@@ -381,12 +594,12 @@ RTL freeze
 
 The RTL is frozen at commit 73cf1b5: the files under ``rtl/`` and the file
 list in ``design.json`` as they stand there. The outline that goes with it is
-the frozen one above. The
-runs up to clean-3 (``runs/``) called for no RTL change: their misses lay in
-the floorplan, the power grid, the global router's view of the SRAMs, the
-placement of ties and registers, the port buffers, the SRAM branches of the
-clock tree and the parasitics that the ECO saw. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, recorded in ``runs/``.
+the frozen one above. The runs up to clean-7 (``runs/``) called for no RTL
+change. Their misses lay in the floorplan, the power grid, the global
+router's view of the SRAMs, the placement of ties and registers, the port
+buffers, the clock tree and the flow's parasitics. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 Bit-sliced placement
 --------------------

@@ -35,7 +35,7 @@ if { [string match 6_* $stage] } {
     dict set clock_nets [$net getName] 1
   }
 
-  # Count cuts, not via instances: a two-cut via has half the resistance of
+  # count cuts, not via instances: a two-cut via has half the resistance of
   # one cut, and the extractor sees every cut.
   set cuts_of [dict create]
   set file [open $out/routed.csv w]

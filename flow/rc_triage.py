@@ -173,7 +173,7 @@ def main():
         missing = int(np.isnan(parasitics[key][:, 0]).sum())
         print(f"{key:16s} {len(nets):6d} nets, {missing} of the routed block missing  {path}")
 
-    # Length of the placement estimate from its capacitance: the dump has to be
+    # length of the placement estimate from its capacitance: the dump has to be
     # made with the platform RC, whose wire c is divided out here. The estimate
     # gives most clock leaf nets the signal rc and not the clock rc, so tell the
     # two apart by the r/c ratio of each net rather than by the net's type.
@@ -213,7 +213,7 @@ def main():
             "c_spread": spread(measured[:, 0], c_model), "r_spread": spread(measured[:, 1], r_model),
         }
 
-        # Effective wire rc per micron of the placement estimate. The placement
+        # effective wire rc per micron of the placement estimate. The placement
         # estimate adds one via per pin at the mean resistance of the cuts between
         # the routing layers (Via2 to Via4 for Metal2 to Metal5); take it off the
         # sign-off resistance before fitting r, the rest of the cuts go into r.
@@ -346,7 +346,7 @@ def main():
             if i in fit["c_columns"] and fit["c"][i] > 0 and fit["r"][i] > 0:
                 r, c = fit["r"][i], fit["c"][i]
             else:
-                # Layers the block does not route on keep the tech LEF figures, capacitance
+                # layers the block does not route on keep the tech LEF figures, capacitance
                 # scaled to the corner like the routed layers.
                 r, c = lef[metal][0], lef[metal][1] * c_scale
             lines.append(f"  set_layer_rc -corner {corner} -layer {metal} -resistance {r / 1e3:.5E} -capacitance {c:.5E}")

@@ -1,5 +1,5 @@
 Route-3: the global-route overflow over the west banks
-=====================================================
+======================================================
 
 All experiments below start from route-1's clock-tree database (placement
 from before the last slice-map commit) and run only global routing, at the
