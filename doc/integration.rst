@@ -1,27 +1,117 @@
 Integration notes
 =================
 
-This page lists what chip integration must provide around ``alc``. The
-ports, registers and handshakes are specified in the interface description.
+``alc`` is a hard block of 1,229.28 x 1,843.92 um on IHP SG13G2 with two
+clocks, two asynchronous resets, eight scan chains and its supply on
+TopMetal1. TopMetal2 is left to the chip. The ports, registers and
+handshakes are specified in the interface description. The figures below
+come from the signing run clean-7 (commit d3d353f), whose views
+``make handoff`` builds.
+
+Views
+-----
+
+``make handoff`` builds every view from the database that sign-off passed and
+from sign-off's own extraction of it, into ``build/handoff/``. The abstract
+and the three timing models are also committed under ``handoff/``, and
+sign-off holds them equal to a fresh build.
+
+==============================  ===============================  ==========================================
+File                            Read by                          Content
+==============================  ===============================  ==========================================
+``alc.gds``                     GDS merge, DRC and LVS           the signed layout, cells merged
+``alc.lef``                     floorplan and router             outline, pins, obstructions, supply straps
+``alc_<corner>.lib``            timing and repair at the top     interface timing in mode ``func``
+``alc.v``                       flat timing with the SPEF        final netlist with the antenna diodes
+``alc_pwr.v``                   LVS of the chip                  final netlist with supply pins
+``alc_<corner>.spef``           flat timing                      sign-off's extraction at that corner
+``alc_func_<corner>.sdc``       the block's own timing           constraints of mode ``func``, resolved
+``alc_shift_<corner>.sdc``      the block's own timing           constraints of mode ``shift``, resolved
+``slice_map.csv``               a rebuild or ECO of the block    slice map, with ``slices.tcl`` and
+                                                                 ``slice_map.py``
+==============================  ===============================  ==========================================
+
+The corners are ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal
+RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 531 antenna
+diodes that the flow's ``6_final.v`` leaves out, since the SPEF has their
+pins on the port nets. Timing ``6_final.v`` with the SPEF breaks those nets'
+RC trees and reads hold at the fast corner about 25 ps too low.
+
+Pins
+----
+
+Every signal pin is one rectangle on the block's edge. The south edge has
+none.
+
+=====  =======  =====  =============================================================
+Edge   Layer    Pins   Ports
+=====  =======  =====  =============================================================
+west   Metal5   516    ``obs_data[255:0]``, ``obs_valid``, ``obs_marker``,
+                       ``ref_data[255:0]``, ``ref_valid``, ``ref_marker``
+east   Metal5   39     ``tap_data[35:0]``, ``tap_valid``, ``tap_last``, ``tap_ready``
+north  Metal4   105    ``cfg_*`` (83), ``clk_dsp``, ``clk_cfg``, ``rst_dsp_n``,
+                       ``rst_cfg_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+                       ``scan_out[7:0]``
+=====  =======  =====  =============================================================
+
+Every port is specified with an ``sg13g2_buf_4`` driver and a 20 fF load,
+and every port that switches has a buffer of its own inside the block.
+
+========================  =======  ================  ====================  ======================
+Interface                 Edge     Clock             Budget at the pins    Worst slack, setup/hold
+========================  =======  ================  ====================  ======================
+Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.151 / +0.044 ns
+Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.315 / +0.077 ns
+Tap stream                east     ``clk_dsp``       input and output      +0.742 / +0.193 ns in,
+                                                     2.8 ns                +3.131 / +0.146 ns out
+Register port             north    ``clk_cfg``       input and output      +7.723 / +0.127 ns in,
+                                                     9.0 ns                +9.589 / +0.157 ns out
+========================  =======  ================  ====================  ======================
+
+Budgets count from the mean clock arrival at the block's registers. Setup
+slack is at the slow corner and hold slack at the fast one, in mode ``func``
+on sign-off's extraction (``make port-timing``).
 
 Clocks
 ------
 
-``clk_dsp`` is the 2.24 GS/s DAC clock divided by 16 (140 MHz) and must reach
-the block's clock pin on the north edge. ``clk_cfg`` is a 50 MHz clock with
-no phase relation to ``clk_dsp``. Both clocks must run while either reset is
-asserted, since each domain sees the other's reset through a synchronizer.
+``clk_dsp`` is the 2.24 GS/s DAC clock divided by 16 (140 MHz). ``clk_cfg``
+is a 50 MHz clock with no phase relation to ``clk_dsp``. Both clocks must run
+while either reset is asserted, since each domain sees the other's reset
+through a synchronizer. Both pins are on the north edge, ``clk_dsp`` at
+x = 630.24 um and ``clk_cfg`` at x = 633.60 um.
 
-In scan shift both clocks run at 25 MHz, ``scan_mode`` and ``scan_en`` are
-held at 1, and ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains.
-Chain 7 is clocked by ``clk_cfg`` and chains 0 to 6 by ``clk_dsp``.
+The block's tree delays each clock from its pin to the registers. The table
+gives the mean arrival at the registers as sign-off measures it, on its own
+extraction and without the OCV derate. The chip's tree must balance its own
+registers against these means.
+
+=========  =================  =================
+Corner     ``clk_dsp`` (ns)   ``clk_cfg`` (ns)
+=========  =================  =================
+slow       2.518              0.431
+typical    1.607              0.274
+fast       1.107              0.187
+=========  =================  =================
+
+The ``clk_dsp`` registers spread over 0.340 ns at the slow corner and
+0.166 ns at the fast one, and the ``clk_cfg`` registers over 0.010 and
+0.008 ns. The Liberty models give the earliest and the latest path of each
+tree at each corner.
+
+The six clock gates (``sg13g2_slgcp_1``) sit inside the block, on the
+``clk_dsp`` tree ahead of the lanes, the bin update, the two capture streams
+and the tap output. The 12 clock pins of the eight SRAMs arrive 0.42 to
+0.53 ns ahead of the register mean at the slow corner (Plan, section Clock
+tree). Both are internal to the block and need nothing from the chip.
 
 Resets
 ------
 
 ``rst_dsp_n`` and ``rst_cfg_n`` are asserted asynchronously and must stay low
-for at least 100 ns. The block synchronizes their release. In ``scan_mode``
-the synchronizers are bypassed and the tester controls both resets.
+for at least 100 ns. The block synchronizes their release in two stages. In
+``scan_mode`` the synchronizers are bypassed and the tester drives both
+resets directly.
 
 After ``rst_dsp_n`` rises the block spends 256 ``clk_dsp`` cycles writing its
 tables. Software may write registers during that time. Iterations start once
@@ -49,26 +139,115 @@ a beat on every cycle and never applies backpressure. The observation
 stream's source sits across the die, and its budget at the block's pins is
 3.2 ns of the 7.142 ns cycle. The reference stream has 2.9 ns.
 
-Pins and budgets
-----------------
-
-========================  =======  ================  ==================
-Interface                 Edge     Clock             Budget
-========================  =======  ================  ==================
-Observation stream        west     ``clk_dsp``       input 3.2 ns
-Reference stream          west     ``clk_dsp``       input 2.9 ns
-Tap stream                east     ``clk_dsp``       input and output 2.8 ns
-Register port             north    ``clk_cfg``       input and output 9.0 ns
-Scan, clocks and resets   north
-========================  =======  ================  ==================
-
-Every port is specified with an ``sg13g2_buf_4`` driver and a 20 fF load.
-Port budgets count from the mean clock arrival at the block's registers.
-
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and
-``VSS``. TopMetal2 is free for the chip's grid. The static IR drop inside the
-block is held to 3% per rail, and the chip's grid above must leave room for
-its own share.
+``VDD`` and ``VSS`` are pins of class POWER and GROUND on the block's 34
+vertical TopMetal1 straps, 6 um wide and 1,822 um long, 17 for each rail.
+They alternate every 35 um, ``VDD`` from x = 51.72 um and ``VSS`` from
+x = 86.72 um. The chip's TopMetal2 grid joins them with TopVia2 cuts. Inside
+the block the grid runs on Metal1 rails, Metal5 stripes and the TopMetal1
+straps, and Metal5 stripes cross every SRAM's supply bars.
+
+Fed over all its straps at 83.1 mW (the testbench workload at the typical
+corner), the block's static drop is 0.090% on ``VDD`` and 0.147% on
+``VSS``, of the 3% that the specification allows on each rail. The chip's
+grid above may use the rest.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
+since the block uses each of them. TopMetal2 has no obstruction. The pins lie
+on the edge, so the chip needs no halo beyond its router's spacing to the
+outline. Inside the block every SRAM has a keep-out of 10 um, which concerns
+only a rebuild of the block.
+
+Scan
+----
+
+=======  ============  ==========  =====================  ======================
+Chain    Clock         Flip-flops  Scan in                Scan out
+=======  ============  ==========  =====================  ======================
+0        ``clk_dsp``     737         ``scan_in[0]``          ``scan_out[0]``
+1        ``clk_dsp``     738         ``scan_in[1]``          ``scan_out[1]``
+2        ``clk_dsp``     738         ``scan_in[2]``          ``scan_out[2]``
+3        ``clk_dsp``     737         ``scan_in[3]``          ``scan_out[3]``
+4        ``clk_dsp``     734         ``scan_in[4]``          ``scan_out[4]``
+5        ``clk_dsp``     738         ``scan_in[5]``          ``scan_out[5]``
+6        ``clk_dsp``     736         ``scan_in[6]``          ``scan_out[6]``
+7        ``clk_cfg``     78          ``scan_in[7]``          ``scan_out[7]``
+=======  ============  ==========  =====================  ======================
+
+Shift runs at 25 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
+``scan_mode`` also bypasses the reset synchronizers, and ``scan_en`` opens the clock gates.
+In mode ``func`` both pins must be held at 0. Each chain starts and ends near
+the north edge, and chain 7 holds every ``clk_cfg`` flip-flop, so no chain
+crosses between the clocks.
+
+Bit-sliced placement
+--------------------
+
+The pipeline registers of both lanes and of the bin update are placed bit by
+bit in slices that face their SRAM pins (Plan, section Bit-sliced placement).
+``slice_map.csv`` names each register, its bus and bit and the SRAM pin of
+its slice. ``slice_map.py`` writes the map from a synthesized netlist, and
+``slices.tcl`` places the registers before global placement and holds them in
+their slices through every later legalization. After a netlist change the
+map is written again from the new netlist (``python3 flow/slice_map.py``),
+and ``make signoff`` checks every register against its slice after detailed
+placement and after routing.
+
+Timing models
+-------------
+
+Each corner's model is written in a session of its own, from the routed block
+with sign-off's SPEF of that corner, in mode ``func`` with ``scan_en`` and
+``scan_mode`` free, so that the scan ports keep their arcs. The constraints
+lose their ``set_driving_cell`` for this, since the model would otherwise
+count the driver into every arc.
+
+====================  =======================================================
+Item                  Modelled as
+====================  =======================================================
+data inputs           setup and hold against their clock, scalar, at the pin
+resets, scan control  setup only, since their hold is a false path
+outputs               clock-to-output and slew, tables over load 1 to 300 fF
+clock pins            capacitance, earliest and latest clock tree path
+supplies              ``pg_pin`` ``VDD`` and ``VSS`` with their voltage map
+area                  the outline, 2,266,694 um2
+====================  =======================================================
+
+The models leave out the assertion of either reset (no arc leads from a reset
+pin to an output), mode ``shift`` (whose constraints exist only as
+``alc_shift.sdc``), the 17 register port inputs that no register reads
+(``cfg_addr[1:0]`` and ``cfg_wdata[31:17]``), and the paths inside the block.
+
+Constraints
+-----------
+
+``alc_func_<corner>.sdc`` and ``alc_shift_<corner>.sdc`` are the project's
+constraints as sign-off reads them in each mode, written out by OpenSTA with
+every figure resolved, so that they read without the sign-off tool's port
+budget script. Each port budget counts from the clock pin of the register
+nearest the mean clock arrival, which differs between the corners, so each
+corner has a file of its own. ``make handoff`` times each file in OpenSTA on
+``alc.v`` and that corner's SPEF, and fails when a worst slack differs by more
+than 1 ps from the project's constraints on the same inputs. On clean-7 every
+worst slack was equal, in both modes at the slow and the fast corner, for all
+paths, the paths from inputs and the paths to outputs.
+
+Known limits
+------------
+
+* Each port budget in the written constraints counts from one register's
+  clock pin, the one nearest the mean arrival at that corner, so there is one
+  file per mode and corner, and each gives sign-off's worst slacks exactly.
+  After any change to the layout they must be written again.
+* Setup and hold arcs are scalars at an ideal input slew.
+* The reset arcs come from a bound of 7.142 ns that ignores clock latency,
+  so the chip should bound its reset paths with its own ``set_max_delay``.
+* The abstract and the chip's LVS netlist have not been used in a chip-level
+  run.
+* The SPEF files carry the date of their extraction. The abstract and the
+  models do not, so they rebuild byte for byte.

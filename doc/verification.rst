@@ -47,12 +47,30 @@ a netlist in Icarus from an all-unknown state and fails if ``cfg_ack``,
 check traces every chain of a stitched netlist and shifts a pattern through
 it. Their coverage and limits are given in the checks' own README.
 
-On the final netlist of clean-3 (after its second ECO round) both pass: the
+On the final netlist of clean-7 (after its second ECO round) both pass: the
 four-state check on the RTL and on the netlist with no unknown control
 output after either reset, the scan check through all eight chains (5,236
 flops). The flow's slice check finds all 1,112 sliced registers inside their
-slices on clean-3's final database; on route-3 it found 23 outside, and on
-clean-1 12 (``runs/clean_runs.rst``).
+slices on clean-7's placed and final databases. On route-3 it found 23
+outside, and on clean-1 12 (``runs/clean_runs.rst``).
+
+The flow and the hand-off add checks of their own, each seen to fail once on
+a bad input.
+
+================================  ==============================================  ===============================================
+Check                             Holds                                           Bad input and its failure
+================================  ==============================================  ===============================================
+``flow/floorplan.py``             starting utilization in the frozen outline      synthesis report with 1,000 more flip-flops:
+                                  within 56% +- 1%                                58.20%, stopped
+``flow/clock_tree_edits.tcl``     every SRAM clock pin within 0.1 ns of its       target 1.5 ns ahead of the mean on clean-3's
+                                  target, no register on a long upper net         tree: FLW-0986, 9 pins late
+``flow/cell_classes.tcl``         every placed cell in a class                    a ``sg13g2_sighold`` and an unnamed buffer
+                                                                                  added: FLW-0990, 2 cells fit no class
+``make handoff-check``            the written SDC gives the project's worst       hold uncertainty 0.052 for 0.050 ns in a copy
+                                  slacks within 1 ps                              of the written func SDC: 4 slacks differ
+``flow/handoff/check_views.py``   pins, edges, supplies, obstructions, arcs       TopMetal2 in place of TopMetal1 in the LEF and
+                                  and generator lines of the views                one setup arc removed: 3 failures
+================================  ==============================================  ===============================================
 
 Surviving mutants
 -----------------

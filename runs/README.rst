@@ -33,6 +33,10 @@ route-4    ECO, partial runs (12)   met         0      not run      0           
 clean-2    clean make signoff (11)  -0.0558     -0.10  +0.020       0                met       802,850   not kept
 clean-2b   ECO again, sign-off      -0.0188     -0.02  +0.021       0                met       802,986   51,664
 clean-3    clean make signoff (13)  +0.0375     0      +0.021       0                met       803,159   51,676
+clean-4    clean make signoff (14)  +0.0609     0      +0.016       0                met       803,186   51,672
+clean-5    clean make signoff (14)  +0.1572     0      +0.023       0                met       801,671   51,578
+clean-6    clean make signoff (15)  +0.2782     0      +0.031       0                met       803,133   51,661
+clean-7    clean make signoff (16)  +0.2782     0      +0.031       0                met       803,133   51,661
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -51,6 +55,10 @@ run, area and cells from its report (``clean_runs.rst``). (12) The stages
 from the clock tree on, on clean-1's placement, with two ECO trials judged by
 sign-off's electrical, slack, clocks and antenna checks alone. (13) As (11),
 with a second ECO round; its whole sign-off run gave SIGNOFF PASS.
+(14) As (13), with the locked limits beside the clone, in one piece from one
+commit (``clean_runs.rst``). (15) As (14); sign-off failed on the record and
+hand-off checks alone. (16) As (14), on the release commit's flow, with the
+hand-off views; its whole sign-off run gave SIGNOFF PASS.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -68,10 +76,13 @@ north band    35.3%    35.3%    38.7%
 Route-3 is the first run to reach GDS and a whole sign-off run. Records: ``place_1.rst``, ``place_2.rst``, ``cts_1.rst``,
 ``grt_1.rst`` (grt-1 and grt-2), ``grt_3.rst``, ``grt_4.rst`` (grt-4 and
 grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``,
-``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3).
+``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3 to
+clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
+``clock_tree.rst``.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
-``--record`` (``make signoff SIGNOFF_FLAGS=--record``), from clean-3's run;
-``alc_layout.png`` by ``flow/layout_image.py`` from clean-3's GDS;
-``signoff_eco3.txt`` and ``signoff_clean3.txt`` are excerpts of those runs'
-output.
+``--record``, renewed from clean-6's block; ``alc_layout.png`` by ``make
+layout-image`` (``flow/layout_image.py``) from clean-7's GDS and DEF;
+``signoff_eco3.txt``, ``signoff_clean3.txt``, ``signoff_clean7.txt`` and
+``release_1.0.txt`` are excerpts of those runs' output, and
+``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -2,9 +2,10 @@ Clean runs: make signoff from a clean checkout
 ==============================================
 
 Each clean run is ``make signoff NUM_CORES=8`` in a fresh clone of the
-repository with an empty build folder, with no lock folder beside it, so that
-sign-off's lock check had nothing to compare (N/A). Sign-off ran on the ECO's
-GDS in both modes at every corner.
+repository with an empty build folder. Up to clean-3 no lock folder stood
+beside the clone, so sign-off's lock check had nothing to compare (N/A). From
+clean-4 on the locked limits were copied beside each clone by hand. Sign-off
+ran on the ECO's GDS in both modes at every corner.
 
 Clean-1
 -------
@@ -217,3 +218,151 @@ Because the first ECO round was not judged by a whole run, ``make signoff``
 from a clean checkout of 8a0ef71 in one piece has not been run; the stage
 stamps show that its stages up to the first ECO round have the same inputs
 as clean-3's.
+
+Clean-4, clean-5 and clean-6
+----------------------------
+
+Three whole runs started within 33 minutes of each other, each ``make
+signoff NUM_CORES=8`` on a clean checkout of one commit with the locked limits
+beside it.
+
+- Clean-4, commit 1192c13: the frozen outline drawn by
+  ``flow/floorplan.py``, the clock-tree edits finding the tree's cells by
+  their clock nets, the final stage timed on sign-off's extraction, the
+  platform RC.
+- Clean-5, commit 174056e: clean-4 with the fitted per-corner RC of
+  ``flow/set_rc.tcl`` in every stage, and dummy loads of the tree no longer
+  taken for clock buffers by the far-register edit.
+- Clean-6, commit 05b243d: clean-5 with timing repair at global route and
+  the hand-off views built by ``make signoff``.
+
+=================================  ==============  ==============  ==============
+Stage or figure                    clean-4         clean-5         clean-6
+=================================  ==============  ==============  ==============
+Starting utilization               55.98%          55.98%          55.98%
+After the tree (flow, slow)        +0.051 ns       +0.055 ns       +0.055 ns
+Hold buffers at the tree           782             571             571
+SRAM branch buffers taken off      33              34              34
+Registers given a tap buffer       44              31              31
+Global route, func, slow setup     -0.648 ns       -0.562 ns       +0.031 ns
+Global route overflow              0               0               0
+Routed, sign-off's extraction      -0.576 ns       -0.226 ns       +0.279 ns
+Clock spread after routing (slow)  0.501 ns        0.356 ns        0.360 ns
+ECO cells added, two rounds        54 + 7          21 + 0          18 + 1
+Setup, whole sign-off run          +0.060938 ns    +0.157203 ns    +0.278206 ns
+Hold, whole sign-off run (fast)    +0.016256 ns    +0.023438 ns    +0.030631 ns
+Placed cells                       51,672          51,578          51,661
+Cell area                          803,186 um2     801,671 um2     803,133 um2
+Power (workload)                   83.37 mW        83.06 mW        83.12 mW
+clk_dsp latency, skew (sign-off)   2.557, 0.472    2.515, 0.346    2.518, 0.340
+Time, end to end                   96 min          96 min          111 min
+Verdict                            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL
+=================================  ==============  ==============  ==============
+
+Clock spread after routing is the flow's clock report on its own extraction
+(slow corner), the latency and skew sign-off's. Clean-4 and clean-5 passed
+every check, with lock, goals and record applicable and 30 checks passed,
+and the project's checks passed in both. Rebuilt, frozen, levels and faults
+were not applicable. Clean-4 reproduced clean-3's figures up to global route
+to the last digit, so the new edits change nothing there but one SRAM branch.
+
+Clean-6 met every timing, layout and electrical check, but failed two.
+Record failed because its setup slack of +0.278 ns lay more than 2% of the
+period from clean-3's +0.037 ns in ``runs/signoff.csv``. The hand-off check
+failed because the written SDC, one file for all corners, put each port
+budget on the register nearest the mean arrival over all three corners,
+while sign-off takes the register of each corner. Port paths then read up to
+6.9 ps apart. Commit d3d353f writes one SDC per mode and corner, which gives
+every worst slack exactly, renews ``runs/signoff.csv`` from clean-6's block
+(``signoff run --only ... --record`` on its second ECO round) and commits
+clean-6's LEF and Liberty. Clean-7 is the whole run of that commit.
+
+
+Findings on the landed flow
+---------------------------
+
+- F1, clock-tree cells by name. ``flow/clock_tree_edits.tcl`` and
+  ``flow/cts_post.tcl`` now take a cell for part of the tree when its input
+  and output are on clock nets (a dummy load when its output is open), and
+  no longer read ``delaybuf_*`` or ``clkbuf_*``. On clean-3's placement the
+  new edit took 33 buffers off the SRAM branches as before, and the tree
+  stage ended with the same slacks (+0.051 ns setup, +0.036 and +0.030 ns
+  hold). The stage stops when an SRAM clock pin stays more than 0.1 ns behind
+  its target (FLW-0986) or a register stays on a long upper net (FLW-0987).
+  Asked for SRAM pins 1.5 ns ahead of the mean on clean-3's tree, which the
+  branches cannot give, it stopped: "[ERROR FLW-0986] 9 SRAM clock pins arrive
+  more than 0.1 ns after their target of 1.367 ns".
+- F2, clock spread. The plan describes the tree (Plan, section Clock tree).
+  Two local causes were fixed, the placement estimate of the clock wires,
+  which the fitted RC replaced, and dummy loads taken for clock buffers,
+  which had given 13 registers on leaf nets one level more. The clk_dsp
+  spread fell from 0.492 to 0.357 ns at slow and from 0.200 to 0.174 ns at
+  fast (clean-3 against clean-6, sign-off's extraction, late arrivals). Three
+  long fifth-level nets remain, with their registers 0.07 to 0.14 ns late
+  against their branch. Moving their drivers was not tried, since each edit
+  of the tree needs a whole run to judge.
+- F3, cell count. ``flow/cell_classes.tcl`` sorts every placed cell into a
+  class, and ``make signoff-checks`` runs it on the signed block. The plan
+  has the table and the recoveries (Plan, section Cell count). It stops on a
+  cell that fits no class: with a ``sg13g2_sighold`` and an unnamed buffer
+  added to a copy of clean-3's block it printed "[ERROR FLW-0990] 2 cells fit
+  no class" and exited with 1.
+- F4, one run of one commit. The README and the run table quote clean-7, a
+  whole ``make signoff`` of commit d3d353f.
+- The frozen outline. ``flow/floorplan.py`` draws the die and core of the
+  limits and reported 55.98% starting utilization for the netlist in every
+  run. Given the synthesis report of a netlist with 1,000 more flip-flops
+  (chip area 1,322,719 in place of 1,273,719 um2) it stopped: "starting
+  utilization 58.20% lies outside 56% +- 1% in the frozen outline".
+
+Clean-7
+-------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit d3d353f, with the
+locked limits beside it, in one piece from 00:38 to 02:18 UTC. Every stage
+gave the same figures as clean-6 to the last digit, and the sign-off run the
+same figures as clean-6's block but for the RTL simulation's time.
+
+=================  ==========  ================================================
+Stage              Minutes     Figure
+=================  ==========  ================================================
+Synthesis          0.9         47,497 cells
+Floorplan          0.4         starting utilization 55.98% in the frozen outline
+Placement          10.0        48,839 cells, own checks passed
+Clock tree         4.0         +0.055 ns setup, +0.030 ns hold (flow, slow and
+                               fast), 34 SRAM branch buffers off, 31 tap buffers
+Global route       5.3         repair to +0.031 ns (func, slow), 0 overflow
+Detailed route     17.2        0 violations
+Final              7.2         +0.279 ns setup, +0.003 ns hold at sign-off's
+                               extraction
+ECO, round 1       12.6        18 cells added, 44 nets rerouted
+ECO, round 2       8.8         1 cell added, 2 nets rerouted
+Sign-off           33.2        hand-off views, written SDC within 0.0 ps,
+                               SIGNOFF PASS, own checks passed
+Total              99.7
+=================  ==========  ================================================
+
+Its sign-off lines are in ``signoff_clean7.txt``: **SIGNOFF PASS**, 31
+checks passed, lock, rebuilt, goals (the die-area goal at 2,266,694 against
+2,266,700 um2) and record among them, frozen, levels and faults not
+applicable. The project's checks in the same target all passed: four-state on
+the RTL and on the final netlist, scan shift through 5,236 flip-flops in 8
+chains, the floorplan and scan targets, the slice check after detailed
+placement and after routing (1,112 of 1,112), and the cell classes.
+``timing_clean7.txt`` holds the worst paths of each mode and corner, the
+flow's clock report and the port report.
+
+=================================  ==========================================
+Figure (sign-off run)              Value
+=================================  ==========================================
+Setup, func, slow                  +0.278206 ns
+Hold, func, fast                   +0.030631 ns
+Clock latency, skew (clk_dsp)      2.518 ns, 0.340 ns
+Port skew                          0.134 ns
+Clock slew, typical                53.7 ps
+Placed cells, cell area            51,661, 803,133 um2
+Wire length                        2.45 m
+Power (workload)                   83.1 mW
+IR drop                            VDD 0.090%, VSS 0.147%
+DRC, LVS                           0 markers, matched
+=================================  ==========================================

@@ -102,3 +102,15 @@ their read registers ("readers" positive), after the tree edits of
    clk_cfg    registers                        78    0.198    0.202    0.207    0.009
    clk_cfg    port inputs from mean            35   -0.003    0.001    0.005    0.009
    clk_cfg    port outputs from mean           33   -0.004   -0.001    0.002    0.005
+
+Clean-7
+-------
+
+Clean-7 built its tree with the fitted RC of ``flow/set_rc.tcl``, and the
+far-register edit no longer took dummy loads for clock buffers. After routing
+the ``clk_dsp`` registers see 2.583 ns of insertion delay with a spread of
+0.360 ns (flow's extraction, slow), against clean-3's 2.630 and 0.495 ns. At
+sign-off the latency is 2.518 ns and the skew 0.340 ns (clean-3: 2.566 and
+0.468 ns). ``timing_clean7.txt`` holds the clock report, and the plan
+describes the tree and the cause of the spread that remains (Plan, section
+Clock tree).

@@ -7,80 +7,90 @@ and the reference signal of a 512-point periodic multitone, transforms both
 with two radix-2 butterfly lanes, accumulates the per-bin error against a
 tone-power target, aligns the two streams by a cross-correlation peak, and
 sends 64 windowed equalizer taps and a gain word to the signal path's
-equalizer. The block holds 51,676 placed standard cells (803,159 um2, from
-47,497 after synthesis) and eight SRAM macros (clean-3's sign-off run).
+equalizer. The block holds 51,661 placed standard cells (803,133 um2) and
+eight SRAM macros in a die of 1,229.28 x 1,843.92 um.
 
-![Layout of alc](runs/alc_layout.png)
+<img src="runs/alc_layout.png" alt="Layout of alc" width="420">
 
-The picture shows the signed-off layout (run clean-3, after its second ECO
-round; metals and supply straps), drawn from its GDS by
-`flow/layout_image.py`.
+The picture is the signed layout of clean-7, drawn from its GDS and DEF by
+`make layout-image`: the eight SRAMs, the standard cells coloured by unit, and
+the pins outside the die edge.
 
-The block is **signed off**: the whole sign-off run of clean-3,
-`signoff run signoff/alc.toml` in both modes at every corner on the GDS that
-`make signoff` builds, ended in SIGNOFF PASS (runs/signoff_clean3.txt), and
-the project's own checks in the same target passed. `signoff/pending` is
-empty. What that run did not cover is listed under Status.
+The block is **signed off**. Run clean-7, `make signoff NUM_CORES=8` from a
+clean checkout of commit d3d353f in one piece, gave SIGNOFF PASS with the
+lock, goals, record and rebuilt checks applicable, and the project's own
+checks passed (runs/clean_runs.rst, section Clean-7).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Iteration | at most 6,500 cycles | 5,568 cycles | testbench workload, `signoff run --only bench` |
-| Iteration with taps | at most 9,500 cycles | 5,632 cycles | testbench workload, `signoff run --only bench` |
-| Results against the reference model | bit-exact | bit-exact in 10 runs | `signoff run --only bench` |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| clk_dsp setup | 140 MHz at slow, 1.08 V, 125 C, 5% OCV | +0.0375 ns in `func` at the slow corner, routed and extracted | clean-3 sign-off run, runs/clean_runs.rst |
-| Hold | met at every corner | +0.0206 ns worst (fast corner), both modes | clean-3 sign-off run |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, antennas met, sign-off DRC and LVS met | clean-3 |
-| Clock | clock slew at most 150 ps at typical | 55.8 ps; clk_dsp latency 2.566 ns, skew 0.468 ns; SRAM clock pins 0.28 to 0.58 ns before their read registers (slow, flow's extraction) | clean-3 sign-off run and clock report |
-| IR drop | at most 3% | 0.15% | clean-3 sign-off run |
-| Scan and resets | chains shift, no unknown control output after reset | 8 chains (5,236 flops) shift through; four-state check passes on the RTL and the final netlist | own checks in clean-3's `make signoff-checks` |
-| Starting utilization | 56% | 56.0% | floorplan run, see runs/ |
-| Outline | 1.5:1, taller than wide | 1,229.28 x 1,843.92 um | floorplan run |
+Every figure comes from run clean-7, `make signoff NUM_CORES=8` on a clean
+checkout of commit d3d353f, unless the row says otherwise. Timing is
+sign-off's, on its own extraction of the routed block, with 5% OCV.
 
-Each figure names the run that made it. Figures from placement rest on
-placement parasitics and ideal clocks and are not sign-off figures.
+| Target | Specification | Measured |
+|---|---|---|
+| clk_dsp, func, setup | 140 MHz at slow (1.08 V, 125 C), uncertainty 0.2 ns | +0.278 ns |
+| clk_dsp, func, hold | met at fast (1.32 V, -40 C), uncertainty 50 ps | +0.031 ns (slow +0.096 ns) |
+| clk_cfg, func | 50 MHz, uncertainty 0.6 ns setup, 50 ps hold | setup +5.776 ns (slow), hold +0.094 ns (fast) |
+| Scan shift, both clocks | 25 MHz | setup +2.588 ns, recovery +1.029 ns (slow), hold +0.031 ns (fast) |
+| Observation stream input | 3.2 ns | setup +2.151 ns, hold +0.044 ns |
+| Reference stream input | 2.9 ns | setup +2.315 ns, hold +0.077 ns |
+| Tap stream, input and output | 2.8 ns | input +0.742 / +0.193 ns, output +3.131 / +0.146 ns |
+| Register port, input and output | 9 ns | input +7.723 / +0.127 ns, output +9.589 / +0.157 ns |
+| Outline | rectangle 1.5:1, taller than wide, fixed at RTL freeze | 1,229.28 x 1,843.92 um (1.500) |
+| Die area (goal) | at most 2,266,700 um2 | 2,266,694 um2 |
+| Starting utilization | 56% | 55.98% (flow/floorplan.py) |
+| Pin edges | streams west, taps east, register port and scan north | 516 west, 39 east, 105 north (handoff/alc.lef) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no net above Metal5, no supply above TopMetal1 |
+| Static IR drop | 3% per rail | VDD 0.090%, VSS 0.147% at 83.1 mW |
+| Iteration | at most 6,500 cycles (two lanes) | 5,568 cycles |
+| Iteration with taps | at most 9,500 cycles | 5,632 cycles |
+| Results | bit-exact against the reference model | bit-exact in all 10 bench runs (sign-off's bench check) |
+| Full scan | every flip-flop on a chain | 5,236 flip-flops in 8 chains, each shifted through (own check) |
+| Clock gating | clock gating | 6 clock gates (sg13g2_slgcp_1) of the RTL, on the lanes, the bin update, both capture streams and the tap output |
+| Bit-sliced placement | no scripted register outside its slice after detailed placement and after routing | 1,112 of 1,112 inside, both times (own check) |
+| DRC and LVS | clean | DRC 0 markers, LVS matched |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed |
 
-## Status
+Port rows give the worst setup slack at the slow corner and hold slack at the
+fast corner of the paths through that interface (`make port-timing`). The
+clock tree reaches the clk_dsp registers at 2.518 ns on average at the
+slow corner with 0.340 ns of skew, and the clock slew at typical is
+53.7 ps against 150 ps.
 
-Closed: the specification with its arithmetic, the reference model, the RTL,
-the self-checking testbench with the workload figures, coverage and mutants,
-the constraints for both modes, the flow through placement on the designed
-floorplan with its own checks, the bit-sliced placement and its check, the
-eight scan chains (checked by shift simulation on the placed netlist) and the
-clock tree.
+## Release 1.0
 
-`make signoff` builds the block from a clean flow folder to GDS, runs the
-timing ECO in two rounds on sign-off's own extraction (`flow/eco.tcl`, stages
-`eco` and `eco2`), then the whole sign-off run and the project's checks
-(runs/clean_runs.rst). Clean-1 (commit ca4ed31) ran it end to end in 93
-minutes and left setup, slew, port buffers and slices open; the fixes that
-followed (port buffers kept through placement, SRAM clocks early, registers
-off long upper clock nets, slice registers locked through antenna repair,
-the ECO's estimates for the nets it changes, a second ECO round) closed them.
+Release 1.0 is the flow and design of commit d3d353f, signed off by run
+clean-7. The commits after it change only documents and run records, and no
+file that a stage of the flow or a check reads. `make signoff` and `make
+handoff` rebuild it from a clean checkout.
 
-Clean-3, whose sign-off passed, started from a clean checkout of commit
-62cea87; its first ECO round ran from commit 3f52576 and its second round and
-sign-off run from commit 8a0ef71, on the same flow folder (the stage stamps
-showed the earlier stages' inputs unchanged). `make signoff` in one piece
-from a clean checkout of the final commit has not been run. In clean-3's run
-the lock check was not applicable (no lock folder beside that checkout); it
-passes in the project's own checkout. The record check compares later runs
-with runs/signoff.csv, which that run wrote.
+The views handed to the chip are built by `make handoff` into
+`build/handoff/`: the GDS, the LEF abstract, Liberty models at the slow,
+typical and fast corners, the netlist with and without supply pins, the SPEF
+of each corner, the resolved SDC of each mode and corner, and the slice map
+with its placement script. The LEF and the Liberty files are committed under
+`handoff/`, and sign-off holds them equal to a fresh build. The integration
+notes (doc/integration.rst) describe what the chip must provide and what the
+views leave out.
 
-Known weaknesses: setup and hold margins are small (+0.0375 and +0.0206 ns);
-the SRAM clock edit and the far-sink edit find the tree builder's buffers by
-their names (delaybuf_*, clkbuf_*); every register without a reset has a tie
-cell of its own; the cell count is above the plan's estimate of 32,000.
+Known weaknesses:
 
-RTL freeze: the RTL is frozen at commit 73cf1b5 (the files under `rtl/` and
-the list in `design.json`), with a die of 1,229.28 x 1,843.92 um and a core of
-1,209.12 x 1,821.96 um from the 56% starting utilization and the 1.5:1
-outline (Plan, section RTL freeze). After the freeze an RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`. The run records in `runs/` give the diagnosis of each
-run and the fix that followed.
+- The hold margin is small: +0.031 ns at the fast corner, on a path inside
+  the capture unit. Setup has +0.278 ns.
+- The block has 51,661 placed cells against the architecture's estimate of
+  27,000 to 32,000. The function alone takes 37,596. Of the 14,065 overhead
+  cells, 6,195 are tie cells, one for each register without a reset and each
+  tied SRAM pin. Sharing them would save about 5,400 cells, which has not been
+  done (Plan, section Cell count).
+- The clk_dsp skew is 0.340 ns at slow, mostly between the gated branches,
+  which the tree builder evens out with whole delay buffers of 0.1 ns (Plan,
+  section Clock tree).
+- The flow's own OpenRCX extraction misses sign-off's corner scaling. The flow
+  therefore times its final stage on sign-off's extraction
+  (runs/correlation.rst).
+- Not run: the LEF abstract and the LVS netlist in a chip-level flow, and the
+  Liberty models in a chip's timing.
 
 ## Using the repository
 
@@ -91,25 +101,28 @@ The test command, which CI runs, is
 It runs the model's tests, sign-off of the sources (`signoff run
 signoff/alc.toml --only lock,design,bench,coverage,mutants`), the flow
 through placement with its own checks, and the early sign-off of the placed
-design. `make place` builds synthesis, floorplan and placement alone.
+design, in about 11 minutes. `make place` builds synthesis, floorplan and
+placement alone.
 
 `make signoff` rebuilds the block from an empty flow folder through GDS and
-both ECO rounds, runs the whole sign-off (`signoff run signoff/alc.toml` on
-the second ECO round's results) and the project's checks, and fails if any
-of them fails; at `NUM_CORES=8` clean-1 took 93 minutes with one ECO round,
-and clean-3's second round with its sign-off run 34 minutes.
-`make signoff-checks` does the same on the flow folder as it stands, redoing
-only the stages whose inputs changed. `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv.
+two ECO rounds on sign-off's extraction, builds the hand-off views, runs the
+whole sign-off (`signoff run signoff/alc.toml` on the second ECO round) and
+the project's checks, and fails if any of them fails. At `NUM_CORES=8` it
+took 100 minutes in clean-7. `make signoff-checks` does the same on the
+flow folder as it stands, redoing only the stages whose inputs changed.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make handoff` builds the
+views alone and `make handoff-commit` copies the LEF and Liberty into
+`handoff/`.
 
 Tools that the project needs, all installed on the build machine:
 
 - `signoff`, the sign-off command, configured in `signoff/alc.toml`. Only its
   SIGNOFF PASS verdict signs the block off.
-- OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, and the IHP
-  SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`).
+- OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, OpenSTA and Yosys, and
+  the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`).
+- KLayout with its Python module (`$PYTHON_EXE`) for the layout picture.
 - Verilator and Icarus Verilog.
-- Python 3.11 with pytest and NumPy for the model's tests.
+- Python 3.11 with pytest and NumPy.
 
 ## Layout of the repository
 
@@ -120,7 +133,8 @@ Tools that the project needs, all installed on the build machine:
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | the testbench's case generator and its generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings, floorplan generator and Tcl hooks |
+| `flow/` | flow settings, floorplan generator, Tcl hooks, hand-off scripts |
+| `handoff/` | committed LEF and Liberty views of the signed block |
 | `signoff/` | sign-off configuration, locked limits, pending items and own checks |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
