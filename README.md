@@ -60,10 +60,15 @@ slow corner with 0.340 ns of skew, and the clock slew at typical is
 
 ## Release 1.0
 
-Release 1.0 is the flow and design of commit d3d353f, signed off by run
-clean-7. The commits after it change only documents and run records, and no
-file that a stage of the flow or a check reads. `make signoff` and `make
-handoff` rebuild it from a clean checkout.
+Release 1.0 is commit 7f4f413. Its flow and design are those of commit
+d3d353f, which clean-7 built and signed off from a clean checkout with `make
+signoff` (hand-off views included), since the commits between them change only
+documents, run records and two analysis scripts that no stage or check runs.
+In clean-7's checkout brought to 7f4f413, every stage reported its inputs
+unchanged, and `signoff run signoff/alc.toml --release` on clean-7's database
+gave SIGNOFF PASS with 31 checks passed and nothing open (runs/release_1.0.txt).
+The release DRC leaves out the kit's extra rules, as the command does for
+blocks of over 10,000 cells. Clean-7's whole run included them.
 
 The views handed to the chip are built by `make handoff` into
 `build/handoff/`: the GDS, the LEF abstract, Liberty models at the slow,
