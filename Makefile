@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard constraints/*)
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl
-place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/macro_ties.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
+place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
 	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_tree_edits.tcl flow/port_buffers.tcl \
 	flow/clock_report.tcl
@@ -220,7 +220,7 @@ layout-image:
 # placement with its own checks, and the early sign-off of the placed design
 .PHONY: test
 test:
-	python3 -m pytest -q model
+	python3 -m pytest -q model flow/handoff
 	signoff run signoff/alc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/alc.toml --early $(RESULTS)/3_place.odb --out build/ci/early

@@ -380,91 +380,165 @@ Hold buffers                 611      most       minimum input delays from the i
 Fanout repair                3,286    283        trees of the least size, at most
 ===========================  =======  =========  ==============================================
 
+Tie cells
+~~~~~~~~~
+
 Every flip-flop of the kit has a reset pin, so a register without a reset in
-the RTL gets a tie cell of its own on ``RESET_B``. Sharing the ties with
-``repair_tie_fanout -max_fanout 8`` would leave 581 ties for the 4,643 pins
-and 204 for the 1,552 SRAM mask, test and delay pins, about 39,300 um2 in
-all. The clock-load cells balance the leaves of the tree, and their removal
-would cost skew that has not been measured. Most hold buffers lie behind input
-ports (499 of 814 in clean-3), since the minimum input delay is 0 ns at the
-mean clock arrival. The 504 nets of more than 8 sinks need at least 3,003
-buffers at the fanout limit, and ``scan_en`` alone, with 5,245 sinks, takes
-936 of them. The tie and clock-load recoveries would bring the block to about
-45,900 cells and 757,000 um2. No recovery of overhead reaches the estimate.
+the RTL ties its ``RESET_B`` high, and each SRAM ties its mask, test and delay
+pins. The floorplan stage gives every constant pin a tie cell of its own, so
+that global placement sees short nets. After global placement,
+``flow/tie_share.tcl`` gives pins of one level and kind a shared tie: at most
+8 pins, the kit's fanout limit, within a span of 80 um (half perimeter), in
+serpentine order over bands 80 um high. On the placement of release 1.0 a
+span of 40 um gave 1,589 ties, 80 um gave 979 and 120 um gave 875. Register resets, the pins of each
+SRAM and other inputs are grouped apart, so that a tie serves one kind of
+load. An SRAM's ties stand beside its pins, just outside the halo, since ties
+left to density drifted up to 560 um and across other macros, and Metal5 over
+the macros then overflowed. A tie drives at most 8 pins and about 100 um of wire, so
+it needs no buffer, and a reset tie of a scan flip-flop is as constant as one
+of its own. ``repair_tie_fanout -max_fanout 8`` was tried first. On the placed
+block it still gave one tie for each pin, so the grouping is the flow's own.
+
+At one tie for 8 pins, the 4,643 register resets need 581 ties and the 1,552
+SRAM pins about 204, 785 in place of 6,195. The span adds a few more where
+pins stand apart.
+
+Fanout trees
+~~~~~~~~~~~~
+
+After global placement only 18 nets have more than 8 sinks. The largest by
+far is ``scan_en``, which reaches 5,242 scan-enable pins behind its port
+buffer. ``flow/fanout_trees.tcl`` rebuilds every net of more than 8 sinks
+whose sinks are all scan-enable or asynchronous reset pins as a tree of the
+least depth: the sinks split by recursive bisection into the fewest groups of
+8, a buffer at each group's centroid, and the same on each level of buffers
+until at most 8 remain on the driver. For ``scan_en`` that is
+656 + 82 + 11 + 2 = 751 buffers, the bound, where the placement stage's
+repair in release 1.0 made 942 on this net. Each buffer is the smallest that
+drives its load within a 0.4 ns transition at the slow corner. The other 17
+nets are datapath nets of 9 to 11 sinks, which stay with the stage's repair
+since it sizes them for timing.
+
+Sign-off times the scan-enable tree in the shift mode and holds ``scan_en``
+at 0 in the functional mode. The flow's own constraints leave it free, so
+that the stage's repair sees its paths.
+
+Decoupling
+~~~~~~~~~~
+
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` go into the free row space before
+detailed routing, by ``insert_decap`` on the drop map of the slow corner, to
+500 pF in all. The cells hold 35.47 fF and 17.92 fF each, the small-signal
+capacitance of the kit's typical models at 1.2 V, measured by
+``flow/decap_cap.py``. That is about 2.8 fF/um2 of row, and 500 pF takes
+about 180,000 um2, a quarter of the free row space. The rest is left to the
+ECO's cells and to plain fill. Their leakage is gate leakage, 0.67 nA for a
+``sg13g2_decap_8`` at typical. The ECO keeps the decap cells where they are
+and fills only with plain fill cells, because decap cells placed after
+routing break Metal1 spacing on this kit.
 
 Clock tree
 ----------
 
-``clk_dsp`` enters on the north edge and drives two trees from its port. The
-register tree clocks the 943 registers that no clock gate controls. It begins
-with a chain of eight delay buffers and the buffer ``clkbuf_regs_0``, and its
-H-tree reaches these registers after 19 or 20 cells. The macro tree carries
-the six clock gates (``sg13g2_slgcp_1``) of the RTL and the 12 SRAM clock
-pins, so the SRAM pins stay on ungated branches. The tree builder builds the
-net below each gate as a tree of its own and then balances all trees against
-the register tree with delay buffers on the macro tree, ahead of the gates.
-The builder and every later stage estimate the clock wires with the per-corner
-RC of ``flow/set_rc.tcl``, 1.05 ohm/um for a clock wire at the placement
-estimate.
+Loads
+~~~~~
 
-Every buffer of the tree is an ``sg13g2_buf_16``, the only buffer the builder
-is given. A leaf buffer drives at most 8 registers, and 354 dummy loads
-(inverters and buffers without a load of their own) even out the leaf nets.
-In clean-6 the tree holds 1,250 cells on ``clk_dsp``. They are 56 delay
-buffers, 387 buffers of the H-trees, 770 leaf buffers, 31 tap buffers and the
-six gates.
+``clk_dsp`` enters on the north edge and clocks 5,158 register pins, the six
+clock gates (``sg13g2_slgcp_1``) of the RTL and 12 SRAM clock pins on the
+eight macros. ``clk_cfg`` clocks 78 registers.
 
-==================  =========  ==========  =================  ===============  ===========
-Branch              Registers  Gate level  Delay buffers      Levels below     Register
-                                           above              the gate         level
-==================  =========  ==========  =================  ===============  ===========
-``bin_clk``         667        5           0                  10               15
-``lane0_clk``       1,027      6           1                  9 to 10          15 to 16
-``lane1_clk``       1,091      8           3                  8 to 9           16 to 17
-``u_tap_out.gclk``  774        8           3                  7 to 8           15 to 16
-stream 1 capture    328        11          6                  6 to 7           17 to 18
-stream 0 capture    328        13          8                  5                18
-ungated registers   943        none        8                  10 to 11         19 to 20
-==================  =========  ==========  =================  ===============  ===========
+==================  =========  ==============================================
+Branch              Registers  Spread of the registers
+==================  =========  ==============================================
+ungated registers   943        whole die, most in the north band
+``bin_clk``         667        bin update column and the east banks
+``lane0_clk``       1,027      observation region
+``lane1_clk``       1,091      reference region
+``u_tap_out.gclk``  774        north-east region
+stream 0 capture    328        observation region, west edge
+stream 1 capture    328        reference region, west edge
+==================  =========  ==============================================
 
-Levels count the cells from the port, so a register at level 16 has 16 cells
-ahead of its clock pin. The gates with the deepest trees below them, those of
-the bin update and of the lanes, sit highest in the macro tree. The capture
-gates, whose trees are shallow, sit lowest behind six or eight delay buffers.
+The kit's fanout limit of 8 binds every node of the tree, leaves included.
+A tree of 8 loads a node needs at least 645 leaf buffers for the registers,
+and about 742 cells in all with the upper levels, the gates and the SRAM
+branches. The gain over release 1.0 comes from depth, buffer size and
+balance, not from fewer leaves.
 
-The builder leaves a few registers directly on upper nets, beside the
-buffers of the next level. ``flow/clock_tree_edits.tcl`` gives each register
-on an upper net that spans 200 um or more (half perimeter) a buffer of its
-own, the tap buffer, since such nets broke the clock slew limit at the typical
-corner. Only driven buffers and gates mark a net as an upper one, and a dummy
-load does not. In clean-6 the edit adds 31 tap buffers, all on upper nets. In
-clean-3 a dummy load still counted, so 13 registers on leaf nets gained a
-level, and six of them were the latest registers of the block.
+Structure
+~~~~~~~~~
 
-``clk_cfg`` has a tree of its own with three levels, a root buffer, the two
-buffers that ``flow/cts_post.tcl`` adds to keep the root within the fanout
-limit, and 16 leaf buffers for its 78 registers.
+The tree builder makes one H-tree from the port for the ungated registers,
+the gates and the SRAM pins, with its own latency balancing turned off
+(``-no_insertion_delay``) and without dummy loads. In release 1.0 the
+balancing put 56 whole delay buffers ahead of the gates and a chain of eight
+ahead of the register tree, and 354 dummy loads evened out the leaf nets.
+A trial on the placement of release 1.0 showed the same spread of arrivals
+at the tree stage with and without the dummy loads (0.436 ns), so none is
+used.
+
+================  ===================  ===========================================
+Level             Cell                 Sizing
+================  ===================  ===========================================
+Leaf              ``sg13g2_buf_8``     8 registers within 150 um, about 50 fF
+Upper levels      ``sg13g2_buf_16``    a buffer every 400 um of trunk
+Gate trunk        ``sg13g2_buf_16``    six gates, up to 600 um away
+Register stages   ``sg13g2_buf_16``    one short net each, at the root
+Gate taps         ``sg13g2_buf_8``     one gate each
+SRAM trunks       ``sg13g2_buf_16``    four branch buffers each
+SRAM branches     ``sg13g2_buf_4``     one or two clock pins of one macro
+================  ===================  ===========================================
+
+A leaf of 8 registers loads its buffer with 22 fF of clock pins and about
+25 fF of wire. A ``sg13g2_buf_16`` there, as in release 1.0, puts 16 fF of
+input on the level above for every leaf, and its own internal power on every
+edge. ``sg13g2_buf_4`` leaves spread the arrivals from 0.44 to 0.61 ns in
+the same trial, so the leaves are ``sg13g2_buf_8``. The upper levels carry
+400 um segments and keep ``sg13g2_buf_16``. The builder's 100 um spacing of
+release 1.0 gave registers 19 or 20 cells behind the port; at 400 um they
+sit 8 or 9 cells behind it.
+
+``flow/clock_tree_edits.tcl`` then places the gates and the SRAM pins in the
+tree, in ``flow/cts_post.tcl``.
+
+Gates
+~~~~~
+
+A gate and the tree below it take about 0.4 ns longer than the register tree
+below its root, since the gate adds about 0.25 ns and the gated trees reach
+wider regions. The gates therefore hang on a trunk buffer of their own,
+``clkbuf_gates``, at their centroid and driven from the port net, where they
+are clocked first. Each gate already stands at the centre of its registers,
+where global placement put it. The register tree starts behind whole
+``sg13g2_buf_16`` stages at its root (``delaybuf_regs_*``), as many as
+bring the ungated mean to the mean of the gated registers at 0.1 ns a stage.
+A gate whose registers still come more than 0.07 ns early leaves the trunk
+for a tap buffer of its own, tapped from the register stage that puts its
+registers nearest the mean. These are the two capture gates, whose trees are
+shallow. The stages are short nets at the root, and each long branch that
+they feed has a buffer at the root, so a tap does not slow the register tree.
 
 SRAM branches
 ~~~~~~~~~~~~~
 
-The builder balances the SRAM clock pins against the registers with chains of
-delay buffers, which put the pins at or after their read registers.
-``flow/clock_tree_edits.tcl`` takes clock buffers off the branches that reach
-only SRAM clock pins, 34 in clean-6, until each pin arrives about 0.5 ns
-before the mean of the registers under the estimate of the tree stage. This
-shortens the SRAM read path and the hold at the SRAM inputs at the cost of
-input setup. Each SRAM pin keeps 11 or 12 delay buffers on its branch. After
-routing, the pins arrive as follows.
+The SRAM clock pins are kept early as a planned branch, since the SRAM read
+paths rely on it. Each macro has a branch buffer beside its clock pins,
+``clkbuf_sram_*``, and the macros of each half of the die hang on a trunk
+buffer at the root, ``clkbuf_sram_west`` and ``clkbuf_sram_east``. Each
+trunk is tapped from the register stages so that its latest pin arrives
+about 0.5 ns before the register mean, within 0.05 ns late and 0.1 ns early.
+This shortens the SRAM read paths and improves hold at the SRAM inputs at
+the cost of input setup, where about 5 ns is spare. The stage stops with
+FLW-0986 when an SRAM pin arrives more than 0.1 ns after its target.
 
-==============================  =====================  =====================
-SRAM clock pins                 Slow, from mean (ns)   Fast, from mean (ns)
-==============================  =====================  =====================
-Accumulator banks               -0.455                 -0.200
-Correction banks                -0.494                 -0.217
-Observation banks               -0.523 to -0.415       -0.224 to -0.185
-Reference banks                 -0.525 to -0.521       -0.230 to -0.222
-==============================  =====================  =====================
+Upper nets and ``clk_cfg``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder leaves a few registers directly on upper nets, beside the
+buffers of the next level. Each register on an upper net that spans 200 um
+or more (half perimeter) gets a buffer of its own, since such nets broke the
+clock slew limit at the typical corner, and the stage stops with FLW-0987
+when one is left. ``clk_cfg`` has a tree of its own with three levels.
 
 Insertion delay and spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

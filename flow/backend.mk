@@ -1,7 +1,11 @@
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# one tree for registers, gates and SRAM pins, without the builder's latency
+# balancing (delay buffers ahead of the gates) and without dummy loads.
+# flow/cts_post.tcl then places the gates and the SRAM branches in it. Leaves
+# of 8 registers at most, for the kit's fanout limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-sink_clustering_max_diameter 150 -distance_between_buffers 400 -sink_clustering_buffer sg13g2_buf_8 \
+	-dont_use_dummy_load -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(repo)/flow/cts_post.tcl
 

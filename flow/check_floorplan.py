@@ -72,7 +72,7 @@ def main():
     # utilization as the floorplan stage reports it
     metrics = json.loads((flow / "logs" / base / "2_1_floorplan.json").read_text())
     utilization = float(metrics["floorplan__design__instance__utilization"]) * 100
-    judge("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    judge("utilization at floorplan, a tie for each pin", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"{utilization:.2f}% (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE})")
 
     # outline

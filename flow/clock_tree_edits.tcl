@@ -47,95 +47,376 @@ proc alc_clock_sinks {inst} {
   return $sinks
 }
 
-proc alc_remove_clock_buffer {inst} {
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm X] getNet]
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
+# top of the clk_dsp tree. The builder makes one tree for registers, gates and
+# SRAM pins without balancing latency, and the edits below place the gates and
+# the SRAM pins in it.
+
+proc alc_new_clock_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
-# the plan clocks the SRAMs early, which shortens the SRAM read paths at the
-# cost of input setup, where about 5 ns is spare. Clock buffers whose fan-out
-# reaches only SRAM clock pins are taken out, nearest to their driver first,
-# until each SRAM pin arrives about `early` ns before the register mean.
-proc alc_advance_sram_clocks {early} {
-  set block [ord::get_db_block]
+proc alc_is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+proc alc_gates {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    if {![alc_is_gate $inst]} continue
+    set inst
+  }]
+}
+
+# sinks below a clock net, through clock buffers but not through gates
+proc alc_net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[alc_is_clock_buffer $load]} {
+      lappend sinks {*}[alc_clock_sinks $load]
+    } elseif {![alc_is_clock_cell $load]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc alc_mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [alc_arrival [alc_iterm_name $iterm]]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# mean register arrival below the port without a gate, and below each gate
+proc alc_branch_means {port} {
+  set ungated {}
+  foreach iterm [alc_net_sinks [[ord::get_db_block] findNet $port]] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![alc_is_gate $inst]} { lappend ungated $iterm }
+  }
+  set means [dict create ungated [list [alc_mean_arrival $ungated] [llength $ungated]]]
+  foreach gate [alc_gates] {
+    set sinks [alc_net_sinks [[$gate findITerm GCLK] getNet]]
+    dict set means [$gate getName] [list [alc_mean_arrival $sinks] [llength $sinks]]
+  }
+  return $means
+}
+
+proc alc_register_mean {means} {
+  set total 0.0
+  set count 0
+  dict for {branch entry} $means {
+    lassign $entry mean registers
+    set total [expr {$total + $mean * $registers}]
+    incr count $registers
+  }
+  return [expr {$total / $count}]
+}
+
+proc alc_report_branches {stage means} {
+  dict for {branch entry} $means {
+    utl::info FLW 988 [format "%s: %s mean %.3f ns over %d registers" $stage $branch {*}$entry]
+  }
+}
+
+proc alc_timing_update {} {
+  detailed_placement
+  estimate_parasitics -placement
   sta::find_timing_cmd 1
-  set macro_pins {}
-  set register_arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk_dsp] -clock_pins] {
+}
+
+# the port net at the top of a clock net, or "" below a gate
+proc alc_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![alc_is_clock_buffer $inst]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# nets of the ungated tree with room for one more load, with their driver's
+# place and arrival
+proc alc_tap_nets {port limit} {
+  set taps [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![alc_is_clock_buffer [$driver getInst]]} continue
+    if {[$net getITermCount] - 1 >= $limit} continue
+    if {[alc_tree_root $net] ne $port} continue
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+    }
+    if {$macro} continue
+    lassign [$driver getAvgXY] found x y
+    dict set taps [$net getName] [list $net $x $y [alc_arrival [alc_iterm_name $driver]] [expr {[$net getITermCount] - 1}]]
+  }
+  return $taps
+}
+
+# takes off clock buffers left without loads, up the tree
+proc alc_prune_clock_net {net} {
+  while {$net ne "NULL" && [$net getITermCount] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![alc_is_clock_buffer [$driver getInst]]} return
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# moves a clock input onto the tap whose arrival, plus the wire to it, is
+# nearest the target. Distance counts against a tap, since a long branch on
+# an upper net slows every register below it.
+proc alc_retap {iterm target taps_name limit} {
+  upvar $taps_name taps
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_cost 1e9
+  dict for {name tap} $taps {
+    lassign $tap net tap_x tap_y arrival loads
+    if {$loads >= $limit || $net eq [$iterm getNet]} continue
+    set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
+    set cost [expr {abs($arrival + 1e-4 * $distance - $target) + 1.5e-4 * $distance}]
+    if {$cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { utl::error FLW 989 "no clock net left to take [alc_iterm_name $iterm]" }
+  set old [$iterm getNet]
+  set tap [dict get $taps $best]
+  $iterm disconnect
+  $iterm connect [lindex $tap 0]
+  dict set taps $best [lreplace $tap 4 4 [expr {[lindex $tap 4] + 1}]]
+  alc_prune_clock_net $old
+  return $best
+}
+
+# the gates hang on a trunk buffer of their own, at their centroid on the
+# port net, so that they are clocked well ahead of the registers
+proc alc_gate_trunk {port master} {
+  set block [ord::get_db_block]
+  set gates [alc_gates]
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set trunk [alc_new_clock_buffer $master clkbuf_gates [$block findNet $port] \
+    [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]]
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set old [$clock getNet]
+    $clock disconnect
+    $clock connect [[$trunk findITerm X] getNet]
+    alc_prune_clock_net $old
+  }
+  utl::info FLW 990 "[llength $gates] clock gates on the trunk [$trunk getName]"
+}
+
+# the gate and the tree below it take longer than the register tree below its
+# root, so the register tree starts later by whole buffer stages
+proc alc_register_stages {port master stage_ns} {
+  set block [ord::get_db_block]
+  set means [alc_branch_means $port]
+  alc_report_branches "gate trunk" $means
+  set ungated [lindex [dict get $means ungated] 0]
+  set gated [alc_register_mean [dict remove $means ungated]]
+  set count [expr {max(0, round(($gated - $ungated) / $stage_ns))}]
+  utl::info FLW 991 [format "gated registers %.3f ns after the ungated ones, %d register stages" \
+    [expr {$gated - $ungated}] $count]
+  if {$count == 0} return
+
+  set port_net [$block findNet $port]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_gates"} continue
+    set root $iterm
+  }
+  lassign [$root getAvgXY] found x y
+  set feed $port_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [alc_new_clock_buffer $master delaybuf_regs_$stage $feed $x $y]
+    set feed [[$buffer findITerm X] getNet]
+  }
+  $root disconnect
+  $root connect $feed
+  alc_timing_update
+}
+
+# the port net and the outputs of the register stages, earliest first, each
+# with its arrival. They are short nets at the root, where branches that must
+# come early are tapped through a buffer of their own, so that their long
+# wires stay off the stages.
+proc alc_stage_taps {port} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet $port]]
+  for {set stage 0} {[$block findInst delaybuf_regs_$stage] ne "NULL"} {incr stage} {
+    lappend nets [[[$block findInst delaybuf_regs_$stage] findITerm X] getNet]
+  }
+  return [lmap net $nets {
+    set load [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
+    list $net [alc_arrival [alc_iterm_name $load]]
+  }]
+}
+
+# connects a tap buffer to the stage whose arrival is nearest to the input
+# arrival that puts its sinks on target
+proc alc_stage_tap {buffer offset taps} {
+  set input [$buffer findITerm A]
+  set wanted [expr {[alc_arrival [alc_iterm_name $input]] - $offset}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival
+    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} { set best $tap }
+  }
+  set net [lindex $best 0]
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+  return [$net getName]
+}
+
+proc alc_root_location {port} {
+  set net [[ord::get_db_block] findNet $port]
+  set load [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] end]
+  lassign [$load getAvgXY] found x y
+  return [list $x $y]
+}
+
+# a gate whose registers still come early leaves the trunk for a tap buffer
+# on the register stages
+proc alc_balance_gates {port master tolerance} {
+  set block [ord::get_db_block]
+  lassign [alc_root_location $port] x y
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set means [alc_branch_means $port]
+    set mean [alc_register_mean $means]
+    set taps [alc_stage_taps $port]
+    set moved 0
+    foreach gate [alc_gates] {
+      set offset [expr {[lindex [dict get $means [$gate getName]] 0] - $mean}]
+      if {abs($offset) < $tolerance} continue
+      set clock [$gate findITerm CLK]
+      set driver [[[$clock getNet] getFirstOutput] getInst]
+      if {[$driver getName] eq "clkbuf_gates"} {
+        if {$offset > 0} continue
+
+        # the new tap buffer starts on the last stage, and its own delay and
+        # wire count against the gate's arrival on the trunk
+        set wanted [expr {[alc_arrival [alc_iterm_name $clock]] - $offset}]
+        set name "clkbuf_gate_[string map {. _ \\ {} [ _ ] _} [$gate getName]]"
+        set driver [alc_new_clock_buffer $master $name [lindex [lindex $taps end] 0] $x $y]
+        $clock disconnect
+        $clock connect [[$driver findITerm X] getNet]
+        alc_timing_update
+        set offset [expr {[alc_arrival [alc_iterm_name $clock]] - $wanted}]
+        set taps [alc_stage_taps $port]
+      }
+      set tap [alc_stage_tap $driver $offset $taps]
+      utl::info FLW 992 [format "%s %+.3f ns from the register mean, tapped at %s" [$gate getName] $offset $tap]
+      incr moved
+    }
+    if {!$moved} break
+    alc_timing_update
+  }
+}
+
+# the SRAMs of each side of the die hang on a trunk buffer at the root, with a
+# branch buffer beside each macro's clock pins. The trunk is tapped from the
+# register stages where the pins arrive `early` ns before the register mean:
+# the SRAM read paths rely on it, at the cost of input setup, where about 5 ns
+# is spare.
+proc alc_sram_branches {port trunk_master branch_master early} {
+  set block [ord::get_db_block]
+  set macros [dict create]
+  foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
-      lappend macro_pins [$inst findITerm [get_property $pin lib_pin_name]]
+      dict lappend macros [$inst getName] [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+  }
+  lassign [alc_root_location $port] root_x root_y
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set width [[[ord::get_db] findMaster $branch_master] getWidth]
+  set trunks [dict create]
+  set taps [alc_stage_taps $port]
+  dict for {macro pins} $macros {
+    set inst [$block findInst $macro]
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+      set x [expr {[$box xMax] + [$halo xMax]}]
     } else {
-      lappend register_arrivals [alc_arrival [get_full_name $pin]]
+      set x [expr {[$box xMin] - [$halo xMin] - $width}]
+    }
+    set side [expr {$x < $middle ? "west" : "east"}]
+    if {![dict exists $trunks $side]} {
+      dict set trunks $side [alc_new_clock_buffer $trunk_master clkbuf_sram_$side [lindex [lindex $taps end] 0] $root_x $root_y]
+    }
+    set trunk_net [[[dict get $trunks $side] findITerm X] getNet]
+    set buffer [alc_new_clock_buffer $branch_master "clkbuf_sram_[string map {. _} $macro]" $trunk_net $x $y]
+    foreach pin $pins {
+      set old [$pin getNet]
+      $pin disconnect
+      $pin connect [[$buffer findITerm X] getNet]
+      alc_prune_clock_net $old
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-  set target [expr {$mean - $early}]
-  set removed 0
+  alc_timing_update
+
   for {set pass 0} {$pass < 4} {incr pass} {
-    # how far each SRAM clock pin is behind its target
-    set excess [dict create]
-    foreach iterm $macro_pins {
-      dict set excess [alc_iterm_name $iterm] [expr {[alc_arrival [alc_iterm_name $iterm]] - $target}]
-    }
-    set changed 0
-    foreach iterm $macro_pins {
-      set name [alc_iterm_name $iterm]
-      # delay buffers above this pin whose sinks are all SRAM clock pins still late
-      set candidates {}
-      set net [$iterm getNet]
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![alc_is_clock_buffer $inst]} break
-        set own 1
-        foreach sink [alc_clock_sinks $inst] {
-          set sink_name [alc_iterm_name $sink]
-          if {![dict exists $excess $sink_name] || [dict get $excess $sink_name] < 0.05} { set own 0 }
-        }
-        if {$own} {
-          set delay [expr {[alc_arrival [$inst getName]/X] - [alc_arrival [$inst getName]/A]}]
-          lassign [[$inst findITerm A] getAvgXY] found x0 y0
-          lassign [$driver getAvgXY] found x1 y1
-          lappend candidates [list [expr {abs($x0 - $x1) + abs($y0 - $y1)}] $inst $delay]
-        }
-        set net [[$inst findITerm A] getNet]
+    set target [expr {[alc_register_mean [alc_branch_means $port]] - $early}]
+    set taps [alc_stage_taps $port]
+    set moved 0
+    dict for {side trunk} $trunks {
+      set latest ""
+      foreach iterm [alc_net_sinks [[$trunk findITerm X] getNet]] {
+        set arrival [alc_arrival [alc_iterm_name $iterm]]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
       }
-      set left [dict get $excess $name]
-      foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate distance inst delay
-        if {$left < 0.05 || $delay > $left + 0.05} continue
-        set sinks [lmap sink [alc_clock_sinks $inst] {alc_iterm_name $sink}]
-        alc_remove_clock_buffer $inst
-        incr removed
-        set changed 1
-        foreach sink $sinks { dict set excess $sink [expr {[dict get $excess $sink] - $delay}] }
-        set left [dict get $excess $name]
-      }
+      set offset [expr {$latest - $target}]
+      if {$offset < 0.05 && $offset > -0.1} continue
+      set before [[[$trunk findITerm A] getNet] getName]
+      set tap [alc_stage_tap $trunk $offset $taps]
+      utl::info FLW 993 [format "%s latest pin %+.3f ns from its target, tapped at %s" [$trunk getName] $offset $tap]
+      if {$tap ne $before} { incr moved }
     }
-    if {!$changed} break
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-  }
-  utl::info FLW 983 [format "%d clock buffers taken off the SRAM clock branches; register mean %.3f ns, SRAM target %.3f ns" \
-    $removed $mean $target]
-  set late 0
-  foreach iterm $macro_pins {
-    set name [alc_iterm_name $iterm]
-    set arrival [alc_arrival $name]
-    utl::info FLW 984 [format "%s arrives at %.3f ns" $name $arrival]
-    if {$arrival > $target + 0.1} { incr late }
+    if {!$moved} break
+    alc_timing_update
   }
 
   # the plan clocks every SRAM early, so a pin left late stops the stage
+  set target [expr {[alc_register_mean [alc_branch_means $port]] - $early}]
+  set late 0
+  dict for {macro pins} $macros {
+    foreach pin $pins {
+      set arrival [alc_arrival [alc_iterm_name $pin]]
+      utl::info FLW 984 [format "%s arrives at %.3f ns, target %.3f ns" [alc_iterm_name $pin] $arrival $target]
+      if {$arrival > $target + 0.1} { incr late }
+    }
+  }
   if {$late} {
     utl::error FLW 986 "$late SRAM clock pins arrive more than 0.1 ns after their target of [format %.3f $target] ns"
   }

@@ -53,9 +53,18 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# tree edits and bare ports
-alc_advance_sram_clocks 0.5
+# tree plan
+alc_report_branches "tree builder" [alc_branch_means clk_dsp]
+alc_gate_trunk clk_dsp sg13g2_buf_16
+alc_timing_update
+alc_register_stages clk_dsp sg13g2_buf_16 0.1
+alc_balance_gates clk_dsp sg13g2_buf_8 0.07
+alc_sram_branches clk_dsp sg13g2_buf_16 sg13g2_buf_4 0.5
 alc_isolate_tapped_sinks 200
+alc_timing_update
+alc_report_branches "tree plan" [alc_branch_means clk_dsp]
+
+# bare ports
 alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
 detailed_placement
 global_connect

@@ -36,7 +36,17 @@ proc slacks {when} {
   puts "ECO $when: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 }
 slacks before
-remove_fillers
+
+# plain fill out. The decaps went in before routing and stay where they are,
+# since moved among routed pins they break Metal1 spacing.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match sg13g2_decap_* $master]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 set before [state]
 global_route -start_incremental
 

@@ -8,8 +8,15 @@ import math
 import re
 from pathlib import Path
 
-UTILIZATION = 0.56
+# the outline was derived at the RTL freeze at 56% starting utilization, with
+# one tie cell for each constant pin (55.98% for the netlist of that time).
+# Ties shared by up to 8 pins after global placement take about 2 points off,
+# so a netlist is now held to its own figure with shared ties. A change the
+# size of 1,000 more flip-flops moves either figure by about 2.2 points.
+FREEZE_UTILIZATION = 0.56
+UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
+TIE_SHARE = 8
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN = 10.08
@@ -55,19 +62,16 @@ TIE_AREA = 7.258
 
 
 def tie_loads(netlist):
-    """Pins on the constant nets, each of which gets a tie cell of its own in the floorplan stage."""
+    """Pins on each constant net of the synthesized netlist."""
     text = Path(netlist).read_text()
     nets = re.findall(r"sg13g2_tie(?:hi|lo)\s+\S+\s*\(\s*\.L_(?:HI|LO)\(([^)]+?)\s*\)", text)
-    loads = 0
-    for net in nets:
-        # every mention but the declaration and the driver, bus concatenations included
-        loads += len(re.findall(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])", text)) - 2
-    return loads
+    # every mention but the declaration and the driver, bus concatenations included
+    return [len(re.findall(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])", text)) - 2 for net in nets]
 
 
-def logic_area(stat_file, netlist):
-    """Cell area as the floorplan stage counts it: without macros and the buffers that it removes,
-    with a tie cell for each constant pin."""
+def logic_area(stat_file, netlist, share=1):
+    """Cell area without macros and the buffers that the floorplan stage removes, with a tie cell
+    for every `share` constant pins."""
     total = None
     removed = 0.0
     for line in Path(stat_file).read_text().splitlines():
@@ -79,7 +83,7 @@ def logic_area(stat_file, netlist):
             total = float(chip.group(1))
     if total is None:
         raise SystemExit(f"{stat_file}: no chip area for alc")
-    return total - removed + TIE_AREA * tie_loads(netlist)
+    return total - removed + TIE_AREA * sum(math.ceil(loads / share) for loads in tie_loads(netlist))
 
 
 def snap_up(value, step):
@@ -150,14 +154,16 @@ def main():
     args = parser.parse_args()
 
     macro_area = sum(w * h for w, h in (MACROS[m] for m in BANKS.values()))
-    logic = logic_area(args.stat, args.netlist)
+    logic = logic_area(args.stat, args.netlist, TIE_SHARE)
     die_width, die_height = DIE
     core = CORE
     width = round(core[2] - core[0], 3)
     height = round(core[3] - core[1], 3)
     utilization = (logic + macro_area) / (width * height)
+    per_pin = (logic_area(args.stat, args.netlist) + macro_area) / (width * height)
     print(f"die {die_width} x {die_height} um, core {width} x {height} um, "
-          f"starting utilization {100 * utilization:.2f}%")
+          f"starting utilization {100 * utilization:.2f}% with ties shared, "
+          f"{100 * per_pin:.2f}% with a tie for each pin as at the freeze ({100 * FREEZE_UTILIZATION:.0f}%)")
 
     # the outline is frozen, so a netlist that no longer fits it stops here
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
@@ -230,7 +236,9 @@ def main():
         "logic_area_um2": round(logic, 1),
         "macro_area_um2": round(macro_area, 1),
         "utilization": round(utilization, 4),
+        "utilization_tie_per_pin": round(per_pin, 4),
         "target_utilization": UTILIZATION,
+        "freeze_utilization": FREEZE_UTILIZATION,
         "aspect": round(die_height / die_width, 4),
         "halo_um": HALO,
     }

@@ -18,5 +18,6 @@ foreach slice $::slices {
   [dict get $regions $box] addInst $register
 }
 
-source $::env(ALC_FLOW_DIR)/macro_ties.tcl
+source $::env(ALC_FLOW_DIR)/tie_share.tcl
 source $::env(ALC_FLOW_DIR)/scan_stitch.tcl
+source $::env(ALC_FLOW_DIR)/fanout_trees.tcl

@@ -62,6 +62,7 @@ handoff:
 # project's constraints in openroad on the database, as sign-off reads them.
 # HANDOFF_CHECKED names another folder of written SDCs to time instead.
 handoff-check:
+	python3 flow/handoff/check_lef_pins.py --reference handoff/alc_pins_1.0.json $(HANDOFF_CHECKED)/alc.lef
 	rm -rf $(HANDOFF_SLACK)
 	mkdir -p $(HANDOFF_SLACK)/project $(HANDOFF_SLACK)/written
 	for mode in $(HANDOFF_MODES); do \
