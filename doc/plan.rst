@@ -399,29 +399,38 @@ it needs no buffer, and a reset tie of a scan flip-flop is as constant as one
 of its own. ``repair_tie_fanout -max_fanout 8`` was tried first. On the placed
 block it still gave one tie for each pin, so the grouping is the flow's own.
 
-At one tie for 8 pins, the 4,643 register resets need 581 ties and the 1,552
-SRAM pins about 204, 785 in place of 6,195. The span adds a few more where
-pins stand apart.
+At one tie for 8 pins, the 4,643 register resets would need 581 ties and the
+1,552 SRAM pins about 204, 785 in place of 6,195. The span of 80 um adds a
+quarter to that where pins stand apart, and the first build of the release
+had 979 ties: 748 on register resets, 230 on SRAM pins and one for the four
+other inputs.
 
 Fanout trees
 ~~~~~~~~~~~~
 
-After global placement only 18 nets have more than 8 sinks. The largest by
-far is ``scan_en``, which reaches 5,242 scan-enable pins behind its port
-buffer. ``flow/fanout_trees.tcl`` rebuilds every net of more than 8 sinks
+After global placement only 18 nets have more than 8 sinks, since the
+timing-driven passes of global placement have already buffered the rest,
+the reset nets among them. The largest by far is ``scan_en``, which reaches
+5,242 scan-enable pins behind its port buffer and is held through global
+placement. ``flow/fanout_trees.tcl`` rebuilds every net of more than 8 sinks
 whose sinks are all scan-enable or asynchronous reset pins as a tree of the
-least depth: the sinks split by recursive bisection into the fewest groups of
+least depth, which on this block is ``scan_en`` alone: the sinks split by recursive bisection into the fewest groups of
 8, a buffer at each group's centroid, and the same on each level of buffers
 until at most 8 remain on the driver. For ``scan_en`` that is
 656 + 82 + 11 + 2 = 751 buffers, the bound, where the placement stage's
 repair in release 1.0 made 942 on this net. Each buffer is the smallest that
-drives its load within a 0.4 ns transition at the slow corner. The other 17
+drives its load within a 0.4 ns transition at the slow corner, and stands at
+its group's centroid or, where that falls on a macro or its halo, just
+outside it. The port buffer that drives the top level becomes a
+``sg13g2_buf_8``, since it drives two wires across half the die. The other 17
 nets are datapath nets of 9 to 11 sinks, which stay with the stage's repair
 since it sizes them for timing.
 
-Sign-off times the scan-enable tree in the shift mode and holds ``scan_en``
-at 0 in the functional mode. The flow's own constraints leave it free, so
-that the stage's repair sees its paths.
+Sign-off holds ``scan_en`` at 1 in the shift mode and at 0 in the
+functional mode, so it times no path through the tree. The flow's own
+functional constraints leave it free, so that the stage's repair and the
+flow's timing reports see its paths. The 78 scan-enable pins of ``clk_cfg``
+registers have the tightest budget there, about 3.1 ns from the port.
 
 Decoupling
 ~~~~~~~~~~
@@ -430,8 +439,12 @@ Decoupling
 detailed routing, by ``insert_decap`` on the drop map of the slow corner, to
 500 pF in all. The cells hold 35.47 fF and 17.92 fF each, the small-signal
 capacitance of the kit's typical models at 1.2 V, measured by
-``flow/decap_cap.py``. That is about 2.8 fF/um2 of row, and 500 pF takes
-about 180,000 um2, a quarter of the free row space. The rest is left to the
+``flow/decap_cap.py``. The target is about the capacitance that the block
+switches in one cycle (83 mW at 1.2 V and 140 MHz is about 410 pF), so that
+the charge of a cycle's switching is held beside the cells. Static drop is
+small (0.15% at slow in release 1.0) and sets no need of its own. At about
+2.8 fF/um2 of row, 500 pF takes about 180,000 um2, a quarter of the free row
+space. The rest is left to the
 ECO's cells and to plain fill. Their leakage is gate leakage, 0.67 nA for a
 ``sg13g2_decap_8`` at typical. The ECO keeps the decap cells where they are
 and fills only with plain fill cells, because decap cells placed after
@@ -460,9 +473,9 @@ stream 1 capture    328        reference region, west edge
 ==================  =========  ==============================================
 
 The kit's fanout limit of 8 binds every node of the tree, leaves included.
-A tree of 8 loads a node needs at least 645 leaf buffers for the registers,
-and about 742 cells in all with the upper levels, the gates and the SRAM
-branches. The gain over release 1.0 comes from depth, buffer size and
+A tree of 8 loads a node needs at least 645 leaf buffers for the registers
+and about 97 more above them, about 742 buffers before the gates, the SRAM
+branches and the trunks that the plan adds. The gain over release 1.0 comes from depth, buffer size and
 balance, not from fewer leaves.
 
 Structure
@@ -472,7 +485,8 @@ The tree builder makes one H-tree from the port for the ungated registers,
 the gates and the SRAM pins, with its own latency balancing turned off
 (``-no_insertion_delay``) and without dummy loads. In release 1.0 the
 balancing put 56 whole delay buffers ahead of the gates and a chain of eight
-ahead of the register tree, and 354 dummy loads evened out the leaf nets.
+ahead of the register tree, and 354 dummy loads (356 with ``clk_cfg``)
+evened out the leaf nets.
 A trial on the placement of release 1.0 showed the same spread of arrivals
 at the tree stage with and without the dummy loads (0.436 ns), so none is
 used.
@@ -482,11 +496,12 @@ Level             Cell                 Sizing
 ================  ===================  ===========================================
 Leaf              ``sg13g2_buf_8``     8 registers within 150 um, about 50 fF
 Upper levels      ``sg13g2_buf_16``    a buffer every 400 um of trunk
-Gate trunk        ``sg13g2_buf_16``    six gates, up to 600 um away
+Gate trunk        ``sg13g2_buf_16``    the gates left on it, up to 600 um away
 Register stages   ``sg13g2_buf_16``    one short net each, at the root
-Gate taps         ``sg13g2_buf_8``     one gate each
-SRAM trunks       ``sg13g2_buf_16``    four branch buffers each
+Gate taps         ``sg13g2_buf_16``    one gate each, 500 to 750 um away
+SRAM roots        ``sg13g2_buf_16``    one SRAM branch each, up to 800 um away
 SRAM branches     ``sg13g2_buf_4``     one or two clock pins of one macro
+Register taps     ``sg13g2_buf_4``     one register on an upper net
 ================  ===================  ===========================================
 
 A leaf of 8 registers loads its buffer with 22 fF of clock pins and about
@@ -512,24 +527,30 @@ are clocked first. Each gate already stands at the centre of its registers,
 where global placement put it. The register tree starts behind whole
 ``sg13g2_buf_16`` stages at its root (``delaybuf_regs_*``), as many as
 bring the ungated mean to the mean of the gated registers at 0.1 ns a stage.
+The stage fails unless the port net drives exactly the gate trunk and one
+tree root.
 A gate whose registers still come more than 0.07 ns early leaves the trunk
 for a tap buffer of its own, tapped from the register stage that puts its
 registers nearest the mean. These are the two capture gates, whose trees are
 shallow. The stages are short nets at the root, and each long branch that
-they feed has a buffer at the root, so a tap does not slow the register tree.
+they feed has a buffer of its own at the root, so a tap does not slow the
+register tree. The balance runs again after the SRAM edits, and a branch
+whose mean still lies more than 0.07 ns from the register mean is reported.
 
 SRAM branches
 ~~~~~~~~~~~~~
 
 The SRAM clock pins are kept early as a planned branch, since the SRAM read
 paths rely on it. Each macro has a branch buffer beside its clock pins,
-``clkbuf_sram_*``, and the macros of each half of the die hang on a trunk
-buffer at the root, ``clkbuf_sram_west`` and ``clkbuf_sram_east``. Each
-trunk is tapped from the register stages so that its latest pin arrives
-about 0.5 ns before the register mean, within 0.05 ns late and 0.1 ns early.
-This shortens the SRAM read paths and improves hold at the SRAM inputs at
-the cost of input setup, where about 5 ns is spare. The stage stops with
-FLW-0986 when an SRAM pin arrives more than 0.1 ns after its target.
+``clkbuf_sram_*``, fed by a root buffer of its own at the root,
+``clkbuf_sram_root_*``. Each root buffer is tapped from the register stages
+so that the macro's latest pin arrives about 0.5 ns before the register
+mean. This shortens the SRAM read paths and improves hold at the SRAM inputs
+at the cost of input setup, which kept about 1.45 ns at the tree stage of the
+first build (``u_ref_bank0`` ``B_DIN``, from the bin update). Hold at the SRAM
+outputs is not at risk, since the SRAMs' clock-to-output is at least 1.87 ns
+at the fast corner. The stage stops with FLW-0986 when an SRAM pin arrives
+more than 0.1 ns after its target or more than 0.25 ns before it.
 
 Upper nets and ``clk_cfg``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

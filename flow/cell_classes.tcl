@@ -36,6 +36,7 @@ set inserted_names {
   {^clkload[0-9]+$} clock_load
   {^hold[0-9]+$} hold
   {^fanout[0-9]+$} fanout
+  {^fanout_} fanout
   {^place[0-9]+$} placement_repair
   {^(wire|load_slew|max_cap|max_length|rebuffer|split|clone)[0-9]+$} timing
   {^slew_buffer_} timing

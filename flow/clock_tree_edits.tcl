@@ -135,38 +135,6 @@ proc alc_timing_update {} {
   sta::find_timing_cmd 1
 }
 
-# the port net at the top of a clock net, or "" below a gate
-proc alc_tree_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return [$net getName] }
-    set inst [$driver getInst]
-    if {![alc_is_clock_buffer $inst]} { return "" }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# nets of the ungated tree with room for one more load, with their driver's
-# place and arrival
-proc alc_tap_nets {port limit} {
-  set taps [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![alc_is_clock_buffer [$driver getInst]]} continue
-    if {[$net getITermCount] - 1 >= $limit} continue
-    if {[alc_tree_root $net] ne $port} continue
-    set macro 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
-    }
-    if {$macro} continue
-    lassign [$driver getAvgXY] found x y
-    dict set taps [$net getName] [list $net $x $y [alc_arrival [alc_iterm_name $driver]] [expr {[$net getITermCount] - 1}]]
-  }
-  return $taps
-}
-
 # takes off clock buffers left without loads, up the tree
 proc alc_prune_clock_net {net} {
   while {$net ne "NULL" && [$net getITermCount] == 1} {
@@ -178,35 +146,6 @@ proc alc_prune_clock_net {net} {
     odb::dbNet_destroy $net
     set net $above
   }
-}
-
-# moves a clock input onto the tap whose arrival, plus the wire to it, is
-# nearest the target. Distance counts against a tap, since a long branch on
-# an upper net slows every register below it.
-proc alc_retap {iterm target taps_name limit} {
-  upvar $taps_name taps
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_cost 1e9
-  dict for {name tap} $taps {
-    lassign $tap net tap_x tap_y arrival loads
-    if {$loads >= $limit || $net eq [$iterm getNet]} continue
-    set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + 1e-4 * $distance - $target) + 1.5e-4 * $distance}]
-    if {$cost < $best_cost} {
-      set best $name
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} { utl::error FLW 989 "no clock net left to take [alc_iterm_name $iterm]" }
-  set old [$iterm getNet]
-  set tap [dict get $taps $best]
-  $iterm disconnect
-  $iterm connect [lindex $tap 0]
-  dict set taps $best [lreplace $tap 4 4 [expr {[lindex $tap 4] + 1}]]
-  alc_prune_clock_net $old
-  return $best
 }
 
 # the gates hang on a trunk buffer of their own, at their centroid on the
@@ -247,11 +186,14 @@ proc alc_register_stages {port master stage_ns} {
   if {$count == 0} return
 
   set port_net [$block findNet $port]
-  set root ""
-  foreach iterm [$port_net getITerms] {
+  set roots [lmap iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_gates"} continue
-    set root $iterm
+    set iterm
+  }]
+  if {[llength $roots] != 1} {
+    utl::error FLW 994 "the port net $port drives [llength $roots] tree roots besides the gate trunk"
   }
+  set root [lindex $roots 0]
   lassign [$root getAvgXY] found x y
   set feed $port_net
   for {set stage 0} {$stage < $count} {incr stage} {
@@ -297,10 +239,10 @@ proc alc_stage_tap {buffer offset taps} {
   return [$net getName]
 }
 
-proc alc_root_location {port} {
-  set net [[ord::get_db_block] findNet $port]
-  set load [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] end]
-  lassign [$load getAvgXY] found x y
+proc alc_root_location {} {
+  set stage [[ord::get_db_block] findInst delaybuf_regs_0]
+  if {$stage eq "NULL"} { utl::error FLW 995 "no register stage to tap" }
+  lassign [[$stage findITerm A] getAvgXY] found x y
   return [list $x $y]
 }
 
@@ -308,7 +250,7 @@ proc alc_root_location {port} {
 # on the register stages
 proc alc_balance_gates {port master tolerance} {
   set block [ord::get_db_block]
-  lassign [alc_root_location $port] x y
+  lassign [alc_root_location] x y
   for {set pass 0} {$pass < 3} {incr pass} {
     set means [alc_branch_means $port]
     set mean [alc_register_mean $means]
@@ -342,12 +284,12 @@ proc alc_balance_gates {port master tolerance} {
   }
 }
 
-# the SRAMs of each side of the die hang on a trunk buffer at the root, with a
-# branch buffer beside each macro's clock pins. The trunk is tapped from the
-# register stages where the pins arrive `early` ns before the register mean:
-# the SRAM read paths rely on it, at the cost of input setup, where about 5 ns
-# is spare.
-proc alc_sram_branches {port trunk_master branch_master early} {
+# each SRAM has a branch buffer beside its clock pins, fed by a buffer of its
+# own at the root that is tapped from the register stages where the macro's
+# pins arrive `early` ns before the register mean. The SRAM read paths rely on
+# it, at the cost of input setup, which kept about 1.45 ns at the tree stage
+# of the first run.
+proc alc_sram_branches {port root_master branch_master early} {
   set block [ord::get_db_block]
   set macros [dict create]
   foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
@@ -356,10 +298,9 @@ proc alc_sram_branches {port trunk_master branch_master early} {
       dict lappend macros [$inst getName] [$inst findITerm [get_property $pin lib_pin_name]]
     }
   }
-  lassign [alc_root_location $port] root_x root_y
-  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  lassign [alc_root_location] root_x root_y
   set width [[[ord::get_db] findMaster $branch_master] getWidth]
-  set trunks [dict create]
+  set roots [dict create]
   set taps [alc_stage_taps $port]
   dict for {macro pins} $macros {
     set inst [$block findInst $macro]
@@ -371,54 +312,101 @@ proc alc_sram_branches {port trunk_master branch_master early} {
     } else {
       set x [expr {[$box xMin] - [$halo xMin] - $width}]
     }
-    set side [expr {$x < $middle ? "west" : "east"}]
-    if {![dict exists $trunks $side]} {
-      dict set trunks $side [alc_new_clock_buffer $trunk_master clkbuf_sram_$side [lindex [lindex $taps end] 0] $root_x $root_y]
-    }
-    set trunk_net [[[dict get $trunks $side] findITerm X] getNet]
-    set buffer [alc_new_clock_buffer $branch_master "clkbuf_sram_[string map {. _} $macro]" $trunk_net $x $y]
+    set name [string map {. _} $macro]
+    set root [alc_new_clock_buffer $root_master "clkbuf_sram_root_$name" [lindex [lindex $taps end] 0] $root_x $root_y]
+    set buffer [alc_new_clock_buffer $branch_master "clkbuf_sram_$name" [[$root findITerm X] getNet] $x $y]
     foreach pin $pins {
       set old [$pin getNet]
       $pin disconnect
       $pin connect [[$buffer findITerm X] getNet]
       alc_prune_clock_net $old
     }
+    dict set roots $macro $root
   }
   alc_timing_update
+  set ::sram_roots $roots
+  set ::sram_pins $macros
+  alc_tune_sram_branches $port $early
+}
 
+proc alc_tune_sram_branches {port early} {
+  set roots $::sram_roots
+  set macros $::sram_pins
   for {set pass 0} {$pass < 4} {incr pass} {
     set target [expr {[alc_register_mean [alc_branch_means $port]] - $early}]
     set taps [alc_stage_taps $port]
     set moved 0
-    dict for {side trunk} $trunks {
+    dict for {macro root} $roots {
       set latest ""
-      foreach iterm [alc_net_sinks [[$trunk findITerm X] getNet]] {
-        set arrival [alc_arrival [alc_iterm_name $iterm]]
+      foreach pin [dict get $macros $macro] {
+        set arrival [alc_arrival [alc_iterm_name $pin]]
         if {$latest eq "" || $arrival > $latest} { set latest $arrival }
       }
       set offset [expr {$latest - $target}]
-      if {$offset < 0.05 && $offset > -0.1} continue
-      set before [[[$trunk findITerm A] getNet] getName]
-      set tap [alc_stage_tap $trunk $offset $taps]
-      utl::info FLW 993 [format "%s latest pin %+.3f ns from its target, tapped at %s" [$trunk getName] $offset $tap]
-      if {$tap ne $before} { incr moved }
+      if {abs($offset) < 0.05} continue
+      set before [[[$root findITerm A] getNet] getName]
+      set tap [alc_stage_tap $root $offset $taps]
+      if {$tap ne $before} {
+        utl::info FLW 993 [format "%s %+.3f ns from its target, tapped at %s" $macro $offset $tap]
+        incr moved
+      }
     }
     if {!$moved} break
     alc_timing_update
   }
+}
 
-  # the plan clocks every SRAM early, so a pin left late stops the stage
-  set target [expr {[alc_register_mean [alc_branch_means $port]] - $early}]
-  set late 0
-  dict for {macro pins} $macros {
-    foreach pin $pins {
-      set arrival [alc_arrival [alc_iterm_name $pin]]
-      utl::info FLW 984 [format "%s arrives at %.3f ns, target %.3f ns" [alc_iterm_name $pin] $arrival $target]
-      if {$arrival > $target + 0.1} { incr late }
-    }
+# the SRAM and gate taps load the stages, which can leave the ungated
+# registers late by more than half a stage. The last stage then goes, and its
+# loads move to the stage before it.
+proc alc_trim_register_stages {port tolerance} {
+  set block [ord::get_db_block]
+  set means [alc_branch_means $port]
+  set offset [expr {[lindex [dict get $means ungated] 0] - [alc_register_mean $means]}]
+  set last [expr {[llength [alc_stage_taps $port]] - 2}]
+  if {$offset < $tolerance || $last < 1} { return 0 }
+  set stage [$block findInst delaybuf_regs_$last]
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $stage} continue
+    $iterm disconnect
+    $iterm connect $input
   }
-  if {$late} {
-    utl::error FLW 986 "$late SRAM clock pins arrive more than 0.1 ns after their target of [format %.3f $target] ns"
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  utl::info FLW 997 [format "ungated registers %+.3f ns from the register mean, register stage %d taken out" $offset $last]
+  alc_timing_update
+  return 1
+}
+
+# the plan clocks every SRAM early: a pin more than 0.1 ns after its target, or
+# so early that input setup would suffer, stops the stage
+proc alc_check_sram_clocks {port early} {
+  set target [expr {[alc_register_mean [alc_branch_means $port]] - $early}]
+  set outside 0
+  foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} continue
+    set name [get_full_name $pin]
+    set arrival [alc_arrival $name]
+    utl::info FLW 984 [format "%s arrives at %.3f ns, target %.3f ns" $name $arrival $target]
+    if {$arrival > $target + 0.1 || $arrival < $target - 0.25} { incr outside }
+  }
+  if {$outside} {
+    utl::error FLW 986 "$outside SRAM clock pins arrive more than 0.1 ns after or 0.25 ns before their target of [format %.3f $target] ns"
+  }
+}
+
+# branches whose mean still lies apart from the register mean are reported
+proc alc_check_branches {port tolerance} {
+  set means [alc_branch_means $port]
+  set mean [alc_register_mean $means]
+  dict for {branch entry} $means {
+    set offset [expr {[lindex $entry 0] - $mean}]
+    if {abs($offset) > $tolerance} {
+      utl::warn FLW 996 [format "%s mean %+.3f ns from the register mean" $branch $offset]
+    }
   }
 }
 
@@ -459,16 +447,15 @@ proc alc_tapped_sinks {span} {
   return $found
 }
 
-proc alc_isolate_tapped_sinks {span_um} {
+proc alc_isolate_tapped_sinks {span_um master} {
   set block [ord::get_db_block]
   set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set added 0
   foreach entry [alc_tapped_sinks $span] {
     lassign $entry net registers
-    set master [[[$net getFirstOutput] getInst] getMaster]
     foreach iterm $registers {
       set name "clkbuf_tap_[llength [$block getInsts]]"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set branch [odb::dbNet_create $block "${name}_net"]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $net

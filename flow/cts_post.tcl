@@ -58,10 +58,16 @@ alc_report_branches "tree builder" [alc_branch_means clk_dsp]
 alc_gate_trunk clk_dsp sg13g2_buf_16
 alc_timing_update
 alc_register_stages clk_dsp sg13g2_buf_16 0.1
-alc_balance_gates clk_dsp sg13g2_buf_8 0.07
+alc_balance_gates clk_dsp sg13g2_buf_16 0.07
 alc_sram_branches clk_dsp sg13g2_buf_16 sg13g2_buf_4 0.5
-alc_isolate_tapped_sinks 200
+alc_isolate_tapped_sinks 200 sg13g2_buf_4
 alc_timing_update
+if {[alc_trim_register_stages clk_dsp 0.05]} {
+  alc_tune_sram_branches clk_dsp 0.5
+}
+alc_balance_gates clk_dsp sg13g2_buf_16 0.07
+alc_check_sram_clocks clk_dsp 0.5
+alc_check_branches clk_dsp 0.07
 alc_report_branches "tree plan" [alc_branch_means clk_dsp]
 
 # bare ports

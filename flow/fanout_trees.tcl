@@ -32,6 +32,30 @@ proc alc_fanout_split {nodes size} {
     [alc_fanout_split [lrange $sorted $first end] $size]]
 }
 
+# a point inside a macro or its halo moves to the nearest side outside it.
+# Left inside, tree buffers were legalized up to 125 um from their centroid.
+proc alc_fanout_clear {x y} {
+  if {![info exists ::fanout_keepouts]} {
+    set ::fanout_keepouts {}
+    set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set halo [expr {[[$inst getHalo] xMin] + $margin}]
+      lappend ::fanout_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach keepout $::fanout_keepouts {
+    lassign $keepout x_low y_low x_high y_high
+    if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
+    set moves [list [list [expr {$x - $x_low}] $x_low $y] [list [expr {$x_high - $x}] $x_high $y] \
+      [list [expr {$y - $y_low}] $x $y_low] [list [expr {$y_high - $y}] $x $y_high]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 # buffer tree of the least depth on the sinks of a net, returns the buffers
 # of each level from the sinks up
 proc alc_fanout_tree {net_name max_fanout label} {
@@ -86,9 +110,10 @@ proc alc_fanout_tree {net_name max_fanout label} {
         [lindex $node 2] connect $output
       }
 
-      # at the centroid, inside the core
+      # at the centroid, inside the core and outside the macros and their halos
       set width [$master getWidth]
       set height [$master getHeight]
+      lassign [alc_fanout_clear $x $y] x y
       set left [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
       set bottom [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
       $buffer setLocation $left $bottom
@@ -151,5 +176,11 @@ foreach entry [lsort -integer -decreasing -index 0 $planned] {
     incr bound $count
   }
   set levels [alc_fanout_tree [$net getName] $max_fanout $label]
+
+  # a buffer that drives the tree's top level carries its long wires
+  set output [$net getFirstOutput]
+  if {$output ne "NULL" && [regexp {^sg13g2_buf_[124]$} [[[$output getInst] getMaster] getName]]} {
+    [$output getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
   utl::info FLW 933 "$label ([$net getName]): $sinks sinks, [tcl::mathop::+ {*}$levels] buffers ([join $levels { + }] from the sinks up), bound $bound"
 }
