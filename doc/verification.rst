@@ -57,20 +57,32 @@ outside, and on clean-1 12 (``runs/clean_runs.rst``).
 The flow and the hand-off add checks of their own, each seen to fail once on
 a bad input.
 
-================================  ==============================================  ===============================================
-Check                             Holds                                           Bad input and its failure
-================================  ==============================================  ===============================================
-``flow/floorplan.py``             starting utilization in the frozen outline      synthesis report with 1,000 more flip-flops:
-                                  within 56% +- 1%                                58.20%, stopped
-``flow/clock_tree_edits.tcl``     every SRAM clock pin within 0.1 ns of its       target 1.5 ns ahead of the mean on clean-3's
-                                  target, no register on a long upper net         tree: FLW-0986, 9 pins late
-``flow/cell_classes.tcl``         every placed cell in a class                    a ``sg13g2_sighold`` and an unnamed buffer
-                                                                                  added: FLW-0990, 2 cells fit no class
-``make handoff-check``            the written SDC gives the project's worst       hold uncertainty 0.052 for 0.050 ns in a copy
-                                  slacks within 1 ps                              of the written func SDC: 4 slacks differ
-``flow/handoff/check_views.py``   pins, edges, supplies, obstructions, arcs       TopMetal2 in place of TopMetal1 in the LEF and
-                                  and generator lines of the views                one setup arc removed: 3 failures
-================================  ==============================================  ===============================================
+====================================  ================================================  ==================================================
+Check                                 Holds                                             Bad input and its failure
+====================================  ================================================  ==================================================
+``flow/floorplan.py``                 starting utilization in the frozen outline        synthesis report with 1,000 more flip-flops:
+                                      within 54% +- 1% with ties shared (56% +- 1%      58.20%, stopped (release 1.0). Release 1.1: 63,504
+                                      with a tie for each pin up to release 1.0)        um2 more cell area, the area of 1,000 scan flip-
+                                                                                        flops: 57.07%, stopped
+``flow/clock_tree_edits.tcl``         every SRAM clock pin from 0.25 ns before to 0.1   target 1.5 ns ahead of the mean on clean-3's tree:
+                                      ns after its target, no register on a long upper  FLW-0986, 9 pins late. Target 0.2 ns ahead of the
+                                      net                                               mean on release 1.1's tree stage: FLW-0986, 11
+                                                                                        pins early
+``flow/cell_classes.tcl``             every placed cell in a class                      a ``sg13g2_sighold`` and an unnamed buffer added:
+                                                                                        FLW-0990, 2 cells fit no class
+``make handoff-check``                the written SDC gives the project's worst slacks  hold uncertainty 0.052 for 0.050 ns in a copy of
+                                      within 1 ps                                       the written func SDC: 4 slacks differ
+``flow/handoff/check_views.py``       pins, edges, supplies, obstructions, arcs and     TopMetal2 in place of TopMetal1 in the LEF and one
+                                      generator lines of the views                      setup arc removed: 3 failures
+``flow/handoff/check_lef_pins.py``    size, pins and supply pins of the LEF equal to    a pin moved by one grid step, a pin removed, a pin
+                                      release 1.0's (``handoff/alc_pins_1.0.json``)     added, a VDD rectangle changed, and three
+                                                                                        unreadable files: each fails
+                                                                                        (``flow/handoff/test_check_lef_pins.py``)
+``flow/release_figures.py``           every figure of a release table read from the     ``report.json`` without ``clock_power_mw``:
+                                      sign-off folder and the cell table                stopped, figure missing
+``flow/decap_cap.py``                 decap capacitance from the kit's models, AC and   a subcircuit name that the kit lacks, a missing
+                                      charge within 3%                                  model file and an ngspice error: each stops
+====================================  ================================================  ==================================================
 
 Surviving mutants
 -----------------
