@@ -5,8 +5,8 @@ Integration notes
 clocks, two asynchronous resets, eight scan chains and its supply on
 TopMetal1. TopMetal2 is left to the chip. The ports, registers and
 handshakes are specified in the interface description. The figures below
-come from the signing run clean-7 (commit d3d353f), whose views
-``make handoff`` builds.
+come from run rec11 of release 1.1 (commit c6ed3d2, hand-off views
+committed in 875c272), whose views ``make handoff`` builds.
 
 Views
 -----
@@ -32,7 +32,7 @@ File                            Read by                          Content
 ==============================  ===============================  ==========================================
 
 The corners are ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal
-RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 531 antenna
+RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 433 antenna
 diodes that the flow's ``6_final.v`` leaves out, since the SPEF has their
 pins on the port nets. Timing ``6_final.v`` with the SPEF breaks those nets'
 RC trees and reads hold at the fast corner about 25 ps too low.
@@ -60,12 +60,12 @@ and every port that switches has a buffer of its own inside the block.
 ========================  =======  ================  ====================  ======================
 Interface                 Edge     Clock             Budget at the pins    Worst slack, setup/hold
 ========================  =======  ================  ====================  ======================
-Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.151 / +0.044 ns
-Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.315 / +0.077 ns
-Tap stream                east     ``clk_dsp``       input and output      +0.742 / +0.193 ns in,
-                                                     2.8 ns                +3.131 / +0.146 ns out
-Register port             north    ``clk_cfg``       input and output      +7.723 / +0.127 ns in,
-                                                     9.0 ns                +9.589 / +0.157 ns out
+Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.240 / +0.001 ns
+Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.323 / +0.032 ns
+Tap stream                east     ``clk_dsp``       input and output      +0.746 / +0.099 ns in,
+                                                     2.8 ns                +2.941 / +0.149 ns out
+Register port             north    ``clk_cfg``       input and output      +7.711 / +0.129 ns in,
+                                                     9.0 ns                +9.576 / +0.157 ns out
 ========================  =======  ================  ====================  ======================
 
 Budgets count from the mean clock arrival at the block's registers. Setup
@@ -89,21 +89,34 @@ registers against these means.
 =========  =================  =================
 Corner     ``clk_dsp`` (ns)   ``clk_cfg`` (ns)
 =========  =================  =================
-slow       2.518              0.431
-typical    1.607              0.274
-fast       1.107              0.187
+slow       1.506              0.431
+typical    0.964              0.274
+fast       0.649              0.187
 =========  =================  =================
 
-The ``clk_dsp`` registers spread over 0.340 ns at the slow corner and
-0.166 ns at the fast one, and the ``clk_cfg`` registers over 0.010 and
-0.008 ns. The Liberty models give the earliest and the latest path of each
-tree at each corner.
+Release 1.1 changes the ``clk_dsp`` tree, so it is not a timing drop-in for
+release 1.0. The mean arrival falls from 2.518 to 1.506 ns at slow, from 1.607
+to 0.964 ns at typical and from 1.107 to 0.649 ns at fast. The chip must redo
+its ``clk_dsp`` balancing from release 1.1's Liberty models, whose clock pin
+latencies and interface arcs all moved. ``clk_cfg`` is as it was.
+
+The ``clk_dsp`` registers spread over 0.292 ns at the slow corner, 0.207 ns
+at typical and 0.160 ns at fast, and the ``clk_cfg`` registers over about
+0.01 ns. The Liberty models give the earliest and the latest path of each
+tree at each corner. The registers at the interfaces lie within 0.090 ns of
+the mean at slow and 0.076 ns at fast, the stream 0 capture registers being
+the latest of them.
 
 The six clock gates (``sg13g2_slgcp_1``) sit inside the block, on the
 ``clk_dsp`` tree ahead of the lanes, the bin update, the two capture streams
-and the tap output. The 12 clock pins of the eight SRAMs arrive 0.42 to
-0.53 ns ahead of the register mean at the slow corner (Plan, section Clock
+and the tap output. The 12 clock pins of the eight SRAMs arrive 0.41 to
+0.61 ns ahead of the register mean at the slow corner (Plan, section Clock
 tree). Both are internal to the block and need nothing from the chip.
+
+The block holds 500 pF of decoupling cells in its rows (Plan, section
+Decoupling). The abstract, the pins, the supply pins and the obstructions are
+unchanged from release 1.0, and ``flow/handoff/check_lef_pins.py`` holds the
+pins and supply pins to release 1.0's.
 
 Resets
 ------
@@ -233,7 +246,7 @@ budget script. Each port budget counts from the clock pin of the register
 nearest the mean clock arrival, which differs between the corners, so each
 corner has a file of its own. ``make handoff`` times each file in OpenSTA on
 ``alc.v`` and that corner's SPEF, and fails when a worst slack differs by more
-than 1 ps from the project's constraints on the same inputs. On clean-7 every
+than 1 ps from the project's constraints on the same inputs. On rec11, as on clean-7, every
 worst slack was equal, in both modes at the slow and the fast corner, for all
 paths, the paths from inputs and the paths to outputs.
 

@@ -332,53 +332,47 @@ Cell count
 The architecture's estimate was 27,000 to 32,000 placed cells (Craiova-ALC
 architecture, section Floorplan). Built with two lanes, which stay because
 one lane misses the 6,500-cycle limit (section Lanes), the signed block of
-clean-6 holds 51,661 placed standard cells with 803,133 um2.
+release 1.0 held 51,661 placed standard cells with 803,133 um2, and that of
+release 1.1 (run rec11) holds 45,110 with 719,745 um2.
 ``flow/cell_classes.tcl`` sorts every placed cell into one class by its
 master, its connections and the names that OpenROAD and the flow give the
-cells they insert, and stops on a cell that fits no class. Fill cells and the
-eight SRAMs are counted apart. The kit has no tap cells.
+cells they insert, and stops on a cell that fits no class. Fill and decap
+cells and the eight SRAMs are counted apart. The kit has no tap cells.
 
-===========================  =========  ==========  =======  ===========  ========
-Class                        Placement  Clock tree  Final    Area (um2)   Kind
-===========================  =========  ==========  =======  ===========  ========
-Flip-flops                   5,236      5,236       5,236    332,570      function
-Logic                        32,350     32,350      32,350   306,002      function
-Clock gates                  6          6           6        185          function
-Tie cells, other inputs      4          4           4        29           function
-Tie cells, register resets   4,643      4,643       4,643    33,697       overhead
-Tie cells, SRAM pins         1,552      1,552       1,552    11,264       overhead
-Port buffers                 641        641         641      4,698        overhead
-Fanout repair                3,288      3,286       3,286    25,901       overhead
-Slew and timing repair       1,119      1,151       1,211    11,852       overhead
-Hold buffers                 0          571         611      9,977        overhead
-Clock buffers                0          1,207       1,207    54,750       overhead
-Clock delay buffers          0          56          56       2,540        overhead
-Clock-load cells             0          356         356      6,937        overhead
-Antenna diodes               0          0           502      2,733        overhead
-Placed standard cells        48,839     51,059      51,661   803,133
-===========================  =========  ==========  =======  ===========  ========
+===========================  ==========  =========  ==========  =======  ===========  ========
+Class                        1.0 final   Placement  Clock tree  Final    Area (um2)   Kind
+===========================  ==========  =========  ==========  =======  ===========  ========
+Flip-flops                   5,236       5,236      5,236       5,236    332,560      function
+Logic                        32,350      32,350     32,350      32,350   306,002      function
+Clock gates                  6           6          6           6        185          function
+Tie cells, other inputs      4           1          1           1        7            function
+Tie cells, register resets   4,643       748        748         748      5,429        overhead
+Tie cells, SRAM pins         1,552       230        230         230      1,669        overhead
+Port buffers                 641         641        641         641      4,698        overhead
+Fanout repair                3,286       3,097      3,097       3,103    24,863       overhead
+Slew and timing repair       1,211       1,119      1,151       1,198    11,732       overhead
+Hold buffers                 611         0          251         257      4,197        overhead
+Clock buffers                1,207       0          904         904      25,911       overhead
+Clock delay buffers          56          0          3           3        136          overhead
+Clock-load cells             356         0          0           0        0            overhead
+Antenna diodes               502         0          0           433      2,357        overhead
+Placed standard cells        51,661      43,428     44,618      45,110   719,745
+===========================  ==========  =========  ==========  =======  ===========  ========
 
-The function takes 37,596 cells and 638,787 um2, which alone lies above the
-estimate. The other 14,065 cells (27%) and 164,346 um2 are overhead of the
-kit and the flow. The placer's repair names all its buffers ``place*``, so
-such a buffer counts as fanout repair when the net it went into had more than
-8 sinks, and as slew and timing repair otherwise. The four ties on other
-inputs hold the first stages of the two reset synchronizers and the two
-flags that show each side of the register port out of reset.
+The columns after the first are release 1.1's stages in rec11, and the area
+is that of its final block. The function takes 37,593 cells and 638,754 um2,
+which alone lies above the estimate. The other 7,517 cells (17%) and
+80,991 um2 are overhead of the kit and the flow, against 14,065 cells in
+release 1.0. The placer's repair names all its buffers ``place*``, so such a
+buffer counts as fanout repair when the net it went into had more than 8
+sinks, and as slew and timing repair otherwise. Fanout repair includes the
+751 buffers of the scan-enable tree. The tie on other inputs holds the first
+stages of the two reset synchronizers and the two flags that show each side
+of the register port out of reset.
 
-The corrected planned size of two lanes is the block as built, about 51,700
-placed cells and 803,000 um2. The recoveries below are estimates from the
-final database, and none of them has been made.
-
-===========================  =======  =========  ==============================================
-Class                        Cells    Recovery   Change
-===========================  =======  =========  ==============================================
-Tie cells, register resets   4,643    4,062      one tie for up to 8 reset pins
-Tie cells, SRAM pins         1,552    1,348      one tie for up to 8 pins of one macro
-Clock-load cells             356      356        a tree built without dummy loads
-Hold buffers                 611      most       minimum input delays from the interface
-Fanout repair                3,286    283        trees of the least size, at most
-===========================  =======  =========  ==============================================
+Most hold buffers lay behind input ports in release 1.0, since the minimum
+input delay is 0 ns at the mean clock arrival. Release 1.1 has 257 against
+611. The cause of the drop was not traced.
 
 Tie cells
 ~~~~~~~~~
@@ -510,8 +504,9 @@ input on the level above for every leaf, and its own internal power on every
 edge. ``sg13g2_buf_4`` leaves spread the arrivals from 0.44 to 0.61 ns in
 the same trial, so the leaves are ``sg13g2_buf_8``. The upper levels carry
 400 um segments and keep ``sg13g2_buf_16``. The builder's 100 um spacing of
-release 1.0 gave registers 19 or 20 cells behind the port; at 400 um they
-sit 8 or 9 cells behind it.
+release 1.0 gave registers 19 or 20 cells behind the port. In rec11 they sit
+5 to 8 cells behind it, gates and register stages included (2,891 registers
+at 6), counted in sign-off's DEF.
 
 ``flow/clock_tree_edits.tcl`` then places the gates and the SRAM pins in the
 tree, in ``flow/cts_post.tcl``.
@@ -564,94 +559,45 @@ when one is left. ``clk_cfg`` has a tree of its own with three levels.
 Insertion delay and spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the final block after the second ECO round, timed with
-the extraction of sign-off. They are late arrivals, with the 5% derate that
-sign-off puts on the clock path, so they lie 5% above sign-off's own mean
-arrival and skew (clean-6 at slow: 2.518 ns and 0.340 ns). Clean-3 built its tree with the platform's clock
-wire RC of 2.49 ohm/um and clean-6 with the fitted RC. The spread runs from
-the earliest to the latest register, and the middle 98 % leaves out the
-earliest and the latest 1 % of the registers.
+Sign-off's mean arrival and spread of the ``clk_dsp`` registers, on its own
+extraction of the signed block:
 
-=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
-Clock      Corner  Run      Pins    Min (ns)  Mean    Max     Spread   Middle 98%  SD (ps)
-=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
-clk_dsp    slow    clean-3  5,158   2.490     2.694   2.982   0.492    0.318       85
-clk_dsp    slow    clean-6  5,158   2.438     2.643   2.795   0.357    0.279       61
-clk_dsp    fast    clean-3  5,158   1.106     1.190   1.306   0.200    0.131       28
-clk_dsp    fast    clean-6  5,158   1.078     1.162   1.252   0.174    0.138       28
-clk_cfg    slow    clean-3  78      0.456     0.460   0.467   0.011
-clk_cfg    slow    clean-6  78      0.448     0.453   0.459   0.011
-clk_cfg    fast    clean-3  78      0.196     0.199   0.204   0.009
-clk_cfg    fast    clean-6  78      0.192     0.197   0.200   0.008
-=========  ======  =======  ======  ========  ======  ======  =======  ==========  =======
+=========  ===================  ===================  ===================  ===================
+Corner     Mean, 1.0 (clean-7)  Mean, 1.1 (rec11)    Spread, 1.0          Spread, 1.1
+=========  ===================  ===================  ===================  ===================
+slow       2.518 ns             1.506 ns             0.340 ns             0.292 ns
+typical    1.607 ns             0.964 ns             0.225 ns             0.207 ns
+fast       1.107 ns             0.649 ns             0.166 ns             0.160 ns
+=========  ===================  ===================  ===================  ===================
 
-The next table gives each branch's mean less the mean of all registers. The
-tree builder's figures are those at the slow corner after the tree, with the
-wire estimate each run built its tree with. The routed ones use the
-extraction of sign-off.
+In rec11 the tree stage found the gated registers 0.441 ns after the ungated
+ones, built four register stages, tapped both capture gates from the second
+(``delaybuf_regs_1``) and took the last stage out again once the taps had left the ungated
+registers 0.068 ns late. At the end of the stage the branch means were as
+follows, against a register mean of 1.738 ns at slow under the placement
+estimate.
 
-==================  ==========  ==========  ==========  ==========  ==========  ==========
-Branch              Builder,    Builder,    Slow,       Slow,       Fast,       Fast,
-                    clean-3     clean-6     clean-3     clean-6     clean-3     clean-6
-==================  ==========  ==========  ==========  ==========  ==========  ==========
-``bin_clk``         +0.016      -0.053      -0.122      -0.087      -0.021      -0.012
-``lane0_clk``       -0.037      -0.066      -0.103      -0.054      -0.028      -0.008
-ungated registers   -0.077      -0.010      +0.062      +0.001      -0.007      -0.025
-``u_tap_out.gclk``  +0.106      +0.035      +0.084      +0.003      +0.025      -0.011
-``lane1_clk``       -0.007      +0.037      +0.020      +0.043      +0.011      +0.018
-stream 1 capture    +0.047      +0.063      +0.069      +0.073      +0.031      +0.034
-stream 0 capture    +0.032      +0.075      +0.057      +0.118      +0.023      +0.052
-==================  ==========  ==========  ==========  ==========  ==========  ==========
+==================  =========  ===================================
+Branch              Mean (ns)  Feed
+==================  =========  ===================================
+``lane0_clk``       1.685      gate trunk
+ungated registers   1.721      register stages
+``bin_clk``         1.804      gate trunk
+stream 0 capture    1.757      tap buffer on ``delaybuf_regs_1``
+stream 1 capture    1.738      tap buffer on ``delaybuf_regs_1``
+``lane1_clk``       1.739      gate trunk
+``u_tap_out.gclk``  1.763      gate trunk
+==================  =========  ===================================
 
-In clean-3 the builder's estimate put twice the routed delay on the long
-clock wires, so the branches that hold their latency in long wires, those of
-the bin update and of lane 0, came out early after routing. In clean-6 the
-routed clock wires carry 0.83 to 0.89 of the estimated wire delay in every
-branch, and routing moves no branch against the mean by more than 0.043 ns.
-
-The spread that remains lies mostly between the branches, which hold 84 % of
-the variance at the slow corner and 60 % at the fast corner. These offsets
-are already in the tree as the builder leaves it, and under the flow's own
-estimate the branch means lie 0.14 ns apart. The builder evens out the gated
-trees with whole delay buffers, each 0.103 ns at the slow corner and 0.045 ns
-at the fast corner. Stream 0 capture keeps eight delay buffers ahead of its gate as
-in clean-3, while the ungated registers, the tap output and stream 1 capture
-have one fewer each. It is the latest branch at both corners, by about one
-delay buffer. The bin update and lane 0, whose gates sit highest, are the
-earliest.
-
-Within the branches, three nets of the fifth level are far longer than their
-neighbours. Each driver stands 390 to 780 um from the leaf buffers it drives,
-and the registers below these nets arrive late against their branch.
-
-==================================  ===========  =========  ===========  ===========
-Net                                 Routed (um)  Registers  Slow, from   Fast, from
-                                                            branch (ns)  branch (ns)
-==================================  ===========  =========  ===========  ===========
-``clknet_5_13_0_lane0_clk``         926          31         +0.143       +0.091
-``clknet_5_0_0_u_tap_out.gclk``     821          12         +0.138       +0.088
-``clknet_5_27_0_clk_dsp_regs``      718          14         +0.066       +0.046
-==================================  ===========  =========  ===========  ===========
-
-The driver of the first stands in the observation region, while 30 of its
-31 registers of lane 0 sit in the reference region. These registers set the
-late end at the fast corner. The other two are the north-east nets of clean-3.
-Each still runs between the north-east region and the reference region, with
-its driver at one end and its leaf buffers at the other. At the slow corner
-stream 0 capture and the tap output registers below
-``clknet_5_0_0_u_tap_out.gclk`` hold the late end.
-
-At the early end, 16 registers hang on buffers of the H-tree instead of leaf
-buffers and so have one cell fewer than the rest of their branch. Thirteen of
-them sit on upper nets shorter than 200 um, which the edit leaves alone, and
-three on a net of stream 1 capture that drives no further buffer. Three of them, in lane 0, are the earliest registers of the block at
-the slow corner, 0.045 ns ahead of the next one. At the fast corner three
-such ungated registers and two of lane 0 are the earliest.
-
-The leaf wires add at most 15 ps and the leaf buffers 0.11 to 0.20 ns, so the
-distance of a register from its leaf buffer plays no part. ``clk_dsp`` has no
-clock multiplexer, the scan flip-flops take the functional tree, and the
-``clk_cfg`` tree is separate.
+The branch means lie within 0.12 ns of each other, and most of the spread
+lies within the branches. Its ends at the tree stage were one register of the
+peak search (``u_peak.key_q[0][76]``, 1.550 ns) that the builder left on a
+three-load net, and the 72 registers of two ``bin_clk``
+leaves (1.85 to 1.88 ns). Neither is trimmed, so the skew at slow stays above
+the aim of 0.25 ns. The balance is struck on slow-corner arrivals, and at the
+fast corner the stream 0 capture registers, whose gate hangs on a tap buffer
+with about 750 um of wire, arrive 0.076 ns after the mean. That sets the hold
+margin of the observation inputs.
 
 Parasitics
 ----------

@@ -236,6 +236,10 @@ def clock_tree(components, nets, masters, path):
             if SINK_MASTERS.match(master):
                 registers += 1
                 continue
+
+            # antenna diodes on clock nets are loads, not tree cells
+            if master == "sg13g2_antennanp":
+                continue
             if re.match(r"^sg13g2_s?lgcp_[0-9]+$", master):
                 kind = "clock gates"
             elif instance.startswith("clkbuf_"):

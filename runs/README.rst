@@ -37,6 +37,10 @@ clean-4    clean make signoff (14)  +0.0609     0      +0.016       0           
 clean-5    clean make signoff (14)  +0.1572     0      +0.023       0                met       801,671   51,578
 clean-6    clean make signoff (15)  +0.2782     0      +0.031       0                met       803,133   51,661
 clean-7    clean make signoff (16)  +0.2782     0      +0.031       0                met       803,133   51,661
+build-1    routing, stopped (17)    +0.016      0      +0.015       0                not run   not kept  not kept
+build-2    second ECO round (18)    +0.259      0      -0.009 (19)  0                0 (8)     not kept  45,107
+rec11      make signoff --record    +0.2632     0      +0.001       0                met       719,745   45,110
+           (20)
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -58,7 +62,14 @@ with a second ECO round; its whole sign-off run gave SIGNOFF PASS.
 (14) As (13), with the locked limits beside the clone, in one piece from one
 commit (``clean_runs.rst``). (15) As (14); sign-off failed on the record and
 hand-off checks alone. (16) As (14), on the release commit's flow, with the
-hand-off views; its whole sign-off run gave SIGNOFF PASS.
+hand-off views; its whole sign-off run gave SIGNOFF PASS. (17) Release 1.1's
+flow, commit b12f9c6; WNS and hold at its global-route estimate (``release_1.1.rst``).
+(18) Commit c6ed3d2 in the working build folder at ``NUM_CORES=6``, stage by
+stage; cells counted after the first ECO round. (19) WNS and hold on sign-off's extraction of
+the first ECO round (``6_eco_timing``), before the second round repaired hold.
+(20) As (14), on commit c6ed3d2, with ``SIGNOFF_FLAGS=--record``; its whole
+sign-off run failed on rebuilt alone, since the committed Liberty files were
+release 1.0's (``release_1.1.rst``).
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -78,11 +89,15 @@ Route-3 is the first run to reach GDS and a whole sign-off run. Records: ``place
 grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``,
 ``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3 to
 clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
-``clock_tree.rst``.
+``clock_tree.rst``, ``release_1.1.rst`` (the tree and tie trials, build-1,
+build-2 and the runs of release 1.1).
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
-``--record``, renewed from clean-6's block; ``alc_layout.png`` by ``make
-layout-image`` (``flow/layout_image.py``) from clean-7's GDS and DEF;
+``--record``, renewed by rec11; ``alc_layout.png`` by ``make
+layout-image`` (``flow/layout_image.py``) from rec11's GDS and DEF;
+``release_1.0_figures.rst`` and ``release_1.1_figures.rst`` by
+``flow/release_figures.py``; ``signoff_rec11.txt`` is an excerpt of rec11's
+output;
 ``signoff_eco3.txt``, ``signoff_clean3.txt``, ``signoff_clean7.txt`` and
 ``release_1.0.txt`` are excerpts of those runs' output, and
 ``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -79,3 +79,45 @@ the builder) and the 72 registers of two ``bin_clk`` leaves (1.85 to 1.88 ns)
 make the ends. Global routing had no overflow, with setup +0.013 ns and hold
 +0.022 ns at its estimate. Insertion of 500 pF of decap gave 16,025 cells,
 and fill then placed 65,523 cells without overlap.
+
+Rec11, the record run (commit c6ed3d2)
+--------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit c6ed3d2, with the locked limits beside the clone, in 92 minutes. Its
+stages gave the same tree-stage and global-route figures as build-2. The
+second ECO round added 3 cells on sign-off's extraction of the first, with
+setup +0.259 ns and hold +0.030 ns before routing them. The hand-off views
+were built, and ``flow/handoff/check_lef_pins.py`` found the LEF's pins equal
+to release 1.0's (``LEF PINS MATCH``); the LEF came out byte for byte equal
+to release 1.0's.
+
+The sign-off run passed 29 checks and failed on rebuilt alone, whose three
+Liberty files were still release 1.0's in the checkout (``signoff_rec11.txt``).
+It wrote ``runs/signoff.csv``. The project's own checks all passed: four-state
+on the RTL and the final netlist, scan shift through 5,236 flip-flops in 8
+chains, the floorplan and scan targets, 1,112 of 1,112 sliced registers in
+place, and the cell classes.
+
+========================  ==============  ==============
+Figure                    1.0 (clean-7)   1.1 (rec11)
+========================  ==============  ==============
+Setup slack               +0.278 ns       +0.263 ns
+Hold slack                +0.031 ns       +0.001 ns
+Power                     83.1 mW         70.2 mW
+Clock network power       25.1 mW         12.9 mW
+Placed cells              51,661          45,110
+clk_dsp tree cells        1,604           894
+Insertion delay, slow     2.518 ns        1.506 ns
+Skew, slow                0.340 ns        0.292 ns
+Static IR drop, VSS       0.147%          0.182%
+========================  ==============  ==============
+
+The worst hold path runs from ``obs_data[229]`` into
+``u_capture.g_stream[0].data_q[229]`` at the fast corner. Its budget counts
+from ``u_lane1.op_u_q[22]`` at 0.617 ns, and the capture register is clocked
+at 0.758 ns, behind the capture gate's tap buffer. The worst VSS drop lies at
+the SRAM root buffers beside the register stages.
+
+The views and the record were committed in 875c272, which is the commit of
+release 1.1.

@@ -7,42 +7,45 @@ and the reference signal of a 512-point periodic multitone, transforms both
 with two radix-2 butterfly lanes, accumulates the per-bin error against a
 tone-power target, aligns the two streams by a cross-correlation peak, and
 sends 64 windowed equalizer taps and a gain word to the signal path's
-equalizer. The block holds 51,661 placed standard cells (803,133 um2) and
+equalizer. The block holds 45,110 placed standard cells (719,745 um2) and
 eight SRAM macros in a die of 1,229.28 x 1,843.92 um.
 
 <img src="runs/alc_layout.png" alt="Layout of alc" width="420">
 
-The picture is the signed layout of clean-7, drawn from its GDS and DEF by
-`make layout-image`: the eight SRAMs, the standard cells coloured by unit, and
-the pins outside the die edge.
+The picture is the layout of release 1.1 from run rec11, drawn from its GDS
+and DEF by `make layout-image`: the eight SRAMs, the standard cells coloured
+by unit, and the pins outside the die edge.
 
-The block is **signed off**. Run clean-7, `make signoff NUM_CORES=8` from a
-clean checkout of commit d3d353f in one piece, gave SIGNOFF PASS with the
-lock, goals, record and rebuilt checks applicable, and the project's own
-checks passed (runs/clean_runs.rst, section Clean-7).
+Release 1.1 rebuilds the clock tree, the tie cells, the scan-enable tree and
+the decoupling of release 1.0 for power and area, with the RTL, outline,
+pins and macro placement unchanged. Run rec11, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit c6ed3d2, wrote the
+record and the hand-off views. Its sign-off passed 29 checks and failed only
+on rebuilt, since the committed Liberty files were still those of release 1.0
+(runs/release_1.1.rst). The release run is recorded in the section Release
+1.1.
 
 ## Targets and results
 
-Every figure comes from run clean-7, `make signoff NUM_CORES=8` on a clean
-checkout of commit d3d353f, unless the row says otherwise. Timing is
+Every figure comes from run rec11 unless the row says otherwise. Timing is
 sign-off's, on its own extraction of the routed block, with 5% OCV.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_dsp, func, setup | 140 MHz at slow (1.08 V, 125 C), uncertainty 0.2 ns | +0.278 ns |
-| clk_dsp, func, hold | met at fast (1.32 V, -40 C), uncertainty 50 ps | +0.031 ns (slow +0.096 ns) |
-| clk_cfg, func | 50 MHz, uncertainty 0.6 ns setup, 50 ps hold | setup +5.776 ns (slow), hold +0.094 ns (fast) |
-| Scan shift, both clocks | 25 MHz | setup +2.588 ns, recovery +1.029 ns (slow), hold +0.031 ns (fast) |
-| Observation stream input | 3.2 ns | setup +2.151 ns, hold +0.044 ns |
-| Reference stream input | 2.9 ns | setup +2.315 ns, hold +0.077 ns |
-| Tap stream, input and output | 2.8 ns | input +0.742 / +0.193 ns, output +3.131 / +0.146 ns |
-| Register port, input and output | 9 ns | input +7.723 / +0.127 ns, output +9.589 / +0.157 ns |
+| clk_dsp, func, setup | 140 MHz at slow (1.08 V, 125 C), uncertainty 0.2 ns | +0.263 ns |
+| clk_dsp, func, hold | met at fast (1.32 V, -40 C), uncertainty 50 ps | +0.001 ns (slow +0.064 ns) |
+| clk_cfg, func | 50 MHz, uncertainty 0.6 ns setup, 50 ps hold | setup +5.750 ns (slow), hold +0.098 ns (fast) |
+| Scan shift, both clocks | 25 MHz | setup and recovery +2.145 ns (slow), hold +0.001 ns (fast) |
+| Observation stream input | 3.2 ns | setup +2.240 ns, hold +0.001 ns |
+| Reference stream input | 2.9 ns | setup +2.323 ns, hold +0.032 ns |
+| Tap stream, input and output | 2.8 ns | input +0.746 / +0.099 ns, output +2.941 / +0.149 ns |
+| Register port, input and output | 9 ns | input +7.711 / +0.129 ns, output +9.576 / +0.157 ns |
 | Outline | rectangle 1.5:1, taller than wide, fixed at RTL freeze | 1,229.28 x 1,843.92 um (1.500) |
 | Die area (goal) | at most 2,266,700 um2 | 2,266,694 um2 |
-| Starting utilization | 56% | 55.98% (flow/floorplan.py) |
-| Pin edges | streams west, taps east, register port and scan north | 516 west, 39 east, 105 north (handoff/alc.lef) |
+| Starting utilization | 56% | 55.98% with a tie for each pin, the basis of the frozen outline; 54.19% with ties shared, release 1.1's own figure (flow/floorplan.py) |
+| Pin edges | streams west, taps east, register port and scan north | 516 west, 39 east, 105 north, equal to release 1.0's (handoff/alc.lef) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no net above Metal5, no supply above TopMetal1 |
-| Static IR drop | 3% per rail | VDD 0.090%, VSS 0.147% at 83.1 mW |
+| Static IR drop | 3% per rail | VDD 0.095%, VSS 0.182% at 70.2 mW |
 | Iteration | at most 6,500 cycles (two lanes) | 5,568 cycles |
 | Iteration with taps | at most 9,500 cycles | 5,632 cycles |
 | Results | bit-exact against the reference model | bit-exact in all 10 bench runs (sign-off's bench check) |
@@ -50,13 +53,65 @@ sign-off's, on its own extraction of the routed block, with 5% OCV.
 | Clock gating | clock gating | 6 clock gates (sg13g2_slgcp_1) of the RTL, on the lanes, the bin update, both capture streams and the tap output |
 | Bit-sliced placement | no scripted register outside its slice after detailed placement and after routing | 1,112 of 1,112 inside, both times (own check) |
 | DRC and LVS | clean | DRC 0 markers, LVS matched |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed |
 
 Port rows give the worst setup slack at the slow corner and hold slack at the
-fast corner of the paths through that interface (`make port-timing`). The
-clock tree reaches the clk_dsp registers at 2.518 ns on average at the
-slow corner with 0.340 ns of skew, and the clock slew at typical is
-53.7 ps against 150 ps.
+fast corner of the paths through that interface (`make port-timing` on
+rec11). The clock tree reaches the clk_dsp registers at 1.506 ns on average
+at the slow corner with 0.292 ns of skew, and the clock slew at typical is
+56.2 ps against 150 ps.
+
+## Release 1.1 against release 1.0
+
+The table compares release 1.0's signing run clean-7 with rec11
+(runs/release_1.1_figures.rst, written by `flow/release_figures.py`).
+Power is sign-off's at the workload's activity. Cells come from
+`flow/cell_classes.tcl` on the signed database.
+
+| Figure | 1.0 (clean-7) | 1.1 (rec11) |
+|---|---|---|
+| Placed standard cells | 51,661 (803,133 um2) | 45,110 (719,745 um2) |
+| Flip-flops, logic, clock gates | 5,236, 32,350, 6 | 5,236, 32,350, 6 |
+| Tie cells | 6,199 (4,643 resets, 1,552 SRAM pins, 4 other) | 979 (748 resets, 230 SRAM pins, 1 other) |
+| Fanout repair buffers | 3,286 | 3,103 (751 of them the scan-enable tree, for 942) |
+| Slew and timing repair buffers | 1,211 | 1,198 |
+| Hold buffers | 611 | 257 |
+| Port buffers, antenna diodes | 641, 502 | 641, 433 |
+| Clock tree cells on clk_dsp | 1,604 (63,539 um2) | 894 (25,371 um2) |
+| of which delay buffers, dummy loads | 56, 354 | 3, 0 |
+| clk_dsp insertion delay, slow / typical / fast | 2.518 / 1.607 / 1.107 ns | 1.506 / 0.964 / 0.649 ns |
+| clk_dsp skew, slow / typical / fast | 0.340 / 0.225 / 0.166 ns | 0.292 / 0.207 / 0.160 ns |
+| Power, total | 83.12 mW | 70.23 mW (-15.5%) |
+| Power, clock network | 25.09 mW | 12.85 mW |
+| Power, sequential | 26.41 mW | 26.36 mW |
+| Power, combinational | 13.44 mW | 12.83 mW |
+| Power, SRAMs | 18.18 mW | 18.18 mW |
+| Setup slack | +0.278 ns | +0.263 ns |
+| Hold slack | +0.031 ns | +0.001 ns |
+| Decap | none | 500 pF (12,127 sg13g2_decap_8, 3,898 sg13g2_decap_4) |
+
+Against the aims of the release, the block meets at most 46,500 placed cells
+(45,110), total power at least 10% below release 1.0 (70.2 mW against at most
+74.8 mW), clock network power of at most 15 mW (12.9 mW), insertion delay of
+at most 2.1 ns at slow (1.506 ns), at most 900 cells on clk_dsp (894) and no
+dummy loads. It misses the skew aim of 0.25 ns at slow, with 0.292 ns. The
+spread lies within the branches, whose means the tree plan holds within
+0.12 ns of each other at its estimate. The ends are a register that the tree
+builder left on a three-load net (early) and two leaves of the bin update
+(late), which the plan does not trim (Plan, section Clock tree).
+
+Setup and hold slack fell below release 1.0's. Setup fell by 0.015 ns, to
++0.263 ns at slow on the path from lane 1's complex multiplier
+(`u_lane1.u_cmul.p_im[17]`) to the bin update's rotation register
+(`u_bin_update.rot_q[26]`). Hold fell to +0.001 ns at fast, on the
+observation inputs into the stream 0 capture registers. An input's budget
+counts from the register nearest the corner's mean arrival, and at the fast
+corner the stream 0 capture registers arrive 0.076 ns after that mean (sign-off's
+port skew), since the tree plan balances its branches on slow-corner arrivals
+and that capture gate hangs on a tap buffer with 750 um of wire. The second
+ECO round repaired hold to +0.030 ns on sign-off's extraction of the first
+round, before routing its own 3 cells, and sign-off reads +0.001 ns on the
+routed result. The margin is positive at every corner and mode, and no more
+than that.
 
 ## Release 1.0
 
@@ -103,7 +158,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, sign-off of the sources (`signoff run
+It runs the model's tests and the tests of the LEF pin check, sign-off of
+the sources (`signoff run
 signoff/alc.toml --only lock,design,bench,coverage,mutants`), the flow
 through placement with its own checks, and the early sign-off of the placed
 design, in about 11 minutes. `make place` builds synthesis, floorplan and
@@ -113,7 +169,7 @@ placement alone.
 two ECO rounds on sign-off's extraction, builds the hand-off views, runs the
 whole sign-off (`signoff run signoff/alc.toml` on the second ECO round) and
 the project's checks, and fails if any of them fails. At `NUM_CORES=8` it
-took 100 minutes in clean-7. `make signoff-checks` does the same on the
+took 100 minutes in clean-7 and 92 minutes in rec11. `make signoff-checks` does the same on the
 flow folder as it stands, redoing only the stages whose inputs changed.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make handoff` builds the
 views alone and `make handoff-commit` copies the LEF and Liberty into
@@ -126,6 +182,8 @@ Tools that the project needs, all installed on the build machine:
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, OpenSTA and Yosys, and
   the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`).
 - KLayout with its Python module (`$PYTHON_EXE`) for the layout picture.
+- ngspice with the kit's models, for the decap capacitance
+  (`flow/decap_cap.py`).
 - Verilator and Icarus Verilog.
 - Python 3.11 with pytest and NumPy.
 
@@ -134,9 +192,9 @@ Tools that the project needs, all installed on the build machine:
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, held in the lock beside the limits |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | the testbench's case generator and its generated cases |
+| `tests/` | the testbench's case generator and its generated cases, the cases held in the lock |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan generator, Tcl hooks, hand-off scripts |
 | `handoff/` | committed LEF and Liberty views of the signed block |
