@@ -163,7 +163,8 @@ The plan for the clock tree, the shared ties, the scan-enable tree and the
 decoupling (Plan, sections Cell count and Clock tree) was read, with its
 scripts, before the first whole run of release 1.1. Most findings were shown
 by running the scripts on copies of the first build's databases, the rest by
-reading. The first build stopped at the routing stage on finding C1.
+reading. The first build of the release (build-1) stopped at the routing stage on
+finding C1.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +181,13 @@ reading. The first build stopped at the routing stage on finding C1.
        placement stopped with 17,685 overlaps (DPL-0033).
      - high
      - ``check_placement`` between the two commands.
-     - The routing stage of the second build.
+     - The routing stage of build-2 (Release 1.1 runs).
    * - C2 tree buffers unclassified
      - The scan-enable tree's buffers (``fanout_scan_en_*``) matched no name
        of ``flow/cell_classes.tcl``, which stopped on 751 unclassified cells.
      - high
      - The class table takes ``fanout_`` as fanout repair.
-     - The cell-class check of the record run.
+     - The cell-class check of rec11.
    * - C3 scan-enable timing
      - The plan said sign-off times the scan-enable tree in the shift mode.
        Sign-off holds ``scan_en`` constant in both modes, so only the flow's
@@ -207,13 +208,13 @@ reading. The first build stopped at the routing stage on finding C1.
        were legalized up to 125 um away.
      - low
      - A centroid on a macro or its halo moves to the nearest side outside.
-     - The placement stage of the second build.
+     - The placement stage of build-2 (Release 1.1 runs).
    * - C6 scan-enable driver
      - The ``sg13g2_buf_1`` port buffer drives the tree's two top buffers
        across half the die, with 1.8 ns of slew at slow after placement.
      - low
      - The driver of a planned tree becomes a ``sg13g2_buf_8``.
-     - The placement stage of the second build.
+     - The placement stage of build-2 (Release 1.1 runs).
    * - C7 SRAM pins apart
      - Two SRAM trunks were tapped by their latest pin only. ``u_ref_bank1``
        arrived 0.77 ns before the register mean instead of about 0.5, the
@@ -221,13 +222,13 @@ reading. The first build stopped at the routing stage on finding C1.
      - medium
      - A root buffer for each macro, tapped for that macro, and FLW-0986
        also on a pin more than 0.25 ns early.
-     - The tree stage of the second build.
+     - The tree stage of build-2 (Release 1.1 runs).
    * - C8 SRAM input setup
      - The plan said about 5 ns of SRAM input setup is spare. At the tree
        stage the worst SRAM input kept 1.45 ns (``u_ref_bank0`` ``B_DIN``).
      - medium
      - Plan corrected, and the early side of the SRAM pins bounded (C7).
-     - Sign-off of the record run.
+     - Sign-off of rec11.
    * - C9 root location
      - Trunk and tap buffers went to the last load of the port net, the gate
        trunk, 190 um from the register stages, so the stage nets were not
@@ -235,14 +236,14 @@ reading. The first build stopped at the routing stage on finding C1.
      - low
      - Tap buffers go to the first register stage, and the stage fails unless
        the port net drives exactly the gate trunk and one tree root.
-     - The tree stage of the second build.
+     - The tree stage of build-2 (Release 1.1 runs).
    * - C10 balance after the SRAM edits
      - ``u_lane0_gate`` ended 0.076 ns before the register mean after the
        SRAM edits, and nothing reported it.
      - low
      - The gate balance runs again after the SRAM edits, and a branch more
        than 0.07 ns from the mean is reported (FLW-0996).
-     - The tree stage of the second build.
+     - The tree stage of build-2 (Release 1.1 runs).
    * - C11 long trunk nets
      - The port net (1,042 um, driven by the chip's ``sg13g2_buf_4``), the
        gate trunk (1,056 um) and the SRAM trunk (1,317 um) have no repeater.
@@ -251,7 +252,7 @@ reading. The first build stopped at the routing stage on finding C1.
      - medium
      - Gate taps and SRAM roots are ``sg13g2_buf_16``, and each SRAM has its
        own root. The port net and the gate trunk are left as they are.
-     - Sign-off's clock slew check of the record run.
+     - Sign-off's clock slew check of rec11.
    * - C12 cell count in the plan
      - The plan gave about 742 clock cells in all. The tree stage had 884
        clock buffers on ``clk_dsp``.
@@ -264,7 +265,7 @@ reading. The first build stopped at the routing stage on finding C1.
        driver, so 10 ``sg13g2_buf_16`` drove one register each.
      - low
      - Such a register gets a ``sg13g2_buf_4``.
-     - The tree stage of the second build.
+     - The tree stage of build-2 (Release 1.1 runs).
    * - C14 unused procedures
      - Three procedures of an earlier draft of the tree edits were left
        unused.
@@ -277,13 +278,13 @@ reading. The first build stopped at the routing stage on finding C1.
        scaled alike.
      - low
      - Target and cell values in pF.
-     - The routing stage of the second build.
+     - The routing stage of build-2 (Release 1.1 runs).
    * - C16 decap target
      - The 500 pF target had no stated basis, and the decaps sit FIRM where
        the ECO's buffers also need room.
      - low
      - Plan states the basis: about the capacitance switched in one cycle.
-     - Plan, section Decoupling, and the ECO stages of the record run.
+     - Plan, section Decoupling, and the ECO stages of rec11.
    * - C17 tie figures
      - The plan's tie figures used the bound of 785. The first build had 979
        ties, 748 on resets, 230 on SRAM pins and one on other inputs.

@@ -420,6 +420,12 @@ outside it. The port buffer that drives the top level becomes a
 nets are datapath nets of 9 to 11 sinks, which stay with the stage's repair
 since it sizes them for timing.
 
+The bound of about 3,003 buffers given for release 1.0 counted the 504 nets of
+more than 8 sinks in its final block, whose sinks global placement had
+already split. At the hook the 18 nets left have a bound of 785, and
+``scan_en`` takes 751 of it. The fanout repair class went from 3,286 buffers
+in release 1.0 to 3,103 in rec11, 183 fewer.
+
 Sign-off holds ``scan_en`` at 1 in the shift mode and at 0 in the
 functional mode, so it times no path through the tree. The flow's own
 functional constraints leave it free, so that the stage's repair and the
@@ -439,7 +445,11 @@ the charge of a cycle's switching is held beside the cells. Static drop is
 small (0.15% at slow in release 1.0) and sets no need of its own. At about
 2.8 fF/um2 of row, 500 pF takes about 180,000 um2, a quarter of the free row
 space. The rest is left to the
-ECO's cells and to plain fill. Their leakage is gate leakage, 0.67 nA for a
+ECO's cells and to plain fill. In rec11 ``insert_decap`` placed 12,127
+``sg13g2_decap_8`` and 3,898 ``sg13g2_decap_4``, 500.0 pF, as FIXED cells:
+175 pF in the reference region, 155 pF in the observation region, 134 pF in
+the north band, 29 pF in the north-east region and 6 pF in the bin update
+column (regions of section Floorplan). Their leakage is gate leakage, 0.67 nA for a
 ``sg13g2_decap_8`` at typical. The ECO keeps the decap cells where they are
 and fills only with plain fill cells, because decap cells placed after
 routing break Metal1 spacing on this kit.

@@ -41,6 +41,7 @@ build-1    routing, stopped (17)    +0.016      0      +0.015       0           
 build-2    second ECO round (18)    +0.259      0      -0.009 (19)  0                0 (8)     not kept  45,107
 rec11      make signoff --record    +0.2632     0      +0.001       0                met       719,745   45,110
            (20)
+clean-8    clean make signoff (21)  +0.2632     0      +0.001       0                met       719,745   45,110
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -69,7 +70,8 @@ stage; cells counted after the first ECO round. (19) WNS and hold on sign-off's 
 the first ECO round (``6_eco_timing``), before the second round repaired hold.
 (20) As (14), on commit c6ed3d2, with ``SIGNOFF_FLAGS=--record``; its whole
 sign-off run failed on rebuilt alone, since the committed Liberty files were
-release 1.0's (``release_1.1.rst``).
+release 1.0's (``release_1.1.rst``). (21) As (14), on commit 875c272, the
+commit of release 1.1; its whole sign-off run gave SIGNOFF PASS.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -96,8 +98,8 @@ Generated files here: ``signoff.csv`` is written by the sign-off command with
 ``--record``, renewed by rec11; ``alc_layout.png`` by ``make
 layout-image`` (``flow/layout_image.py``) from rec11's GDS and DEF;
 ``release_1.0_figures.rst`` and ``release_1.1_figures.rst`` by
-``flow/release_figures.py``; ``signoff_rec11.txt`` is an excerpt of rec11's
-output;
+``flow/release_figures.py``; ``signoff_rec11.txt`` and ``signoff_clean8.txt`` are excerpts of those
+runs' output;
 ``signoff_eco3.txt``, ``signoff_clean3.txt``, ``signoff_clean7.txt`` and
-``release_1.0.txt`` are excerpts of those runs' output, and
+``release_1.0.txt`` and ``release_1.1.txt`` are excerpts of those runs' output, and
 ``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -121,3 +121,24 @@ the SRAM root buffers beside the register stages.
 
 The views and the record were committed in 875c272, which is the commit of
 release 1.1.
+
+Clean-8, the release run (commit 875c272)
+-----------------------------------------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit 875c272, the
+commit of release 1.1, with the locked limits beside the clone, in one piece
+in 87 minutes. Sign-off gave SIGNOFF PASS with 31 checks passed, lock,
+rebuilt, goals and record among them, and frozen, levels and faults not
+applicable. Every own check passed (``signoff_clean8.txt``). Its figures and
+``runs/signoff.csv`` equal rec11's to the last digit, since the flow repeats
+exactly at 8 threads.
+
+Release run
+-----------
+
+``signoff run signoff/alc.toml --release`` on clean-8's database (second ECO
+round), in clean-8's checkout of 875c272 with the locked limits beside it,
+gave SIGNOFF PASS with 31 checks passed and nothing open, the record within
+its bounds (``release_1.1.txt``). As for every release of over 10,000 cells,
+the command left out the kit's extra DRC rules, which clean-8's whole run
+included.

@@ -20,14 +20,16 @@ Release 1.1 rebuilds the clock tree, the tie cells, the scan-enable tree and
 the decoupling of release 1.0 for power and area, with the RTL, outline,
 pins and macro placement unchanged. Run rec11, `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` on a clean checkout of commit c6ed3d2, wrote the
-record and the hand-off views. Its sign-off passed 29 checks and failed only
-on rebuilt, since the committed Liberty files were still those of release 1.0
-(runs/release_1.1.rst). The release run is recorded in the section Release
-1.1.
+record and the hand-off views, which commit 875c272 holds. Release 1.1 is
+**signed off**: run clean-8, `make signoff NUM_CORES=8` on a clean checkout
+of 875c272 in one piece, gave SIGNOFF PASS with the lock, rebuilt, goals and
+record checks applicable, and the project's own checks passed
+(runs/release_1.1.rst).
 
 ## Targets and results
 
-Every figure comes from run rec11 unless the row says otherwise. Timing is
+Every figure comes from run rec11 unless the row says otherwise. Clean-8, the
+release run, gave the same sign-off figures. Timing is
 sign-off's, on its own extraction of the routed block, with 5% OCV.
 
 | Target | Specification | Measured |
@@ -112,6 +114,61 @@ ECO round repaired hold to +0.030 ns on sign-off's extraction of the first
 round, before routing its own 3 cells, and sign-off reads +0.001 ns on the
 routed result. The margin is positive at every corner and mode, and no more
 than that.
+
+## Release 1.1
+
+Release 1.1 is commit 875c272, tagged v1.1 in the working repository. It
+holds the flow of commit c6ed3d2 and the views and record of rec11.
+Run clean-8, `make signoff NUM_CORES=8` on a clean checkout of 875c272
+itself with the locked limits beside it, took 87 minutes and gave SIGNOFF
+PASS with 31 checks passed (lock, rebuilt, goals and record among them;
+frozen, levels and faults not applicable), and every own check passed
+(runs/signoff_clean8.txt). Its figures equal rec11's to the last digit.
+`signoff run signoff/alc.toml --release` on clean-8's database in its
+checkout gave SIGNOFF PASS with 31 checks passed and nothing open
+(runs/release_1.1.txt). The release DRC leaves out the kit's extra rules, as
+the command does for blocks of over 10,000 cells. Clean-8's whole run
+included them.
+
+The hand-off views are those of release 1.0 in kind (section Release 1.0).
+The LEF abstract is byte for byte release 1.0's, and `make handoff` checks
+its size, pins and supply pins against release 1.0's
+(`flow/handoff/check_lef_pins.py`, `handoff/alc_pins_1.0.json`). The Liberty
+models changed with the clock tree. Release 1.1 is not a timing drop-in: the
+chip redoes its clk_dsp balancing from release 1.1's Liberty, since the mean
+clk_dsp arrival fell from 2.518 to 1.506 ns at slow (doc/integration.rst,
+section Clocks).
+
+Release 1.0 stays commit 7f4f413. `git checkout 7f4f413` and `make signoff
+NUM_CORES=8`, with the locked limits of its time beside the checkout, rebuild
+it. The testbench and its cases, now held in the lock, are the same files as
+at release 1.0.
+
+Known weaknesses of release 1.1:
+
+- Hold has +0.001 ns at the fast corner, on the observation inputs into
+  stream 0 capture, against +0.031 ns in release 1.0 (section Release 1.1
+  against release 1.0). Setup has +0.263 ns, 0.015 ns less than release 1.0.
+- The clk_dsp skew is 0.292 ns at slow, above the aim of 0.25 ns. The tree
+  plan balances the branch means on slow-corner arrivals only, and the ends
+  of the spread, one register on a three-load net and two leaves of the bin
+  update, are not trimmed (Plan, section Clock tree).
+- The port net (about 1,040 um, driven by the chip's sg13g2_buf_4) and the
+  gate trunk (about 1,060 um) have no repeater. Their slew passes sign-off's
+  limits, but it was not planned.
+- Shared ties follow a serpentine grouping within 80 um, which gives 979 ties
+  against a bound of 785 at 8 pins each.
+- Only `scan_en` is built as a planned tree. Every other net of more than 8
+  sinks is buffered by global placement's timing-driven passes, so fanout
+  repair still holds 2,352 buffers besides the scan-enable tree.
+- The decap target of 500 pF rests on the capacitance switched in one cycle,
+  not on a dynamic drop analysis, which was not run.
+- The block has 45,110 placed cells against the architecture's estimate of
+  27,000 to 32,000. The function alone takes 37,593.
+- The flow's own OpenRCX extraction misses sign-off's corner scaling, so the
+  flow times its final stage on sign-off's extraction (runs/correlation.rst).
+- Not run: the LEF abstract and the LVS netlist in a chip-level flow, and the
+  Liberty models in a chip's timing.
 
 ## Release 1.0
 
