@@ -71,20 +71,20 @@ rule on the routed block. A still earlier attempt stopped in the antenna
 legalization at global route on a one-row slice region (DPL-0017), so the
 slice regions now end at global routing.
 
-=====================================  ====================================
-Figure of route-3, final database      Value
-=====================================  ====================================
-Standard cells, without fill           50,997 (796,188 um2), 506 diodes
-Utilization, cells and macros          64.5% of the core
-Detailed-route violations              0
-Antenna violations (check_antennas)    35 nets
-Flow's setup / hold (slow / fast)      -0.244 ns / -0.283 ns
-Sign-off setup, func, slow             -0.754 ns, 43 endpoints
-Sign-off hold, func, slow / typ / fast -0.196 / -0.153 / -0.143 ns
-Clock insertion, clk_dsp registers     2.498 ns mean, spread 0.498 ns (slow)
-SRAM clock pins against read registers 0.03 to 0.58 ns late (slow)
-Registers inside their slices          1,089 of 1,112
-=====================================  ====================================
+=======================================  ========================================
+Figure of route-3, final database        Value
+=======================================  ========================================
+Standard cells, without fill             50,997 (796,188 um2), 506 diodes
+Utilization, cells and macros            64.5% of the core
+Detailed-route violations                0
+Antenna violations (check_antennas)      35 nets
+Flow's setup / hold (slow / fast)        -0.244 ns / -0.283 ns
+Sign-off setup, func, slow               -0.754 ns, 43 endpoints
+Sign-off hold, func, slow / typ / fast   -0.196 / -0.153 / -0.143 ns
+Clock insertion, clk_dsp registers       2.498 ns mean, spread 0.498 ns (slow)
+SRAM clock pins against read registers   0.03 to 0.58 ns late (slow)
+Registers inside their slices            1,089 of 1,112
+=======================================  ========================================
 
 Sign-off (``signoff run signoff/alc.toml``, whole run on route-3's GDS, both
 modes, every corner): lock, design, size, bench, coverage, mutants,
