@@ -15,8 +15,8 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard constraints/*)
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl
-place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
-	flow/check_slices.tcl $(wildcard $(SLICE_MAP))
+place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/spares.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
+	flow/check_slices.tcl flow/check_spares.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_tree_edits.tcl flow/port_buffers.tcl \
 	flow/clock_report.tcl
 grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py \
@@ -93,6 +93,7 @@ do-place:
 	python3 signoff/checks/scan_shift.py --netlist $(REPORTS)/place_check/netlist.v --top alc \
 		--clock 0-6=clk_dsp --clock 7=clk_cfg --out $(FLOW_DIR)/checks/scan_shift_place
 	ODB=$(RESULTS)/3_place.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl
+	ODB=$(RESULTS)/3_place.odb OUT=$(REPORTS)/spares_place openroad -exit -no_init flow/check_spares.tcl
 
 # clock arrivals at both corners, one corner a session
 clock_report = \
@@ -166,6 +167,24 @@ do-eco2:
 	grep -q "^ECO DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco2/6_eco.log
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
+# metal-only change on a copy of the signed block (flow/spare_trial.tcl), as
+# a flow variant of its own, judged by a sign-off configuration that holds
+# the base layers of the signed block
+TRIAL_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/trial
+.PHONY: spare-trial
+spare-trial:
+	rm -rf $(TRIAL_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/alc/trial $(FLOW_DIR)/trial_source
+	mkdir -p $(TRIAL_RESULTS) $(FLOW_DIR)/trial_source
+	cp $(ECO2_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/1_synth.sdc $(ECO2_RESULTS)/clock_period.txt $(TRIAL_RESULTS)/
+	ln -sfn $(CURDIR)/$(ECO2_RESULTS)/6_final.odb $(FLOW_DIR)/trial_source/6_final.odb
+	ln -sfn $(CURDIR)/$(ECO2_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/trial_source/6_final.sdc
+	$(ORFS) FLOW_VARIANT=trial run RUN_SCRIPT=$(CURDIR)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=6_trial \
+		ALC_TRIAL_SOURCE=$(CURDIR)/$(FLOW_DIR)/trial_source
+	grep -q "^TRIAL DONE" $(FLOW_DIR)/logs/ihp-sg13g2/alc/trial/6_trial.log
+	$(ORFS) FLOW_VARIANT=trial do-6_report do-gds
+	signoff run signoff/spare_trial.toml -D results=$(TRIAL_RESULTS) \
+		--only frozen,routing,antenna,electrical,slack,drc,lvs --out build/signoff/spare_trial
+
 # sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
 # the end if any of them failed.
@@ -191,8 +210,12 @@ signoff-checks: eco2
 	python3 flow/check_floorplan.py --flow $(FLOW_DIR) --checks final_check || failed="$$failed check_floorplan"; \
 	ODB=$(SIGNED_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
 		|| failed="$$failed slices_routed"; \
+	ODB=$(SIGNED_RESULTS)/6_final.odb OUT=build/checks/spares openroad -exit -no_init flow/check_spares.tcl \
+		|| failed="$$failed spares"; \
 	ODB=$(SIGNED_RESULTS)/6_final.odb CSV=build/checks/cell_classes.csv openroad -exit -no_init -threads 2 \
 		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
+	python3 flow/check_targets.py --report $(SIGNOFF_OUT)/report.json --classes build/checks/cell_classes.csv \
+		|| failed="$$failed targets"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -220,7 +243,7 @@ layout-image:
 # placement with its own checks, and the early sign-off of the placed design
 .PHONY: test
 test:
-	python3 -m pytest -q model flow/handoff
+	python3 -m pytest -q model flow/handoff signoff/checks
 	signoff run signoff/alc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/alc.toml --early $(RESULTS)/3_place.odb --out build/ci/early

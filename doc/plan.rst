@@ -454,6 +454,94 @@ column (regions of section Floorplan). Their leakage is gate leakage, 0.67 nA fo
 and fills only with plain fill cells, because decap cells placed after
 routing break Metal1 spacing on this kit.
 
+Spare cells
+-----------
+
+A small functional change found after the base layers are committed is made
+in metal alone, on spare cells that stand ready in the standard-cell area.
+Release 1.2 carries about 70 spare groups for it. Each group holds the cells
+that a change of a few gates usually needs.
+
+======  ======================  =====  ==================================================
+Role    Cell                    Count  Use
+======  ======================  =====  ==================================================
+ff      ``sg13g2_sdfrbpq_1``    1      a new state bit or a pipeline stage
+nand    ``sg13g2_nand2_1``      1      a qualified enable, or an AND with an inverter
+nor     ``sg13g2_nor2_1``       1      a combined clear, or an OR with an inverter
+inv0-1  ``sg13g2_inv_1``        2      a polarity fix, or the inverter that the above need
+mux     ``sg13g2_mux2_1``       1      a bypass or a select
+xor     ``sg13g2_xor2_1``       1      a compare or a conditional inversion
+ao      ``sg13g2_a21o_1``       1      an added term in a sum of products
+oa      ``sg13g2_o21ai_1``      1      an added term in a product of sums (inverted)
+buf     ``sg13g2_buf_4``        1      a net split at the fanout limit, or a long load
+======  ======================  =====  ==================================================
+
+The flip-flop is the design's own scan flip-flop, so a new register joins
+the scan chains like any other. The kit has no non-inverting OR-AND gate,
+so the OR-AND term takes ``sg13g2_o21ai_1`` and, where needed, an inverter.
+A net that already has 8 sinks, the kit's fanout limit, must be split by the
+group's buffer before it can feed a spare.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` places the groups after global placement, ahead of the
+tie sharing and the scan stitching. About 50 groups give reach: a greedy
+cover over 20 um bins of register positions puts a group within 140 um of
+every register, so that every register has a group within 150 um once the
+cells are legalized. The narrow columns between the SRAM banks and along
+the west edge take as many groups as the open regions, since each needs its
+own. On release 1.1's placement a reach of 130 um took 58 groups, 140 um
+took 52 and 150 um took 45. The rest, up to 70, go where a change is
+likeliest, in proportion to the registers of each unit, with the control
+units counted twice: the register port with its ``clk_cfg`` registers, the
+sequencer, the bin update and the tap output. Within a unit they are spread
+by k-means over its registers. Every group centre is moved onto its nearest
+register, so it lies in the cell area, and detailed placement legalizes the
+ten cells around it. The four groups nearest the centroid of the
+``clk_cfg`` registers, which lie by the register port, hold a second
+flip-flop (``cfgff``) on ``clk_cfg``.
+
+The spares are named ``spare_NN_ROLE`` for group NN, and their ties
+``tie_spare_*``. With about 70 groups of 10 cells, four ``clk_cfg``
+flip-flops and about four ties a group (three tie-low for 18 inputs, one
+tie-high for the reset), the spares take about 980 cells, which are counted
+as a class of their own against a budget of 1,000 cells. Placed cells other
+than spares stay within 46,500.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied, gate inputs low, and every gate output is open.
+The flip-flop's ``D`` is tied low and its ``RESET_B`` high. Its clock pin
+joins ``clk_dsp`` (``clk_cfg`` for ``cfgff``) when it is created, before the
+tree is built and before the chains are stitched, so the tree builder and
+the stitching take it as an ordinary register. It is stitched into the scan
+chains, so a later change rewires only ``D`` and ``Q`` and full scan holds
+without new scan wiring. The spares' inputs first go to a seed tie of each
+level, and ``flow/tie_share.tcl`` then shares them out over ties that serve
+spares alone, at most 8 pins within 80 um each.
+
+The spare gates are held by ``dont_touch`` so that no later repair resizes
+or removes them. This is set only at the end of the placement hook, after
+``global_connect`` has joined their supply pins, because ``global_connect``
+skips a held cell and the tie sharing cannot reconnect a held cell's inputs.
+The flip-flops are never held, since the tree builder stops on a held sink.
+A held cell cannot be reconnected either (ODB-0369 and ODB-0370), so a
+metal-only change first releases each spare that it takes.
+
+Checks
+~~~~~~
+
+``flow/check_spares.tcl`` holds the placed and the signed block to this
+plan: the count by cell, the budget, the distance from every register to its
+nearest group, and each spare's pins (inputs tied and outputs open on the
+gates, ``D`` and ``RESET_B`` tied and the clock, scan enable, scan input
+and output connected on the flip-flops), supplies included, with
+``dont_touch`` on the gates and not on the flip-flops.
+``signoff/checks/scan_shift.py`` fails on any flip-flop that lies in no
+chain.
+
 Clock tree
 ----------
 
@@ -498,11 +586,12 @@ used.
 ================  ===================  ===========================================
 Level             Cell                 Sizing
 ================  ===================  ===========================================
+Entry             ``sg13g2_buf_16``    one beside the pin, then one every 400 um
 Leaf              ``sg13g2_buf_8``     8 registers within 150 um, about 50 fF
 Upper levels      ``sg13g2_buf_16``    a buffer every 400 um of trunk
-Gate trunk        ``sg13g2_buf_16``    the gates left on it, up to 600 um away
+Gate trunk        ``sg13g2_buf_16``    the gates left on it, a repeater every 400 um
 Register stages   ``sg13g2_buf_16``    one short net each, at the root
-Gate taps         ``sg13g2_buf_16``    one gate each, 500 to 750 um away
+Gate taps         ``sg13g2_buf_16``    one gate each, a repeater every 400 um
 SRAM roots        ``sg13g2_buf_16``    one SRAM branch each, up to 800 um away
 SRAM branches     ``sg13g2_buf_4``     one or two clock pins of one macro
 Register taps     ``sg13g2_buf_4``     one register on an upper net
@@ -521,26 +610,63 @@ at 6), counted in sign-off's DEF.
 ``flow/clock_tree_edits.tcl`` then places the gates and the SRAM pins in the
 tree, in ``flow/cts_post.tcl``.
 
+Entry
+~~~~~
+
+The ``clk_dsp`` pin lies on the north edge, about 900 um above the root of
+the tree. Up to release 1.1 the port drove that wire and the two buffers at
+its end directly, so the chip's driver saw about 1,040 um of wire as the
+port's load, and the block's insertion delay depended on that driver. The
+port now drives one ``sg13g2_buf_16`` beside its pin
+(``clkbuf_entry_clk_dsp``), followed by repeaters at most 400 um apart and a
+last buffer at the root (``clkbuf_entry_clk_dsp_last``), whose net is the top
+of the tree for the edits below. A ``sg13g2_buf_16`` drives a 400 um segment
+well within the clock slew limit at the slow corner. The stage fails with
+FLW-0977 unless the port net drives the entry buffer alone. ``clk_cfg``
+enters 3 um from ``clk_dsp`` and its port net runs about 70 um to the root
+of its own tree, so it keeps its builder's root buffer as its entry.
+
+The gate trunk and each gate tap carry the same repeaters: a gate more than
+400 um from its trunk or tap buffer is fed through a chain of
+``sg13g2_buf_16`` at most 400 um apart (``clkbuf_repeat_*``). In release 1.1
+a single ``sg13g2_buf_16`` drove the whole gate trunk, 1,056 um, and the
+gates' clock pins saw up to 0.131 ns of slew at slow on sign-off's
+extraction, within the 0.150 ns limit but with little margin. The port net,
+1,042 um behind the chip's ``sg13g2_buf_4``, had 0.288 ns at the root. The
+SRAM roots keep their single long nets, whose branch buffers saw at most
+0.135 ns at slow.
+
 Gates
 ~~~~~
 
 A gate and the tree below it take about 0.4 ns longer than the register tree
 below its root, since the gate adds about 0.25 ns and the gated trees reach
 wider regions. The gates therefore hang on a trunk buffer of their own,
-``clkbuf_gates``, at their centroid and driven from the port net, where they
-are clocked first. Each gate already stands at the centre of its registers,
-where global placement put it. The register tree starts behind whole
+``clkbuf_gates``, at their centroid and driven from the top of the tree,
+where they are clocked first. Each gate already stands at the centre of its
+registers, where global placement put it. The register tree starts behind whole
 ``sg13g2_buf_16`` stages at its root (``delaybuf_regs_*``), as many as
 bring the ungated mean to the mean of the gated registers at 0.1 ns a stage.
-The stage fails unless the port net drives exactly the gate trunk and one
+The stage fails unless the top net drives exactly the gate trunk and one
 tree root.
-A gate whose registers still come more than 0.07 ns early leaves the trunk
-for a tap buffer of its own, tapped from the register stage that puts its
-registers nearest the mean. These are the two capture gates, whose trees are
-shallow. The stages are short nets at the root, and each long branch that
-they feed has a buffer of its own at the root, so a tap does not slow the
-register tree. The balance runs again after the SRAM edits, and a branch
-whose mean still lies more than 0.07 ns from the register mean is reported.
+The trunk takes the entry one stage above the top of the tree, since a gate
+behind a repeater of the trunk comes about 0.1 ns later than the others. A
+gate whose registers still come more than 0.07 ns late on the trunk leaves
+it for a tap buffer of its own on the entry (``clkbuf_entry_tap_*``), beside
+the entry buffer that drives the tapped net, and moves up the entry one net
+at a time while it stays late. A gate whose registers come more than
+0.07 ns early leaves the trunk for a tap buffer of its own, tapped from the
+register stage that puts its registers nearest the mean. The stages are
+short nets at the root, and each long branch that they feed has a buffer of
+its own at the root, so a tap does not slow the register tree.
+
+A branch's offset from the register mean is taken as the mean of its offset
+at slow and its offset at fast scaled by the ratio of the two register
+means. Balanced on slow arrivals alone, as up to release 1.1, the stream 0
+capture registers came 0.076 ns late at fast, where they set the hold
+margin of the observation inputs. The balance runs again after the SRAM
+edits, and a branch whose offset still exceeds 0.07 ns is reported with
+both corners.
 
 SRAM branches
 ~~~~~~~~~~~~~

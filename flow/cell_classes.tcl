@@ -40,6 +40,7 @@ set inserted_names {
   {^place[0-9]+$} placement_repair
   {^(wire|load_slew|max_cap|max_length|rebuffer|split|clone)[0-9]+$} timing
   {^slew_buffer_} timing
+  {^spare_} spare
 }
 set repair_kinds {hold fanout placement_repair timing}
 
@@ -51,6 +52,8 @@ set classes {
   tie_reset    "tie cells, register resets"
   tie_sram     "tie cells, SRAM pins"
   tie_logic    "tie cells, other inputs"
+  spare        "spare cells"
+  tie_spare    "tie cells, spare inputs"
   port         "port buffers"
   fanout       "fanout repair"
   timing       "slew and timing repair"
@@ -153,13 +156,16 @@ proc reaches_port {inst} {
 proc tie_class {inst} {
   set output [$inst findITerm L_HI]
   if {$output eq "NULL"} { set output [$inst findITerm L_LO] }
+  if {[string match tie_spare_* [$inst getName]]} { return tie_spare }
   if {[$output getNet] eq "NULL"} { return [list unclassified "tie cell drives nothing"] }
   set kinds {}
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
     set load [$iterm getInst]
     set function [master_function [$load getMaster]]
-    if {$function eq "macro"} {
+    if {[string match spare_* [$load getName]]} {
+      lappend kinds tie_spare
+    } elseif {$function eq "macro"} {
       lappend kinds tie_sram
     } elseif {$function eq "flop" && [[$iterm getMTerm] getName] eq "RESET_B"} {
       lappend kinds tie_reset
@@ -206,6 +212,7 @@ proc buffer_class {inst} {
 proc classify {inst} {
   set function [master_function [$inst getMaster]]
   set kind [name_kind $inst]
+  if {$kind eq "spare" && $function in {flop logic inverter buffer}} { return spare }
   switch $function {
     macro { return sram }
     filler { return filler }

@@ -56,6 +56,9 @@ export PRE_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(repo)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(repo)/flow/detail_place_post.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# the ECO's hold margin, which is what is left at sign-off once its cells are
+# routed, less the few ps that the router moves the clock nets
+export ALC_ECO_HOLD_MARGIN = 0.04
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing

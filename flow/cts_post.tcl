@@ -45,36 +45,44 @@ split_clock_fanout 8
 detailed_placement
 global_connect
 
-# port budgets count from the mean arrival of the built tree, so the
-# constraints are read again before timing repair. SDC_FILE is unset by now.
-set ::clock_tree_built 1
-read_sdc $::env(ALC_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
 
-# tree plan
-alc_report_branches "tree builder" [alc_branch_means clk_dsp]
-alc_gate_trunk clk_dsp sg13g2_buf_16
+# clock entry and tree plan
+set top [alc_clock_entry clk_dsp sg13g2_buf_16 400]
+set ::alc_repeat_um 400
 alc_timing_update
-alc_register_stages clk_dsp sg13g2_buf_16 0.1
-alc_balance_gates clk_dsp sg13g2_buf_16 0.07
-alc_sram_branches clk_dsp sg13g2_buf_16 sg13g2_buf_4 0.5
+alc_report_branches "tree builder" $top
+alc_gate_trunk $top sg13g2_buf_16
+alc_timing_update
+alc_register_stages $top sg13g2_buf_16 0.1
+alc_balance_gates $top sg13g2_buf_16 0.07
+alc_sram_branches $top sg13g2_buf_16 sg13g2_buf_4 0.5
 alc_isolate_tapped_sinks 200 sg13g2_buf_4
 alc_timing_update
-if {[alc_trim_register_stages clk_dsp 0.05]} {
-  alc_tune_sram_branches clk_dsp 0.5
+if {[alc_trim_register_stages $top 0.05]} {
+  alc_tune_sram_branches $top 0.5
 }
-alc_balance_gates clk_dsp sg13g2_buf_16 0.07
-alc_check_sram_clocks clk_dsp 0.5
-alc_check_branches clk_dsp 0.07
-alc_report_branches "tree plan" [alc_branch_means clk_dsp]
+alc_balance_gates $top sg13g2_buf_16 0.07
+alc_check_sram_clocks $top 0.5
+alc_check_branches $top 0.07
+alc_report_branches "tree plan" $top
 
 # bare ports
 alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# port budgets count from the register nearest the mean arrival of the tree
+# as the plan left it, so the constraints are read only now. Read ahead of
+# the plan, they kept a register that the plan then moved 0.05 ns from the
+# mean at fast, and hold repair missed the port paths (release 1.1: +0.030 ns
+# in the second ECO round, +0.001 ns at sign-off). SDC_FILE is unset by now.
+set ::clock_tree_built 1
+read_sdc $::env(ALC_SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
 
 # slew and capacitance with a margin of 20%: the kit's SRAM pins allow
 # 0.5952 ns, and routed wires came out longer than the placement estimate
@@ -90,6 +98,7 @@ alc_buffer_bare_ports sg13g2_buf_2 sg13g2_buf_4
 detailed_placement
 global_connect
 check_placement -verbose
+alc_check_entry clk_dsp
 
 estimate_parasitics -placement
 foreach corner {slow fast} {

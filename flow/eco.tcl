@@ -2,9 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source $::env(ALC_ECO_SOURCE)
 read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
 # sign-off's extraction when given, one SPEF a corner
@@ -17,6 +15,11 @@ foreach corner $::env(CORNERS) {
   utl::info FLW 972 "corner $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
+
+# the constraints after the parasitics, so that the port budgets count from
+# the register nearest the mean arrival of this layout, as at sign-off
+set ::clock_tree_built 1
+read_sdc $::env(ALC_SDC_FILE)
 
 # a net that repair resizes a cell on, swaps pins on or buffers loses its
 # extracted parasitics and would fall back to the wire-load model, which has
@@ -98,7 +101,7 @@ alc_fix_macro_input_slew 0.5952
 # setup margin of 0.15 ns, since changed nets are only estimated until they
 # are routed (clean-2: repaired to +0.054 ns, -0.019 ns at sign-off)
 repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ALC_ECO_HOLD_MARGIN)
 
 # only new and resized cells move
 foreach inst [$block getInsts] {

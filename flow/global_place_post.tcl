@@ -18,6 +18,19 @@ foreach slice $::slices {
   [dict get $regions $box] addInst $register
 }
 
+source $::env(ALC_FLOW_DIR)/spares.tcl
 source $::env(ALC_FLOW_DIR)/tie_share.tcl
 source $::env(ALC_FLOW_DIR)/scan_stitch.tcl
 source $::env(ALC_FLOW_DIR)/fanout_trees.tcl
+
+# spare gates are held once their inputs are tied and their supplies joined.
+# The flip-flops stay free, since the tree builder stops on a held sink.
+global_connect
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 957 "$held spare gates held"

@@ -4,9 +4,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ALC_REPORT_DB)
 source $::env(LAYER_PARASITICS_FILE)
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built [expr {![string match 3_* [file tail $::env(ALC_REPORT_DB)]]}]
-read_sdc $::env(ALC_SDC_FILE)
 if {[info exists ::env(ALC_REPORT_SPEF)] && $::env(ALC_REPORT_SPEF) ne ""} {
   read_spef $::env(ALC_REPORT_SPEF)
 } elseif {[grt::have_routes]} {
@@ -14,6 +11,12 @@ if {[info exists ::env(ALC_REPORT_SPEF)] && $::env(ALC_REPORT_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+
+# constraints after the parasitics, so that the port budgets count from the
+# register nearest this layout's mean arrival
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built [expr {![string match 3_* [file tail $::env(ALC_REPORT_DB)]]}]
+read_sdc $::env(ALC_SDC_FILE)
 
 set report [open $::env(OUT) w]
 foreach corner $::env(CORNERS) {

@@ -1,7 +1,7 @@
 # every constant pin got a tie cell of its own at the floorplan. Pins of one
 # kind and level share a tie again here, at most 8 to a tie and within a short
 # span, now that global placement has put them in place: register resets, the
-# pins of each SRAM, and other inputs.
+# pins of each SRAM, the spare cells, and other inputs.
 set max_fanout 8
 set span_um 80
 set block [ord::get_db_block]
@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
       set load [$iterm getInst]
       if {[[$load getMaster] isBlock]} {
         set kind [$load getName]
+      } elseif {[string match spare_* [$load getName]]} {
+        set kind spare
       } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
         set kind reset
       } else {
@@ -96,7 +98,7 @@ dict for {key pins} $loads {
     # a tie of an SRAM goes beside its pins, just outside the halo, where
     # detailed placement legalizes it. Left to density, such ties drifted up to
     # 560 um and across other macros, and Metal5 over the macros overflowed.
-    if {$kind ni {reset other}} {
+    if {$kind ni {reset other spare}} {
       set macro [$block findInst $kind]
       set box [$macro getBBox]
       set halo [$macro getHalo]

@@ -268,16 +268,19 @@ def check(args):
     notes += rows
     notes.append(f"scan_shift: {len(flops)} flops, {len(chained)} in chains, {len(outside)} in no chain"
                  + (" (" + ", ".join(f"{count} {cell}" for cell, count in sorted(types.items())) + ")" if outside else ""))
-    notes += [f"scan_shift: in no chain: {design.cell(flop)} {flop}" for flop in outside[:10]]
-    if len(outside) > 10:
-        notes.append(f"scan_shift: {len(outside) - 10} more in {out / 'unchained.txt'}")
+    unchained = []
+    if outside:
+        more = f" and {len(outside) - 5} more" if len(outside) > 5 else ""
+        unchained.append(f"{len(outside)} flop{'s' if len(outside) > 1 else ''} in no chain: {', '.join(outside[:5])}{more}, "
+                         f"all in {out / 'unchained.txt'}")
     traced = time.monotonic()
     notes.append(f"scan_shift: trace {traced - start:.1f} s")
     if failures:
         notes.append("scan_shift: shift not simulated, the trace failed")
-        return failures, notes
+        return failures + unchained, notes
 
-    # shift
+    # shift, which still runs when flops are left out of every chain
+    failures = unchained
     lengths = [len(result["flops"]) for result in results]
     sim_failures, run = simulate(args, root, out, design_json, chains, lengths)
     failures += sim_failures
