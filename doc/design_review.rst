@@ -295,3 +295,116 @@ finding C1.
 FLW-0987, which stops the tree stage when a register is left on an upper
 clock net, cannot fire once the edit before it has run, since that edit moves
 every such register. It stays as a guard on the edit itself.
+
+Spare and clock-entry plan of release 1.2
+-----------------------------------------
+
+The plan for the spare cells, the clock entry and the port budgets (Plan,
+sections Spare cells and Clock tree) was read against the flow before any
+of it was written, which found S1 to S5, and the written plan and its
+scripts were then read again before the first whole run, which found R1 to
+R7. The second reading ran the scripts on copies of the first build's
+placed database and of release 1.1's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 8 26 18
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1 trial judged too narrowly
+     - A metal-only trial judged by timing alone, on the first ECO round's
+       database, would say nothing of the block that sign-off judges, nor of
+       the base layers, antennas, DRC or LVS after the change.
+     - high
+     - The trial runs on a copy of the second ECO round's database and is
+       judged with ``--only frozen,routing,antenna,electrical,slack,drc,lvs``,
+       ``frozen`` keeping the base layers.
+     - The spare trial (Release 1.2 runs).
+   * - S2 spares held before they are joined
+     - ``global_connect`` skips a ``dont_touch`` cell, and the tie sharing
+       cannot reconnect one, so spares held when created would keep floating
+       supplies and their first ties.
+     - high
+     - The gates are held only at the end of the placement hook, after the
+       tie sharing, the stitching and ``global_connect``.
+     - The spare check of the placement stage.
+   * - S3 unchained flip-flops passing
+     - ``scan_shift.py`` listed flip-flops in no chain but passed, so a spare
+       left out of the chains would go unseen.
+     - medium
+     - Any flip-flop in no chain fails.
+     - The scan check seen to fail (Verification).
+   * - S4 top of the tree after the entry
+     - The tree edits took the net named ``clk_dsp`` as the top of the
+       tree. Behind an entry buffer that net drives one cell, and the edits
+       would stop (FLW-0994) or hang the gates on the port.
+     - high
+     - The edits take the entry's last net as the top, and the stage stops
+       with FLW-0977 unless the port drives the entry buffer alone.
+     - The tree stage of build-1.
+   * - S5 spares budgeted in area
+     - A budget of spare area says nothing of the ceiling in cells, which
+       the ties of the spares also count against.
+     - medium
+     - The spares and their ties are classes of their own, budgeted in
+       cells at the placement stage and counted apart from the 46,500.
+     - The cell classes of rec12.
+   * - R1 held spares refused
+     - The trial reconnects held spare gates, which OpenDB refuses
+       (ODB-0370 and ODB-0369), so ``make spare-trial`` could not finish.
+     - high
+     - The trial, as any metal-only change, releases each spare it takes.
+     - The spare trial.
+   * - R2 late gate behind a repeater
+     - The trunk repeater in front of the distant ``u_tap_out`` gate made
+       its registers 0.13 to 0.15 ns late at slow, and the tree plan could
+       only delay early gates. The register spread at the tree stage was
+       0.377 ns.
+     - medium
+     - The trunk takes the entry one stage above the top, and a late gate
+       takes a tap of its own on the entry. FLW-0996 stays a warning, since
+       ``flow/check_targets.py`` holds the skew at sign-off.
+     - The tree stage of build-1 (spread 0.222 ns) and the targets check of
+       rec12.
+   * - R3 ``clk_cfg`` spares by chance
+     - The ``clk_cfg`` flip-flops went to register port groups, whose number
+       followed what the cover left over. One run had one such flip-flop.
+     - medium
+     - They go to the four groups nearest the ``clk_cfg`` registers, and
+       the spare check fails with fewer than four.
+     - The spare check seen to fail with five required on build-1's
+       placement.
+   * - R4 views change
+     - The ``clk_dsp`` pin load falls to a buffer's input and the latencies
+       change, so the committed views no longer match. The ``clk_cfg`` port
+       budget's reference register can be a spare flip-flop.
+     - medium
+     - New views from the record run. A spare flip-flop is clocked like any
+       register, so it may serve as the reference.
+     - The rebuilt check of the release run.
+   * - R5 checks after a change
+     - Once a change takes spares, the spare check would fail them, and a
+       spare tie left without loads would fit no cell class.
+     - low
+     - ``SPARE_USED`` names the spares a change has taken, and a spare tie
+       without loads stays in its class.
+     - The spare check and the cell classes on the trial's database.
+   * - R6 trial paths unchecked
+     - The trial's new path from a register through a NAND2 into a spare
+       flip-flop, and its rerouted nets, were reported by nobody before
+       sign-off.
+     - low
+     - The trial reports the new paths on the global route and the antenna
+       count after routing, and sign-off judges slack and antennas.
+     - The spare trial.
+   * - R7 plan and code apart
+     - The plan still hung the gate trunk on the top net, and the entry nets
+       were found by a fixed name.
+     - low
+     - Plan corrected, and the entry's last buffer is kept by name when the
+       entry is built.
+     - Plan, section Clock tree.

@@ -82,6 +82,21 @@ Check                                 Holds                                     
                                       sign-off folder and the cell table                stopped, figure missing
 ``flow/decap_cap.py``                 decap capacitance from the kit's models, AC and   a subcircuit name that the kit lacks, a missing
                                       charge within 3%                                  model file and an ngspice error: each stops
+``flow/check_spares.tcl``             spare groups, cells and ties within 1,000, every  on spares added by script to release 1.1's placed
+                                      register within 150 um of a group, each spare's   and signed databases: an open input, a connected
+                                      pins, supplies and hold as planned, at least four output, a tied pin moved to a logic net, hold taken
+                                      ``clk_cfg`` flip-flops                            off a gate and put on a flip-flop, a supply pin
+                                                                                        cut, a group removed, a flip-flop out of its
+                                                                                        chain, a misnamed tie, an unplaced spare, a
+                                                                                        budget of 800, three ``clk_cfg`` flip-flops
+                                                                                        against four and a block without spares: each
+                                                                                        fails
+``signoff/checks/scan_shift.py``      every flip-flop in a chain, and every chain       one flip-flop cut out of its chain in release
+                                      shifts                                            1.1's signed netlist: fails (``signoff/checks/
+                                                                                        test_scan_shift.py`` keeps such a case)
+``flow/check_targets.py``             hold at least +0.020 ns in every mode and corner  release 1.1's sign-off report (clean-8): fails on
+                                      at sign-off, clock skew at most 0.25 ns, at most  hold +0.001 ns in both modes at fast and skew
+                                      46,500 placed cells besides the spares            0.292 ns; a missing report fails
 ====================================  ================================================  ==================================================
 
 Surviving mutants

@@ -139,10 +139,11 @@ proc scan_source {net} {
       }
       return [list $inst ""]
     }
+    # the port buffers that repair adds can stand ahead of the scan-in buffer
     if {[regexp {^scan_in_buffer_([0-9]+)$} [$inst getName] -> index]} {
-      set input [[$inst findITerm A] getNet]
-      if {$input eq "NULL" || "scan_in\[$index\]" ni [input_ports $input]} {
-        return [list "" "[$inst getName], whose input is not port scan_in\[$index\]"]
+      lassign [trace_back [[$inst findITerm A] getNet] $::repeaters] port inversions
+      if {$port ne "scan_in\[$index\]" || $inversions != 0} {
+        return [list "" "[$inst getName], whose input is not port scan_in\[$index\] through buffers"]
       }
       return [list $inst ""]
     }
@@ -175,6 +176,12 @@ proc scan_sinks {net} {
         lappend found $inst
       } elseif {[regexp {^scan_out_buffer_([0-9]+)$} [$inst getName] -> index] && $pin eq "A"} {
         set output [[$inst findITerm X] getNet]
+        for {set depth 0} {$depth < 64 && $output ne "NULL" && ![llength [$output getBTerms]]} {incr depth} {
+          set next [loads $output]
+          if {[llength $next] != 1 || ![regexp $::repeaters [[[lindex $next 0] getInst] getMaster] getName]]} break
+          set output [[[lindex $next 0] getInst] findITerm X]
+          set output [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        }
         if {$output eq "NULL" || "scan_out\[$index\]" ni [lmap bterm [$output getBTerms] {$bterm getName}]} {
           lappend others "[$inst getName], whose output is not port scan_out\[$index\]"
         } else {

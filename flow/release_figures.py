@@ -366,12 +366,9 @@ def rows(runs):
     names = []
     for run in runs:
         names += [name for name in run["classes"] if name not in names]
-    for run in runs:
-        for name in names:
-            if name not in run["classes"]:
-                raise Failure(f"{run['cell_classes']}: class '{name}' is missing")
-
-    table = [(name[0].upper() + name[1:], [cells(run["classes"][name]) for run in runs]) for name in names]
+    # a class that a release added is absent from the tables of earlier ones
+    table = [(name[0].upper() + name[1:], [cells(run["classes"][name]) if name in run["classes"] else "no such class"
+                                           for run in runs]) for name in names]
     table.append((f"Clock tree on {CLOCK}", [cells({
         "cells": sum(entry["cells"] for entry in run["clock_tree"].values()),
         "area_um2": sum(entry["area_um2"] for entry in run["clock_tree"].values())}) for run in runs]))

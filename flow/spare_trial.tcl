@@ -35,9 +35,8 @@ proc sinks {net} {
   return [expr {[$net getITermCount] - 1 + [llength [$net getBTerms]]}]
 }
 
-# the group nearest a register of the register port, and the two
-# nearest u_regs registers with a Q net, one at the fanout limit if any
-set flop ""
+# the group nearest a register of the register port, a register of the port
+# beside it, and the nearest register whose output is at the fanout limit
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match u_regs.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -56,15 +55,21 @@ set group [lindex $best 1]
 set flop [$block findInst spare_${group}_ff]
 set nand [$block findInst spare_${group}_nand]
 set buffer [$block findInst spare_${group}_buf]
-set ranked [lsort -real -index 0 [lmap register $registers {list [distance $flop $register] $register}]]
+set near {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set d [distance $flop $inst]
+  if {$d <= 150 * $dbu} { lappend near [list $d $inst] }
+}
+set ranked [lsort -real -index 0 $near]
 set full ""
 set other ""
 foreach entry $ranked {
-  lassign $entry d register
+  set register [lindex $entry 1]
   set net [[$register findITerm Q] getNet]
-  if {$d > 150 * $dbu} break
+  if {$net eq "NULL"} continue
   if {$full eq "" && [sinks $net] >= 8} { set full $register; continue }
-  if {$other eq "" && [sinks $net] < 8} { set other $register }
+  if {$other eq "" && [sinks $net] < 8 && [string match u_regs.* [$register getName]]} { set other $register }
 }
 if {$other eq ""} { utl::error FLW 958 "no register beside group $group" }
 utl::info FLW 959 [format "trial on group %s: %s and %s (%s)" $group [$other getName] \
