@@ -304,7 +304,7 @@ sections Spare cells and Clock tree) was read against the flow before any
 of it was written, which found S1 to S5, and the written plan and its
 scripts were then read again before the first whole run, which found R1 to
 R7. The second reading ran the scripts on copies of the first build's
-placed database and of release 1.1's databases.
+(build-3) placed database and of release 1.1's databases.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ placed database and of release 1.1's databases.
      - high
      - The edits take the entry's last net as the top, and the stage stops
        with FLW-0977 unless the port drives the entry buffer alone.
-     - The tree stage of build-1.
+     - The tree stage of build-3.
    * - S5 spares budgeted in area
      - A budget of spare area says nothing of the ceiling in cells, which
        the ties of the spares also count against.
@@ -368,7 +368,7 @@ placed database and of release 1.1's databases.
      - The trunk takes the entry one stage above the top, and a late gate
        takes a tap of its own on the entry. FLW-0996 stays a warning, since
        ``flow/check_targets.py`` holds the skew at sign-off.
-     - The tree stage of build-1 (spread 0.222 ns) and the targets check of
+     - The tree stage of build-3 (spread 0.222 ns) and the targets check of
        rec12.
    * - R3 ``clk_cfg`` spares by chance
      - The ``clk_cfg`` flip-flops went to register port groups, whose number
@@ -376,7 +376,7 @@ placed database and of release 1.1's databases.
      - medium
      - They go to the four groups nearest the ``clk_cfg`` registers, and
        the spare check fails with fewer than four.
-     - The spare check seen to fail with five required on build-1's
+     - The spare check seen to fail with five required on build-3's
        placement.
    * - R4 views change
      - The ``clk_dsp`` pin load falls to a buffer's input and the latencies

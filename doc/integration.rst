@@ -5,8 +5,8 @@ Integration notes
 clocks, two asynchronous resets, eight scan chains and its supply on
 TopMetal1. TopMetal2 is left to the chip. The ports, registers and
 handshakes are specified in the interface description. The figures below
-come from run rec11 of release 1.1 (commit c6ed3d2, hand-off views
-committed in 875c272), whose views ``make handoff`` builds.
+come from run rec12 of release 1.2 (commit 43c43d8, hand-off views
+committed in 4eddbc8), whose views ``make handoff`` builds.
 
 Views
 -----
@@ -86,26 +86,30 @@ gives the mean arrival at the registers as sign-off measures it, on its own
 extraction and without the OCV derate. The chip's tree must balance its own
 registers against these means.
 
-=========  =================  =================
-Corner     ``clk_dsp`` (ns)   ``clk_cfg`` (ns)
-=========  =================  =================
-slow       1.506              0.431
-typical    0.964              0.274
-fast       0.649              0.187
-=========  =================  =================
+=========  =================  =================  ====================  ====================
+Corner     ``clk_dsp`` (ns)   ``clk_cfg`` (ns)   ``clk_dsp`` pin (pF)  ``clk_cfg`` pin (pF)
+=========  =================  =================  ====================  ====================
+slow       1.607              0.442              0.0191                0.0268
+typical    1.036              0.281              0.0199                0.0268
+fast       0.712              0.192              0.0209                0.0269
+=========  =================  =================  ====================  ====================
 
-Release 1.1 changes the ``clk_dsp`` tree, so it is not a timing drop-in for
-release 1.0. The mean arrival falls from 2.518 to 1.506 ns at slow, from 1.607
-to 0.964 ns at typical and from 1.107 to 0.649 ns at fast. The chip must redo
-its ``clk_dsp`` balancing from release 1.1's Liberty models, whose clock pin
-latencies and interface arcs all moved. ``clk_cfg`` is as it was.
+Release 1.2 changes the ``clk_dsp`` entry and tree again, so it is not a
+timing drop-in for release 1.1. The ``clk_dsp`` port now drives one
+``sg13g2_buf_16`` beside its pin, so the pin's capacitance fell from
+0.167 pF to 0.019 pF at slow, and the block's insertion delay no longer
+depends on the chip's driver. The mean arrival rose from 1.506 to 1.607 ns
+at slow, from 0.964 to 1.036 ns at typical and from 0.649 to 0.712 ns at
+fast. The chip must redo its ``clk_dsp`` balancing from release 1.2's
+Liberty models, whose clock pin capacitance, latencies and interface arcs
+all moved. ``clk_cfg`` keeps its tree, with 0.011 ns more arrival at slow.
 
-The ``clk_dsp`` registers spread over 0.292 ns at the slow corner, 0.207 ns
-at typical and 0.160 ns at fast, and the ``clk_cfg`` registers over about
+The ``clk_dsp`` registers spread over 0.238 ns at the slow corner, 0.164 ns
+at typical and 0.138 ns at fast, and the ``clk_cfg`` registers over about
 0.01 ns. The Liberty models give the earliest and the latest path of each
-tree at each corner. The registers at the interfaces lie within 0.090 ns of
-the mean at slow and 0.076 ns at fast, the stream 0 capture registers being
-the latest of them.
+tree at each corner. The registers at the interfaces lie within 0.124 ns of
+the mean at slow and 0.065 ns at fast, the stream 0 capture registers being
+the earliest of them.
 
 The six clock gates (``sg13g2_slgcp_1``) sit inside the block, on the
 ``clk_dsp`` tree ahead of the lanes, the bin update, the two capture streams
@@ -246,7 +250,7 @@ budget script. Each port budget counts from the clock pin of the register
 nearest the mean clock arrival, which differs between the corners, so each
 corner has a file of its own. ``make handoff`` times each file in OpenSTA on
 ``alc.v`` and that corner's SPEF, and fails when a worst slack differs by more
-than 1 ps from the project's constraints on the same inputs. On rec11, as on clean-7, every
+than 1 ps from the project's constraints on the same inputs. On rec12, as on rec11 and clean-7, every
 worst slack was equal, in both modes at the slow and the fast corner, for all
 paths, the paths from inputs and the paths to outputs.
 
@@ -262,5 +266,13 @@ Known limits
   so the chip should bound its reset paths with its own ``set_max_delay``.
 * The abstract and the chip's LVS netlist have not been used in a chip-level
   run.
+* The block holds 70 spare groups for metal-only changes (Plan, section
+  Spare cells). Their cells appear in the netlists, with inputs tied and
+  outputs open, and their flip-flops are in the scan chains. A change made
+  on them changes the netlists, the SPEF and the models, and the views must
+  be written again.
+* A port budget may count from a spare flip-flop's clock pin where that
+  one lies nearest the mean arrival, since it is clocked like any register.
+  In rec12 none does.
 * The SPEF files carry the date of their extraction. The abstract and the
   models do not, so they rebuild byte for byte.

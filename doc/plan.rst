@@ -332,47 +332,55 @@ Cell count
 The architecture's estimate was 27,000 to 32,000 placed cells (Craiova-ALC
 architecture, section Floorplan). Built with two lanes, which stay because
 one lane misses the 6,500-cycle limit (section Lanes), the signed block of
-release 1.0 held 51,661 placed standard cells with 803,133 um2, and that of
-release 1.1 (run rec11) holds 45,110 with 719,745 um2.
+release 1.0 held 51,661 placed standard cells with 803,133 um2, that of
+release 1.1 (run rec11) 45,110 with 719,745 um2, and that of release 1.2
+(run rec12) holds 46,203 with 734,986 um2, 969 of them spare cells and
+their ties.
 ``flow/cell_classes.tcl`` sorts every placed cell into one class by its
 master, its connections and the names that OpenROAD and the flow give the
 cells they insert, and stops on a cell that fits no class. Fill and decap
 cells and the eight SRAMs are counted apart. The kit has no tap cells.
 
 ===========================  ==========  =========  ==========  =======  ===========  ========
-Class                        1.0 final   Placement  Clock tree  Final    Area (um2)   Kind
+Class                        1.1 final   Placement  Clock tree  Final    Area (um2)   Kind
 ===========================  ==========  =========  ==========  =======  ===========  ========
-Flip-flops                   5,236       5,236      5,236       5,236    332,560      function
-Logic                        32,350      32,350     32,350      32,350   306,002      function
+Flip-flops                   5,236       5,236      5,236       5,236    332,569      function
+Logic                        32,350      32,350     32,350      32,350   305,993      function
 Clock gates                  6           6          6           6        185          function
-Tie cells, other inputs      4           1          1           1        7            function
-Tie cells, register resets   4,643       748        748         748      5,429        overhead
-Tie cells, SRAM pins         1,552       230        230         230      1,669        overhead
+Tie cells, other inputs      1           1          1           1        7            function
+Tie cells, register resets   748         748        748         748      5,429        overhead
+Tie cells, SRAM pins         230         230        230         230      1,669        overhead
+Spare cells                  none        704        704         704      11,304       spare
+Tie cells, spare inputs      none        265        265         265      1,923        spare
 Port buffers                 641         641        641         641      4,698        overhead
-Fanout repair                3,286       3,097      3,097       3,103    24,863       overhead
-Slew and timing repair       1,211       1,119      1,151       1,198    11,732       overhead
-Hold buffers                 611         0          251         257      4,197        overhead
-Clock buffers                1,207       0          904         904      25,911       overhead
-Clock delay buffers          56          0          3           3        136          overhead
-Clock-load cells             356         0          0           0        0            overhead
-Antenna diodes               502         0          0           433      2,357        overhead
-Placed standard cells        51,661      43,428     44,618      45,110   719,745
+Fanout repair                3,103       3,108      3,108       3,110    24,955       overhead
+Slew and timing repair       1,198       1,119      1,151       1,201    11,743       overhead
+Hold buffers                 257         0          241         309      5,046        overhead
+Clock buffers                904         0          942         942      26,882       overhead
+Clock delay buffers          3           0          2           2        91           overhead
+Antenna diodes               433         0          0           458      2,493        overhead
+Placed standard cells        45,110      44,408     45,625      46,203   734,986
 ===========================  ==========  =========  ==========  =======  ===========  ========
 
-The columns after the first are release 1.1's stages in rec11, and the area
+The columns after the first are release 1.2's stages in rec12, and the area
 is that of its final block. The function takes 37,593 cells and 638,754 um2,
-which alone lies above the estimate. The other 7,517 cells (17%) and
-80,991 um2 are overhead of the kit and the flow, against 14,065 cells in
-release 1.0. The placer's repair names all its buffers ``place*``, so such a
-buffer counts as fanout repair when the net it went into had more than 8
-sinks, and as slew and timing repair otherwise. Fanout repair includes the
-751 buffers of the scan-enable tree. The tie on other inputs holds the first
-stages of the two reset synchronizers and the two flags that show each side
-of the register port out of reset.
+which alone lies above the estimate. The spares take 969 cells and
+13,227 um2, against their budget of 1,000 cells (section Spare cells). The
+other 7,641 cells (17%) and 83,005 um2 are overhead of the kit and the flow,
+against 7,517 in release 1.1 and 14,065 in release 1.0, so the placed cells
+other than the spares, 45,234, stay within the release's 46,500. The
+placer's repair names all its buffers ``place*``, so such a buffer counts as
+fanout repair when the net it went into had more than 8 sinks, and as slew
+and timing repair otherwise. Fanout repair includes the 751 buffers of the
+scan-enable tree. The tie on other inputs holds the first stages of the two
+reset synchronizers and the two flags that show each side of the register
+port out of reset. The 74 spare flip-flops are counted as spare cells, not
+as flip-flops.
 
 Most hold buffers lay behind input ports in release 1.0, since the minimum
 input delay is 0 ns at the mean clock arrival. Release 1.1 has 257 against
-611. The cause of the drop was not traced.
+611, and release 1.2 309, of which the two ECO rounds at a margin of 0.04 ns added 68 and
+the tree stage 241. The cause of the drop from release 1.0 was not traced.
 
 Tie cells
 ~~~~~~~~~
@@ -395,9 +403,10 @@ block it still gave one tie for each pin, so the grouping is the flow's own.
 
 At one tie for 8 pins, the 4,643 register resets would need 581 ties and the
 1,552 SRAM pins about 204, 785 in place of 6,195. The span of 80 um adds a
-quarter to that where pins stand apart, and the first build of the release
+quarter to that where pins stand apart, and the first build of release 1.1
 had 979 ties: 748 on register resets, 230 on SRAM pins and one for the four
-other inputs.
+other inputs. Release 1.2 keeps those 979 and adds 265 for the spare cells'
+inputs, a kind of their own (section Spare cells).
 
 Fanout trees
 ~~~~~~~~~~~~
@@ -507,7 +516,10 @@ The spares are named ``spare_NN_ROLE`` for group NN, and their ties
 flip-flops and about four ties a group (three tie-low for 18 inputs, one
 tie-high for the reset), the spares take about 980 cells, which are counted
 as a class of their own against a budget of 1,000 cells. Placed cells other
-than spares stay within 46,500.
+than spares stay within 46,500. In rec12 the stage placed 70 groups, 52 for
+reach and 18 in the four units, with 704 spare cells and 265 ties, 969
+cells in all, and the farthest register (``u_bin_update.acc_q[0]``) lay
+141.9 um from its nearest group, both at placement and in the signed block.
 
 Connections
 ~~~~~~~~~~~
@@ -698,42 +710,45 @@ Insertion delay and spread
 Sign-off's mean arrival and spread of the ``clk_dsp`` registers, on its own
 extraction of the signed block:
 
-=========  ===================  ===================  ===================  ===================
-Corner     Mean, 1.0 (clean-7)  Mean, 1.1 (rec11)    Spread, 1.0          Spread, 1.1
-=========  ===================  ===================  ===================  ===================
-slow       2.518 ns             1.506 ns             0.340 ns             0.292 ns
-typical    1.607 ns             0.964 ns             0.225 ns             0.207 ns
-fast       1.107 ns             0.649 ns             0.166 ns             0.160 ns
-=========  ===================  ===================  ===================  ===================
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+Corner     Mean, 1.0    Mean, 1.1    Mean, 1.2    Spread, 1.0  Spread, 1.1  Spread, 1.2
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+slow       2.518 ns     1.506 ns     1.607 ns     0.340 ns     0.292 ns     0.238 ns
+typical    1.607 ns     0.964 ns     1.036 ns     0.225 ns     0.207 ns     0.164 ns
+fast       1.107 ns     0.649 ns     0.712 ns     0.166 ns     0.160 ns     0.138 ns
+=========  ===========  ===========  ===========  ===========  ===========  ===========
 
-In rec11 the tree stage found the gated registers 0.441 ns after the ungated
-ones, built four register stages, tapped both capture gates from the second
-(``delaybuf_regs_1``) and took the last stage out again once the taps had left the ungated
-registers 0.068 ns late. At the end of the stage the branch means were as
-follows, against a register mean of 1.738 ns at slow under the placement
-estimate.
+The columns are clean-7, rec11 and rec12. In rec12 the entry took four
+buffers over 898 um. The tree stage found the gated registers 0.320 ns after
+the ungated ones and built three register stages. The tap output gate,
+behind a trunk repeater, came 0.161 ns late at slow and took a tap on the
+entry's third net, and the bin update gate took one on the entry's second
+net after a first tap on the third left it 0.110 ns late. Stream 1 capture
+went to a tap buffer and ended on the top net, and the last register stage
+was taken out again once the taps had left the ungated registers 0.133 ns
+late. At the end of the stage the branch means were as follows, against a
+register mean of about 1.72 ns at slow and 0.70 ns at fast under the
+placement estimate.
 
-==================  =========  ===================================
-Branch              Mean (ns)  Feed
-==================  =========  ===================================
-``lane0_clk``       1.685      gate trunk
-ungated registers   1.721      register stages
-``bin_clk``         1.804      gate trunk
-stream 0 capture    1.757      tap buffer on ``delaybuf_regs_1``
-stream 1 capture    1.738      tap buffer on ``delaybuf_regs_1``
-``lane1_clk``       1.739      gate trunk
-``u_tap_out.gclk``  1.763      gate trunk
-==================  =========  ===================================
+==================  ===========  ===========  ========================================
+Branch              Slow (ns)    Fast (ns)    Feed
+==================  ===========  ===========  ========================================
+ungated registers   1.766        0.714        register stages
+``bin_clk``         1.729        0.695        entry tap on ``clkbuf_entry_clk_dsp_1``
+stream 0 capture    1.658        0.694        gate trunk
+stream 1 capture    1.716        0.704        tap buffer on the top net
+``lane0_clk``       1.700        0.712        gate trunk
+``lane1_clk``       1.718        0.676        gate trunk
+``u_tap_out.gclk``  1.693        0.679        entry tap on ``clkbuf_entry_clk_dsp_2``
+==================  ===========  ===========  ========================================
 
-The branch means lie within 0.12 ns of each other, and most of the spread
-lies within the branches. Its ends at the tree stage were one register of the
-peak search (``u_peak.key_q[0][76]``, 1.550 ns) that the builder left on a
-three-load net, and the 72 registers of two ``bin_clk``
-leaves (1.85 to 1.88 ns). Neither is trimmed, so the skew at slow stays above
-the aim of 0.25 ns. The balance is struck on slow-corner arrivals, and at the
-fast corner the stream 0 capture registers, whose gate hangs on a tap buffer
-with about 750 um of wire, arrive 0.076 ns after the mean. That sets the hold
-margin of the observation inputs.
+The branch means lie within 0.11 ns of each other at slow and 0.04 ns at
+fast, and the spread at the tree stage was 0.225 ns at slow, against
+0.331 ns in release 1.1. The ends named in release 1.1, one register on a
+three-load net and two late ``bin_clk`` leaves, were not trimmed on their
+own, and where the ends of release 1.2 lie was not traced. The rebuilt top
+of the tree brought sign-off's spread to 0.238 ns at slow, within the aim
+of 0.25 ns.
 
 Parasitics
 ----------

@@ -407,6 +407,11 @@ dict for {tie spare_pins} $ties {
     continue
   }
   set net [[$tie findITerm [dict get $tie_masters $master]] getNet]
+  # a change that takes spares can leave their tie without loads
+  if {($net eq "NULL" || ![llength [loads $net]]) && $used ne ""} {
+    puts "spares: $name drives nothing after the change"
+    continue
+  }
   if {$net eq "NULL" || ![llength [loads $net]]} {
     fail "$name drives nothing"
     continue

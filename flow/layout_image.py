@@ -31,10 +31,12 @@ UNITS = (
     ("sequencer, twiddle ROM", "#01665e", ("u_sequencer", "u_twiddle_rom", "u_reset_dsp")),
     ("SRAM tie cells", "#525252", ("u_obs_bank0", "u_obs_bank1", "u_ref_bank0", "u_ref_bank1",
                                    "u_acc_bank0", "u_acc_bank1", "u_corr_bank0", "u_corr_bank1")),
+    ("spare cells", "#00a0c0", ()),
     ("clock tree", "#c7a600", ()),
     ("other cells", "#b0b0b0", ()),
 )
 CLOCK_TREE = re.compile(r"^(clkbuf_|delaybuf_|clkload)")
+SPARES = re.compile(r"^(spare_|tie_spare_)")
 SRAM_FILL = "#c6d3e3"
 SRAM_EDGE = "#4a5d7a"
 BANKS = {"obs": "observation", "ref": "reference", "acc": "accumulator", "corr": "correction"}
@@ -89,6 +91,8 @@ def read_def(path):
 def unit_of_name(name, prefixes):
     if CLOCK_TREE.match(name):
         return "clock tree"
+    if SPARES.match(name):
+        return "spare cells"
     if not name.startswith("u_"):
         return None
     top = name.split(".", 1)[0]
@@ -121,7 +125,7 @@ def assign_units(names, nets):
         for name in left:
             votes = {}
             for other in neighbours.get(name, ()):
-                if other in units and units[other] != "clock tree":
+                if other in units and units[other] not in ("clock tree", "spare cells"):
                     votes[units[other]] = votes.get(units[other], 0) + 1
             if votes:
                 found[name] = min(votes, key=lambda unit: (-votes[unit], order[unit]))

@@ -35,8 +35,8 @@ proc sinks {net} {
   return [expr {[$net getITermCount] - 1 + [llength [$net getBTerms]]}]
 }
 
-# the group nearest a register of the register port, a register of the port
-# beside it, and the nearest register whose output is at the fanout limit
+# the group nearest a register of the register port, and a register of the
+# port beside it
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match u_regs.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -62,18 +62,35 @@ foreach inst [$block getInsts] {
   if {$d <= 150 * $dbu} { lappend near [list $d $inst] }
 }
 set ranked [lsort -real -index 0 $near]
-set full ""
 set other ""
 foreach entry $ranked {
   set register [lindex $entry 1]
   set net [[$register findITerm Q] getNet]
   if {$net eq "NULL"} continue
-  if {$full eq "" && [sinks $net] >= 8} { set full $register; continue }
-  if {$other eq "" && [sinks $net] < 8 && [string match u_regs.* [$register getName]]} { set other $register }
+  if {[sinks $net] < 8 && [string match u_regs.* [$register getName]]} {
+    set other $register
+    break
+  }
+}
+
+# a logic output at the fanout limit beside the group, if any
+set full ""
+set best ""
+foreach inst [$block getInsts] {
+  if {![regexp {^_[0-9]+_$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[sinks [$iterm getNet]] != 8 || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set d [distance $flop $inst]
+    if {$d <= 150 * $dbu && ($best eq "" || $d < $best)} {
+      set best $d
+      set full $iterm
+    }
+  }
 }
 if {$other eq ""} { utl::error FLW 958 "no register beside group $group" }
-utl::info FLW 959 [format "trial on group %s: %s and %s (%s)" $group [$other getName] \
-  [expr {$full ne "" ? [$full getName] : "none"}] [expr {$full ne "" ? "at the fanout limit" : "no register at the limit within 150 um"}]]
+utl::info FLW 959 [format "trial on group %s: %s and %s" $group [$other getName] \
+  [expr {$full ne "" ? "[[$full getNet] getName] at the fanout limit" : "no net at the limit within 150 um"}]]
 step "read and choose"
 
 # rewire. A held spare cannot be reconnected, so each spare that the change
@@ -91,18 +108,18 @@ proc rewire {iterm net} {
 
 set first [[$other findITerm Q] getNet]
 if {$full ne ""} {
-  set second [[$full findITerm Q] getNet]
+  set second [$full getNet]
   set moved ""
   foreach iterm [$second getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     if {$moved eq "" || [distance [$iterm getInst] $buffer] < [distance [$moved getInst] $buffer]} { set moved $iterm }
   }
   set split [odb::dbNet_create $block spare_${group}_split]
   rewire [$buffer findITerm A] $second
   rewire [$buffer findITerm X] $split
   rewire $moved $split
-  set second $split
   utl::info FLW 960 "[$second getName]: [[$moved getInst] getName] moved behind spare_${group}_buf"
+  set second $split
 } else {
   foreach entry $ranked {
     if {[lindex $entry 1] ne $other} break

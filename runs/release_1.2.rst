@@ -70,3 +70,102 @@ beside its second. The branch means then lay between 1.656 and 1.763 ns at
 slow and between 0.668 and 0.714 ns at fast, and the register spread fell
 from 0.331 ns in release 1.1 to 0.222 ns. The SRAM pins arrived from 0.11 ns
 before to 0.08 ns after their targets.
+
+Build-3, the first build (commit 43c43d8 in the working build folder)
+---------------------------------------------------------------------
+
+Placement, then the tree stage trials above, then global routing, detailed
+routing, the final stage and both ECO rounds stage by stage at
+``NUM_CORES=6``, on an earlier draft of the ``clk_cfg`` spare choice. Its
+placement stage passed the spare check (969 cells, farthest register
+142.8 um) and the scan check (5,307 flip-flops then, all in chains). Global
+routing had no overflow, with setup -0.001 ns and hold +0.033 ns at its
+estimate. After routing, sign-off's extraction read setup +0.332 ns and hold
++0.014 ns, and the two ECO rounds added 61 and 6 cells, ending at hold
++0.040 ns before routing their cells. Its second ECO round's database served
+the first trial of the spare change (below).
+
+Rec12, the record run (commit 43c43d8)
+--------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 43c43d8, with the locked limits beside the clone. The placement stage
+placed 70 spare groups with four ``clk_cfg`` flip-flops and passed its spare
+check. The tree stage built a four-buffer entry over 898 um and gave a
+register spread of 0.225 ns at slow, setup +0.084 ns and hold +0.030 ns.
+Global routing had no overflow (setup +0.043 ns, hold +0.031 ns). On
+sign-off's extraction of the routed block, setup was +0.045 ns and hold
++0.009 ns. The first ECO round added 67 cells and left setup +0.297 ns and
+hold +0.040 ns before routing them, and the second added 12 on sign-off's
+extraction of the first, again to hold +0.040 ns.
+
+The sign-off run passed 29 checks and failed on rebuilt alone, since the
+committed views were release 1.1's (``signoff_rec12.txt``). It wrote
+``runs/signoff.csv``. The hand-off views were built and the LEF's pins
+matched release 1.0's (``LEF PINS MATCH``). The LEF differs from release
+1.1's only in its obstructions, which now reach 0.425 um lower. Of the own
+checks, the spare check failed on ``spare_52_ff``, which stands first in
+chain 3: the ECO had put a hold delay cell between port ``scan_in[3]`` and
+its scan-in buffer, and the check accepted only a buffer driven by the port
+itself. The check now follows the scan-in and scan-out buffers through
+buffers and delay cells to their ports, and passes on rec12's database. The
+other own checks passed, and the targets check gave hold +0.032 ns at fast
+in both modes, skew 0.238 ns and 45,234 placed cells besides the spares.
+
+========================  ==============  ==============
+Figure                    1.1 (rec11)     1.2 (rec12)
+========================  ==============  ==============
+Setup slack               +0.263 ns       +0.288 ns
+Hold slack                +0.001 ns       +0.032 ns
+Power                     70.2 mW         71.6 mW
+Clock network power       12.9 mW         13.7 mW
+Placed cells              45,110          46,203
+Spares and their ties     none            969
+clk_dsp tree cells        894             931
+Insertion delay, slow     1.506 ns        1.607 ns
+Skew, slow                0.292 ns        0.238 ns
+Static IR drop, VSS       0.182%          0.147%
+========================  ==============  ==============
+
+The views, the record and the spare check's fix were committed in 4eddbc8.
+
+Spare trial
+-----------
+
+``make spare-trial NUM_CORES=6`` on a copy of rec12's second ECO round, the
+database that clean-9 rebuilds and sign-off judges (``spare_trial.txt``).
+The script took the spare group nearest a register of the register port,
+group 39, wired its NAND2 to that register's output
+(``u_regs.tap_shift_q[0]``) and to the nearest logic net at the fanout limit
+(``_35110_``, 8 sinks), and wired the NAND2's output to the group's
+flip-flop's ``D``. The net at the limit first had one of its loads moved
+behind the group's ``sg13g2_buf_4``, which then fed the NAND2. Every spare
+it took was released from ``dont_touch`` first. No cell was added, moved or
+resized.
+
+===========================================  ==========  =========================================
+Step                                         Time        What it needed
+===========================================  ==========  =========================================
+choose the group, the register and the net   1.8 s       a logic net of 8 sinks within 150 um
+rewire, with the split of the full net       1.5 s       the group's buffer, released spares
+incremental global route                     0.0 s       wires of the 6 touched nets destroyed
+detailed route                               325.5 s     3 passes with 31, 25, 27 violations, then 0
+antenna check and write                      4.0 s       no diode, since a diode is a base-layer cell
+final report and GDS                         2 to 3 min  the flow's own stage
+sign-off, seven checks                       17 min      DRC the longest (1,036 s)
+===========================================  ==========  =========================================
+
+The new paths had 4.47 ns of setup slack at slow and 0.28 ns of hold slack
+at fast on the global route's estimate. Sign-off passed frozen (base
+layers, pins and outline unchanged, 16 nets rerouted: the 6 touched and 10
+that the router moved), routing, antenna, electrical, slack (setup
++0.288 ns, hold +0.032 ns), DRC and LVS. The whole target took 24 minutes.
+On the trial's database the spare check passed with the three spares it
+took named in ``SPARE_USED``, noting the spare tie left without loads, and
+without them failed on exactly those three and the tie. The cell classes
+kept the tie in its class.
+
+An earlier trial on build-3's second ECO round found no register output at
+the limit within 150 um, so the split was not tried there, and the target
+stopped after the routing on an edit of its script made while it ran. The
+choice was then widened to any logic net at the limit.
