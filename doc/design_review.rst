@@ -385,7 +385,7 @@ R7. The second reading ran the scripts on copies of the first build's
      - medium
      - New views from the record run. A spare flip-flop is clocked like any
        register, so it may serve as the reference.
-     - The rebuilt check of the release run.
+     - The rebuilt check of clean-9.
    * - R5 checks after a change
      - Once a change takes spares, the spare check would fail them, and a
        spare tie left without loads would fit no cell class.

@@ -550,9 +550,11 @@ plan: the count by cell, the budget, the distance from every register to its
 nearest group, and each spare's pins (inputs tied and outputs open on the
 gates, ``D`` and ``RESET_B`` tied and the clock, scan enable, scan input
 and output connected on the flip-flops), supplies included, with
-``dont_touch`` on the gates and not on the flip-flops.
-``signoff/checks/scan_shift.py`` fails on any flip-flop that lies in no
-chain.
+``dont_touch`` on the gates and not on the flip-flops, and at least four
+``clk_cfg`` flip-flops. After a change, ``SPARE_USED`` names the spares it
+took, whose connections are then not checked, and a spare tie that it left
+without loads is accepted. ``signoff/checks/scan_shift.py`` fails on any
+flip-flop that lies in no chain.
 
 Clock tree
 ----------

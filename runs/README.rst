@@ -42,6 +42,11 @@ build-2    second ECO round (18)    +0.259      0      -0.009 (19)  0           
 rec11      make signoff --record    +0.2632     0      +0.001       0                met       719,745   45,110
            (20)
 clean-8    clean make signoff (21)  +0.2632     0      +0.001       0                met       719,745   45,110
+build-3    second ECO round (22)    +0.332      0      +0.014 (19)  0                not run   not kept  not kept
+rec12      make signoff --record    +0.2880     0      +0.032       0                met       734,986   46,203
+           (23)
+clean-9    clean make signoff (24)  +0.2880     0      +0.032       0                met       734,986   46,203
+trial      spare trial (25)         +0.2876     0      +0.032       0                met       734,986   46,203
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -72,6 +77,14 @@ the first ECO round (``6_eco_timing``), before the second round repaired hold.
 sign-off run failed on rebuilt alone, since the committed Liberty files were
 release 1.0's (``release_1.1.rst``). (21) As (14), on commit 875c272, the
 commit of release 1.1; its whole sign-off run gave SIGNOFF PASS.
+(22) Commit 43c43d8 in the working build folder at ``NUM_CORES=6``, stage by
+stage (``release_1.2.rst``). (23) As (20), on commit 43c43d8; its whole
+sign-off run failed on rebuilt alone, since the committed views were release
+1.1's. (24) As (14), on commit 4eddbc8, the commit of release 1.2; its whole
+sign-off run gave SIGNOFF PASS.
+(25) ``make spare-trial`` on a copy of rec12's second ECO round, judged by
+``signoff/spare_trial.toml`` with ``--only
+frozen,routing,antenna,electrical,slack,drc,lvs``.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -92,14 +105,17 @@ grt-5), ``grt_6.rst``, ``route_1.rst`` (route-1 and route-2), ``route_3.rst``,
 ``clean_runs.rst`` (clean-1, route-4, clean-2, clean-2b, clean-3 to
 clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
 ``clock_tree.rst``, ``release_1.1.rst`` (the tree and tie trials, build-1,
-build-2 and the runs of release 1.1).
+build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
+analysis, the tree stage trials, build-3, the runs of release 1.2 and the
+spare trial).
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
-``--record``, renewed by rec11; ``alc_layout.png`` by ``make
-layout-image`` (``flow/layout_image.py``) from rec11's GDS and DEF;
-``release_1.0_figures.rst`` and ``release_1.1_figures.rst`` by
-``flow/release_figures.py``; ``signoff_rec11.txt`` and ``signoff_clean8.txt`` are excerpts of those
-runs' output;
-``signoff_eco3.txt``, ``signoff_clean3.txt``, ``signoff_clean7.txt`` and
-``release_1.0.txt`` and ``release_1.1.txt`` are excerpts of those runs' output, and
-``timing_clean7.txt`` of clean-7's timing and clock reports.
+``--record``, renewed by rec12; ``alc_layout.png`` by ``make layout-image``
+(``flow/layout_image.py``) from rec12's GDS and DEF;
+``release_1.0_figures.rst``, ``release_1.1_figures.rst`` and
+``release_1.2_figures.rst`` by ``flow/release_figures.py``. The files
+``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
+``signoff_clean9.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
+``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
+``release_1.1.txt`` and ``release_1.2.txt`` are excerpts of those runs'
+output, and ``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -169,3 +169,26 @@ An earlier trial on build-3's second ECO round found no register output at
 the limit within 150 um, so the split was not tried there, and the target
 stopped after the routing on an edit of its script made while it ran. The
 choice was then widened to any logic net at the limit.
+
+Clean-9, the release run (commit 4eddbc8)
+-----------------------------------------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit 4eddbc8, the
+commit of release 1.2, with the locked limits beside the clone, in one piece
+in 84 minutes. Sign-off gave SIGNOFF PASS with 31 checks passed, lock,
+rebuilt, goals and record among them, and frozen, levels and faults not
+applicable. Every own check passed, the spare check and the targets check
+among them (``signoff_clean9.txt``). Its sign-off figures equal rec12's to
+the last digit, but for the wall time of the RTL simulation, since the flow
+repeats exactly at 8 threads, and ``runs/signoff.csv`` stays as rec12 wrote
+it.
+
+Release run
+-----------
+
+``signoff run signoff/alc.toml --release`` on clean-9's database (second ECO
+round), in clean-9's checkout of 4eddbc8 with the locked limits beside it,
+gave SIGNOFF PASS with 31 checks passed and nothing open, the record within
+its bounds (``release_1.2.txt``). As for every release of over 10,000 cells,
+the command left out the kit's extra DRC rules, which clean-9's whole run
+included.
