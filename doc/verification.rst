@@ -88,9 +88,10 @@ Check                                 Holds                                     
                                       ``clk_cfg`` flip-flops                            off a gate and put on a flip-flop, a supply pin
                                                                                         cut, a group removed, a flip-flop out of its
                                                                                         chain, a misnamed tie, an unplaced spare, a
-                                                                                        budget of 800, three ``clk_cfg`` flip-flops
-                                                                                        against four and a block without spares: each
-                                                                                        fails
+                                                                                        budget of 800, five ``clk_cfg`` flip-flops
+                                                                                        required of build-3's four, a block without
+                                                                                        spares, and the spare trial's block without
+                                                                                        ``SPARE_USED``: each fails
 ``signoff/checks/scan_shift.py``      every flip-flop in a chain, and every chain       one flip-flop cut out of its chain in release
                                       shifts                                            1.1's signed netlist: fails (``signoff/checks/
                                                                                         test_scan_shift.py`` keeps such a case)
