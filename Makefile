@@ -185,6 +185,85 @@ spare-trial:
 	signoff run signoff/spare_trial.toml -D results=$(TRIAL_RESULTS) \
 		--only frozen,routing,antenna,electrical,slack,drc,lvs --out build/signoff/spare_trial
 
+# Release 1.3 is a metal-only change on release 1.2's signed block (the
+# second timing ECO round). The RTL, model, case generator, testbench and
+# interface changes are patches in eco/, applied to a copy of the sources
+# under build/, whose design description is eco/design.json.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/doc
+	cp -r rtl tb tests model $(ECO1_SRC)/
+	cp doc/interface.rst $(ECO1_SRC)/doc/
+	rm -rf $(ECO1_SRC)/tests/cases
+	for patch in $(ECO1_PATCHES); do \
+		patch --directory=$(ECO1_SRC) --strip=1 --no-backup-if-mismatch --quiet --forward < $$patch || exit 1; \
+	done
+	python3 $(ECO1_SRC)/tests/gen_cases.py --out $(ECO1_SRC)/tests/cases
+
+# the base's synthesis on the patched copy, the netlist that sign-off proves
+# the changed layout against
+eco1_synth_inputs := $(synth_inputs) $(ECO1_PATCHES) eco/design.json
+.PHONY: eco1-synth do-eco1-synth
+eco1-synth:
+	$(call stage,eco1-synth,$(eco1_synth_inputs))
+
+do-eco1-synth: eco1-sources
+	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(abspath $(ECO1_RTL))" do-yosys-canonicalize do-yosys
+
+# the change itself (flow/eco1.tcl) on the signed block of release 1.2, with
+# sign-off's extraction of it, written as the final database of the flow
+# variant eco1 with its own report and GDS. The worst paths through the
+# touched nets are then reported before and after, one corner a session.
+ECO1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco1
+ECO1_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/alc/eco1
+eco1_inputs := $(STAMPS)/eco2 flow/eco1.tcl flow/eco1_paths.tcl flow/eco1_table.py
+.PHONY: eco1 do-eco1
+eco1: eco2
+	$(call stage,eco1,$(eco1_inputs))
+
+do-eco1:
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(FLOW_DIR)/eco1_source $(FLOW_DIR)/eco1_paths
+	mkdir -p $(ECO1_RESULTS) $(FLOW_DIR)/eco1_source $(FLOW_DIR)/eco1_paths
+	cp $(ECO2_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/1_synth.sdc $(ECO2_RESULTS)/clock_period.txt $(ECO1_RESULTS)/
+	ln -sfn $(CURDIR)/$(ECO2_RESULTS)/6_final.odb $(FLOW_DIR)/eco1_source/6_final.odb
+	signoff run signoff/alc.toml --only parasitics -D results=$(ECO2_RESULTS) --out $(FLOW_DIR)/eco1_base_parasitics
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+		ALC_ECO1_SOURCE=$(CURDIR)/$(FLOW_DIR)/eco1_source \
+		ALC_ECO1_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/eco1_base_parasitics/parasitics
+	grep -q "^ECO1 DONE" $(ECO1_LOGS)/6_eco1.log
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	signoff run signoff/alc.toml --only parasitics -D results=$(ECO1_RESULTS) --out $(FLOW_DIR)/eco1_parasitics
+	for corner in slow fast; do \
+		for side in base eco1; do \
+			if [ $$side = base ]; then db=$(ECO2_RESULTS); spef=$(FLOW_DIR)/eco1_base_parasitics; \
+			else db=$(ECO1_RESULTS); spef=$(FLOW_DIR)/eco1_parasitics; fi; \
+			$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_paths.tcl \
+				RUN_LOG_NAME_STEM=6_eco1_paths_$${side}_$$corner CORNERS=$$corner \
+				ALC_REPORT_DB=$(CURDIR)/$$db/6_final.odb ALC_REPORT_SPEF=$$(ls $(CURDIR)/$$spef/parasitics/$${corner}_*.spef) \
+				ALC_ECO1_NETS=$(CURDIR)/$(ECO1_RESULTS)/eco1_nets.txt ALC_ECO1_CHANGE=$(CURDIR)/$(ECO1_RESULTS)/eco1_change.txt \
+				OUT=$(CURDIR)/$(FLOW_DIR)/eco1_paths/$${side}_$$corner.txt || exit 1; \
+			grep -q "^PATHS DONE" $(ECO1_LOGS)/6_eco1_paths_$${side}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 flow/eco1_table.py --paths $(FLOW_DIR)/eco1_paths --out $(FLOW_DIR)/eco1_paths/table.rst
+	cat $(FLOW_DIR)/eco1_paths/table.rst
+
+# hand-off views of release 1.3, checked as release 1.2's
+.PHONY: handoff-eco1 handoff-eco1-commit
+HANDOFF_ECO1 = HANDOFF_CONFIG=signoff/alc_eco1.toml SIGNED_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=build/handoff_eco1 \
+	HANDOFF_WORK=$(FLOW_DIR)/handoff_eco1 HANDOFF_PARASITICS=$(FLOW_DIR)/handoff_eco1_parasitics \
+	HANDOFF_COMMITTED=handoff/eco1
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
+
+handoff-eco1-commit:
+	$(MAKE) --no-print-directory handoff-commit $(HANDOFF_ECO1)
+
 # sign-off rebuilds the block from a clean flow folder, then runs the sign-off
 # tool and the project's own checks. Every check runs, and the target fails at
 # the end if any of them failed.
@@ -198,6 +277,7 @@ signoff:
 # the same on the flow folder as it stands, each stage redone only when its
 # inputs changed, with the hand-off views that sign-off compares
 .PHONY: signoff-checks
+SIGNOFF_ECO1_OUT ?= build/signoff/alc-eco1
 signoff-checks: eco2
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
@@ -217,6 +297,26 @@ signoff-checks: eco2
 	python3 flow/check_targets.py --report $(SIGNOFF_OUT)/report.json --classes build/checks/cell_classes.csv \
 		|| failed="$$failed targets"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
+	if $(MAKE) --no-print-directory eco1 eco1-synth; then \
+		$(MAKE) --no-print-directory handoff-eco1 || failed="$$failed handoff_eco1"; \
+		signoff run signoff/alc_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_eco1"; \
+		python3 signoff/checks/four_state.py --netlist $(ECO1_RESULTS)/6_final.v --out build/checks/eco1/four_state_final \
+			|| failed="$$failed four_state_final_eco1"; \
+		python3 signoff/checks/four_state.py --design eco/design.json --out build/checks/eco1/four_state_rtl \
+			|| failed="$$failed four_state_rtl_eco1"; \
+		python3 signoff/checks/scan_shift.py --netlist $(ECO1_RESULTS)/6_final.v --top alc \
+			--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/eco1/scan_shift || failed="$$failed scan_shift_eco1"; \
+		ODB=$(ECO1_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
+			|| failed="$$failed slices_eco1"; \
+		SPARE_USED="$$(cat $(ECO1_RESULTS)/eco1_spares_used.txt)" ODB=$(ECO1_RESULTS)/6_final.odb OUT=build/checks/eco1/spares \
+			openroad -exit -no_init flow/check_spares.tcl || failed="$$failed spares_eco1"; \
+		ODB=$(ECO1_RESULTS)/6_final.odb CSV=build/checks/eco1/cell_classes.csv openroad -exit -no_init -threads 2 \
+			flow/cell_classes.tcl || failed="$$failed cell_classes_eco1"; \
+		python3 flow/check_targets.py --report $(SIGNOFF_ECO1_OUT)/report.json --classes build/checks/eco1/cell_classes.csv \
+			|| failed="$$failed targets_eco1"; \
+	else \
+		failed="$$failed eco1"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -245,5 +345,8 @@ layout-image:
 test:
 	python3 -m pytest -q model flow/handoff signoff/checks
 	signoff run signoff/alc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) --no-print-directory eco1-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
+	signoff run signoff/alc_eco1.toml --only lock,design,bench --out build/ci/function_eco1
 	$(MAKE) --no-print-directory place
 	signoff run signoff/alc.toml --early $(RESULTS)/3_place.odb --out build/ci/early

@@ -6,6 +6,7 @@ HANDOFF_PARASITICS ?= $(FLOW_DIR)/handoff_parasitics
 HANDOFF_SLACK ?= $(HANDOFF_WORK)/slack
 HANDOFF_CHECKED ?= $(HANDOFF_DIR)
 HANDOFF_COMMITTED ?= handoff
+HANDOFF_CONFIG ?= signoff/alc.toml
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_COMPARED := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -21,7 +22,7 @@ handoff_logs = $(HANDOFF_WORK)/orfs/logs/ihp-sg13g2/alc/base
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	signoff run signoff/alc.toml --only parasitics -D results=$(SIGNED_RESULTS) --out $(HANDOFF_PARASITICS)
+	signoff run $(HANDOFF_CONFIG) --only parasitics -D results=$(SIGNED_RESULTS) --out $(HANDOFF_PARASITICS)
 	cp $(SIGNED_RESULTS)/6_final.gds $(HANDOFF_DIR)/alc.gds
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(handoff_spefs)/$$corner.spef $(HANDOFF_DIR)/alc_$$corner.spef || exit 1; \

@@ -16,7 +16,7 @@ from kit_models import CheckError  # noqa: E402
 
 def check(args):
     root = kit_models.repository_root()
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / args.design).read_text())
     top = args.top or design["top"]
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -27,7 +27,7 @@ def check(args):
         label = f"netlist {args.netlist}"
     else:
         sources = [kit_models.require_file(root / name) for name in design["files"]]
-        label = "RTL of design.json"
+        label = f"RTL of {args.design}"
     bench = kit_models.require_file(root / "signoff" / "checks" / "four_state_tb.sv")
     models = kit_models.cell_models(out / "models")
     models += kit_models.macro_models(out / "models", design["macros"])
@@ -58,7 +58,8 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json without it")
+    parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design description without it")
+    parser.add_argument("--design", default="design.json", help="design description, from the repository root")
     parser.add_argument("--top", help="top module, design.json's top by default")
     parser.add_argument("--out", required=True, help="build folder for models, logs and the simulation")
     parser.add_argument("--frame", action="store_true",

@@ -1,0 +1,63 @@
+--- a/doc/interface.rst	2026-12-25 18:52:11.220280543 +0000
++++ b/doc/interface.rst	2026-12-25 18:52:45.879791098 +0000
+@@ -140,9 +140,9 @@
+ ======  ===============  ======  ============  =====================================================
+ Offset  Name             Access  Reset         Fields
+ ======  ===============  ======  ============  =====================================================
+-0x00    ``ID``           RO      0x414C4301    constant
++0x00    ``ID``           RO      0x414C4302    [7:0] revision, [31:8] 0x414C43
+ 0x04    ``CONTROL``      RW      0x00000400    [0] RUN, [5:4] TAP_SHIFT, [11:8] UPDATE_LOG2
+-0x08    ``STATUS``       RO      see below     [0] INIT_BUSY, [1] ACTIVE, [6:4] PHASE
++0x08    ``STATUS``       RO      see below     [0] INIT_BUSY, [1] ACTIVE, [2] ACC_SAT (RW1C), [6:4] PHASE
+ 0x0C    ``TONE_POWER``   RW      0x00004000    [15:0] target, two's complement
+ 0x10    ``STEP``         RW      0x00000005    [3:0] update shift
+ 0x14    ``REF_BIN``      RW      0x00000000    [8:0] bin of the gain word
+@@ -154,7 +154,8 @@
+ 0x2C    ``PORT_STATUS``  RW1C    0x00000000    [0] CUT: a transfer was cut by a ``clk_dsp`` reset
+ ======  ===============  ======  ============  =====================================================
+ 
+-Bits not listed read 0. Every register except ``PORT_STATUS`` is in the
++Bits not listed read 0. The revision in ``ID`` is 2. A block that reads
++revision 1 has no ``ACC_SAT`` and reads bit 2 of ``STATUS`` as 0. Every register except ``PORT_STATUS`` is in the
+ ``clk_dsp`` domain and is cleared by ``rst_dsp_n``. ``PORT_STATUS`` is in the
+ ``clk_cfg`` domain and is cleared by ``rst_cfg_n``. Writing 1 to ``CUT``
+ clears it.
+@@ -168,7 +169,7 @@
+ iterations, and values above 8 act as 8, so the reset value gives an update
+ every 16th iteration. A read returns the value written. Intervals above 128
+ iterations let a persistent error reach the 24-bit saturation of the
+-accumulators.
++accumulators, which ``STATUS.ACC_SAT`` reports.
+ 
+ ``STATUS.PHASE`` is 0 idle, 1 init pass, 2 marker wait or capture, 3 forward
+ transforms, 4 bin pass, 5 inverse transforms, 6 tap frame.
+@@ -176,6 +177,19 @@
+ from the start of marker wait to the end of the iteration. The reset value of
+ ``STATUS`` is 0x00000011 (init pass).
+ 
++``STATUS.ACC_SAT`` is set when the bin pass forms an accumulator sum that
++saturates to 24 bits, in I or in Q, in either direction and for any bin. Sums
++of an update iteration count, although the accumulator is then written with
++0, because the saturated sum has already set the correction step. The init
++pass never sets it. The sum is registered at one rising edge of ``clk_dsp``
++and written into the accumulator bank at the next, and ``ACC_SAT`` is 1 from
++the edge after that, two cycles after the sum is formed. A read performed at
++that edge still returns 0. Writing 1 to bit 2 of ``STATUS`` clears the flag
++at the edge where the write is performed, unless a saturated sum sets it at
++the same edge, in which case it stays 1. Writing 0 to bit 2 leaves it, and a
++write to ``STATUS`` changes no other bit. ``rst_dsp_n`` clears it, and
++``rst_cfg_n`` leaves it.
++
+ ``TONE_POWER``, ``STEP``, ``REF_BIN``, ``XSPEC_SHIFT``, ``THRESHOLD``,
+ ``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: the iteration uses the values
+ that the registers hold at its first captured beat. A write takes effect at
+@@ -236,6 +250,9 @@
+                                          performed after both resets are asserted.
+ Transfer with ``CUT`` write-1            ``CUT`` is cleared unless a cut happens in the same
+                                          cycle, in which case it stays set.
++Transfer with ``ACC_SAT`` write-1        ``ACC_SAT`` is cleared unless a saturated sum sets it
++                                         at the same ``clk_dsp`` edge, in which case it stays
++                                         set. A later saturated sum sets it again.
+ =======================================  ==========================================================
+ 
+ Resets

@@ -1,0 +1,563 @@
+--- a/tb/alc_tb.sv	2026-12-25 19:00:32.079505814 +0000
++++ b/tb/alc_tb.sv	2026-12-25 19:22:26.396064088 +0000
+@@ -2,7 +2,7 @@
+ 
+ module alc_tb;
+ 
+-  // record layout of tests/cases/<run>.hex, shared with tests/gen_cases.py
++  // record layout of build/eco1/src/tests/cases/<run>.hex, shared with tests/gen_cases.py
+   localparam int RECORD = 96;
+   localparam int MAX_RECORDS = 32;
+   localparam int FIELD_SIGNAL = 0;
+@@ -17,6 +17,8 @@
+   localparam int FIELD_PEAK = 9;
+   localparam int FIELD_ITERATION = 10;
+   localparam int FIELD_REPEAT = 11;
++  localparam int FIELD_SATURATED = 12;
++  localparam int FIELD_CLAMPED_BINS = 13;
+   localparam int FIELD_FRAME = 16;
+ 
+   localparam int FRAME_BEATS = 65;
+@@ -37,7 +39,7 @@
+   localparam logic [15:0] ADDR_ITERATION = 16'h0028;
+   localparam logic [15:0] ADDR_PORT_STATUS = 16'h002C;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h414C_4301;
++  localparam logic [31:0] ID_VALUE = 32'h414C_4302;
+   localparam logic [31:0] CONTROL_RESET = 32'h0000_0400;
+   localparam logic [31:0] STATUS_RESET = 32'h0000_0011;
+   localparam logic [31:0] TONE_POWER_RESET = 32'h0000_4000;
+@@ -50,6 +52,11 @@
+   localparam int PHASE_INVERSE = 5;
+   localparam int PHASE_TAPS = 6;
+ 
++  localparam logic [31:0] ACC_SAT = 32'h0000_0004;
++  localparam int FLAG_CLEAR = 0;
++  localparam int FLAG_SET = 1;
++  localparam int FLAG_EITHER = 2;
++
+   // where the registers of the next iteration are written, besides the phases above
+   localparam int WRITE_IN_WAIT = 7;
+   localparam int WRITE_AT_HOLD = 8;
+@@ -132,6 +139,7 @@
+   endclocking
+ 
+   // run options
++  localparam string CASES = "build/eco1/src/tests/cases/";
+   string test = "workload";
+   int seed = 1;
+   logic [255:0] signal_words [0:MAX_SIGNALS * SIGNAL_BEATS - 1];
+@@ -202,6 +210,51 @@
+     forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
+   end
+ 
++  // clk_dsp edges, counted so that an access can be placed a known number of edges after a marker
++  // beat
++  int dsp_edges = 0;
++  longint dsp_edge_ps = 0;
++  longint dsp_period_ps = 7142;
++  longint cfg_edge_ps = 0;
++  longint cfg_period_ps = 20000;
++
++  // $realtime goes through a real variable, because Verilator rounds it to the time unit inside a
++  // longer expression. A cast of a real rounds in one simulator and truncates in another, and a
++  // quarter picosecond gives both the same result.
++  function automatic longint now_ps();
++    real now;
++    now = $realtime;
++    return longint'(now * 1000.0 + 0.25);
++  endfunction
++
++  always @(posedge clk_dsp) begin
++    longint now;
++    now = now_ps();
++    if (dsp_edges > 0)
++      dsp_period_ps = now - dsp_edge_ps;
++    dsp_edge_ps = now;
++    dsp_edges++;
++  end
++
++  always @(posedge clk_cfg) begin
++    longint now;
++    now = now_ps();
++    if (cfg_edge_ps > 0)
++      cfg_period_ps = now - cfg_edge_ps;
++    cfg_edge_ps = now;
++  end
++
++  // clk_dsp edges before a later time, and whether that time is at least 0.5 ns from any of them
++  function automatic int edges_before(longint at_ps);
++    return dsp_edges + int'((at_ps - dsp_edge_ps - 1) / dsp_period_ps);
++  endfunction
++
++  function automatic bit clear_of_dsp(longint at_ps);
++    longint into;
++    into = (at_ps - dsp_edge_ps) % dsp_period_ps;
++    return into >= 500 && into <= dsp_period_ps - 500;
++  endfunction
++
+   // streams, index 0 observation and 1 reference
+   bit stream_on [2] = '{1'b0, 1'b0};
+   bit streams_held = 1'b0;
+@@ -400,6 +453,7 @@
+   // register port master
+   bit master_abandon = 1'b0;
+   real xfer_begin = 0.0;
++  int xfer_begin_edges = 0;
+   real xfer_ack = 0.0;
+   int transfers = 0;
+   bit cfg_prev_ack = 1'b0;
+@@ -450,8 +504,10 @@
+       @(cfg_cb);
+       if (master_abandon)
+         break;
+-      if (xfer_begin < 0.0)
++      if (xfer_begin < 0.0) begin
+         xfer_begin = $realtime;
++        xfer_begin_edges = dsp_edges;
++      end
+       if (cfg_cb.cfg_ack === 1'b1) begin
+         acked = 1'b1;
+         rdata = cfg_cb.cfg_rdata;
+@@ -491,18 +547,28 @@
+       fail($sformatf("%s reads %08h, expected %08h", what, value, expected));
+   endtask
+ 
++  // ACC_SAT as STATUS reads must show it, 0 in every run that clamps no sum
++  int acc_sat_expected = FLAG_CLEAR;
++
+   function automatic bit status_legal(logic [31:0] value);
+-    case (value)
+-      32'h00, 32'h11, 32'h22, 32'h32, 32'h42, 32'h52, 32'h62: return 1'b1;
++    case (value & ~ACC_SAT)
++      32'h00, 32'h22, 32'h32, 32'h42, 32'h52, 32'h62: return 1'b1;
++      32'h11: return value[2] == 1'b0;
+       default: return 1'b0;
+     endcase
+   endfunction
+ 
++  task automatic check_status(logic [31:0] value, string what);
++    if (!status_legal(value))
++      fail($sformatf("%s reads %08h", what, value));
++    else if (acc_sat_expected != FLAG_EITHER && value[2] != acc_sat_expected[0])
++      fail($sformatf("%s reads %08h, ACC_SAT %0d expected", what, value, acc_sat_expected));
++  endtask
++
+   task automatic read_status(output int phase);
+     logic [31:0] value;
+     reg_read(ADDR_STATUS, value);
+-    if (!status_legal(value))
+-      fail($sformatf("STATUS reads %08h", value));
++    check_status(value, "STATUS");
+     phase = int'(value[6:4]);
+   endtask
+ 
+@@ -1388,12 +1454,20 @@
+   endtask
+ 
+   // accumulators driven into saturation over 129 iterations without an update, then one update
++  // and one iteration from the cleared accumulators
+   task automatic run_accumulate();
+     int repeats;
++    int saturated_from;
+     int started;
+     int completed;
++    int phase;
++    logic [31:0] value;
++    bit acked;
+ 
+     repeats = int'(field(1, FIELD_REPEAT));
++    saturated_from = int'(field(1, FIELD_SATURATED));
++    if (saturated_from == 0 || field(2, FIELD_SATURATED) != 1 || field(3, FIELD_SATURATED) != 0)
++      fail("the accumulate plan does not clamp where this run needs it");
+     write_record(1, 0);
+     start_streams(1);
+     ready_mode = READY_HIGH;
+@@ -1401,16 +1475,349 @@
+     wait_completed(1);
+     check_record(1, 1'b0);
+ 
++    // STATUS is read ahead of ITERATION, so a started count below the first clamping iteration
++    // dates the STATUS read before that iteration's bin pass
+     step = "accumulating iterations";
+-    wait_started(repeats, 1000);
++    acc_sat_expected = FLAG_EITHER;
++    do begin
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS");
++      read_iteration(started, completed);
++      if (started < saturated_from && value[2] !== 1'b0)
++        fail($sformatf("ACC_SAT set at started count %0d, before any sum clamps", started));
++      if (started < repeats)
++        wait_dsp(1000);
++    end while (started < repeats);
+     write_record(2, 1);
+     read_iteration(started, completed);
+     if (started != repeats || completed != repeats - 1)
+       fail($sformatf("update registers written at started %0d, completed %0d", started, completed));
+ 
++    step = "ACC_SAT after the first clamping iteration";
++    wait_phase(PHASE_INVERSE);
++    acc_sat_expected = FLAG_SET;
++    read_status(phase);
++    reg_write(ADDR_STATUS, 32'h0);
++    read_status(phase);
++    reg_write(ADDR_STATUS, ~ACC_SAT);
++    read_status(phase);
++
++    // writes elsewhere, TONE_POWER with its own value, and a read that carries write data
++    reg_write(ADDR_ID, ACC_SAT);
++    reg_write(ADDR_ITERATION, 32'hFFFF_FFFF);
++    reg_write(ADDR_PORT_STATUS, ACC_SAT);
++    reg_write(16'h0048, 32'hFFFF_FFFF);
++    reg_write(ADDR_TONE_POWER, field32(1, FIELD_TONE_POWER));
++    cfg_access(1'b0, ADDR_STATUS, 32'hFFFF_FFFF, value, acked);
++    check_status(value, "STATUS read with write data");
++    read_status(phase);
++    reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after a write of ACC_SAT's bit");
++
++    // every bin of the update clamps, so a clear inside its bin pass is set again at once
++    step = "ACC_SAT cleared before and in the update's bin pass";
++    acc_sat_expected = FLAG_EITHER;
++    wait_started(repeats + 1, 50);
++    wait_phase(PHASE_FORWARD);
++    reg_write(ADDR_STATUS, ACC_SAT);
++    acc_sat_expected = FLAG_CLEAR;
++    read_status(phase);
++    if (phase != PHASE_FORWARD)
++      fail($sformatf("STATUS.PHASE %0d after the clear in the forward transforms", phase));
++    acc_sat_expected = FLAG_EITHER;
++    wait_phase(PHASE_BINS);
++    reg_write(ADDR_STATUS, ACC_SAT);
++    acc_sat_expected = FLAG_SET;
++    read_status(phase);
++    if (phase != PHASE_BINS)
++      fail($sformatf("STATUS.PHASE %0d after the clear in the bin pass", phase));
++
+     step = "update iteration";
+     load_frame(2);
+-    complete_frame(2);
++    hold_last = 1'b1;
++    wait (sink_count == FRAME_BEATS - 1 && sink_pending);
++    check_record(2, 1'b1);
++    read_status(phase);
++    reg_write(ADDR_STATUS, 32'h0);
++    read_status(phase);
++    reg_write(ADDR_STATUS, ACC_SAT);
++    acc_sat_expected = FLAG_CLEAR;
++    read_status(phase);
++    write_record(3, 2);
++    hold_last = 1'b0;
++
++    step = "iteration after the update";
++    wait_completed(repeats + 2, 100);
++    check_record(3, 1'b0);
++    read_status(phase);
++  endtask
++
++  // ACC_SAT on constant streams. Bin 0 alone clamps in each iteration of record 2, so each of its
++  // bin passes sets the flag at one clk_dsp edge, a fixed number of edges after the marker beat.
++  // The streams wait at their marker beat between those iterations, and the bench releases it at
++  // an edge of its choice. In the first iteration STATUS is read over and over, which brackets the
++  // set edge within about 25 edges. Each later iteration places one read a chosen number of edges
++  // after the marker beat, and a search over these offsets finds the offset whose read is
++  // performed at the set edge: it returns 0, and the read one edge later returns 1. Writes of 1
++  // at these two offsets then land on the set edge and on the edge after it.
++  int iterations_done = 0;
++
++  task automatic release_marker(int marker);
++    if (dsp_edges >= marker - 1)
++      fail($sformatf("marker beat wanted at clk_dsp edge %0d, already at %0d", marker, dsp_edges));
++    wait (dsp_edges == marker - 1);
++    #(dsp_period / 4.0);
++    marker_pause = '{1'b0, 1'b0};
++    wait (dsp_edges == marker + 300);
++    marker_pause = '{1'b1, 1'b1};
++  endtask
++
++  task automatic marker_wait();
++    logic [31:0] value;
++    wait_completed(iterations_done, 50);
++    reg_read(ADDR_ITERATION, value);
++    if (value !== {16'(iterations_done), 16'(iterations_done)})
++      fail($sformatf("ITERATION reads %08h in marker wait after %0d iterations", value, iterations_done));
++  endtask
++
++  task automatic clear_acc_sat();
++    reg_write(ADDR_STATUS, ACC_SAT);
++    acc_sat_expected = FLAG_CLEAR;
++    reg_expect(ADDR_STATUS, 32'h22, "STATUS in marker wait after ACC_SAT was cleared");
++  endtask
++
++  // An access that a clk_cfg edge begins, offset clk_dsp edges after the edge that samples the
++  // marker beat. The edge is picked clear of clk_dsp edges, so that the handshake performs the
++  // access at the same distance from it every time, whether read or write.
++  task automatic timed_access(bit we, logic [31:0] wdata, int offset, output logic [31:0] rdata);
++    longint begin_ps;
++    int begin_edges;
++    int marker;
++    bit acked;
++
++    begin_ps = cfg_edge_ps + cfg_period_ps * ((offset + 200) * dsp_period_ps / cfg_period_ps);
++    while (!clear_of_dsp(begin_ps))
++      begin_ps += cfg_period_ps;
++    begin_edges = edges_before(begin_ps);
++    marker = begin_edges - offset;
++    if (offset < 400)
++      fail($sformatf("timed access %0d edges after the marker beat, within the capture", offset));
++    release_marker(marker);
++    #((begin_ps - now_ps() - 25000) / 1000.0);
++    cfg_access(we, ADDR_STATUS, wdata, rdata, acked);
++    if (!acked || xfer_begin_edges != begin_edges || now_ps() < begin_ps)
++      fail($sformatf("timed access began after %0d clk_dsp edges, planned %0d", xfer_begin_edges, begin_edges));
++  endtask
++
++  // one iteration of record 2, with ACC_SAT cleared in marker wait and one timed access. A read
++  // returns what it read, a write what STATUS reads once the iteration has ended.
++  task automatic probe(bit we, int offset, output logic [31:0] result);
++    logic [31:0] value;
++    marker_wait();
++    clear_acc_sat();
++    acc_sat_expected = FLAG_EITHER;
++    timed_access(we, we ? ACC_SAT : 32'h0, offset, result);
++    if (!we)
++      check_status(result, "STATUS in the bin pass");
++    iterations_done++;
++    marker_wait();
++    acc_sat_expected = we ? FLAG_EITHER : FLAG_SET;
++    reg_read(ADDR_STATUS, value);
++    check_status(value, "STATUS after a clamping iteration");
++    if (we) begin
++      result = value;
++      $display("write of 1 %0d clk_dsp edges after the marker beat: ACC_SAT %b after the iteration", offset,
++               result[2]);
++    end else begin
++      $display("read %0d clk_dsp edges after the marker beat: ACC_SAT %b", offset, result[2]);
++    end
++  endtask
++
++  // free-running iterations up to the given one, after whose capture the streams wait at their
++  // marker beat again
++  task automatic run_until(int last);
++    int started;
++    int completed;
++    int phase;
++    marker_pause = '{1'b0, 1'b0};
++    forever begin
++      read_status(phase);
++      read_iteration(started, completed);
++      if (started >= last)
++        break;
++      wait_dsp(1000);
++    end
++    do
++      read_status(phase);
++    while (phase == PHASE_CAPTURE);
++    marker_pause = '{1'b1, 1'b1};
++    iterations_done = last;
++    marker_wait();
++  endtask
++
++  task automatic run_acc_sat();
++    int probes;
++    int probes_end;
++    int marker;
++    int last_clear;
++    int first_set;
++    int low;
++    int high;
++    int middle;
++    int set_edge;
++    int phase;
++    logic [31:0] value;
++    bit acked;
++    real release_time;
++
++    if (int'(field(2, FIELD_SATURATED)) != 1 || int'(field(2, FIELD_CLAMPED_BINS)) != 1
++        || int'(field(1, FIELD_SATURATED)) != 0 || int'(field(3, FIELD_SATURATED)) != 0
++        || int'(field(4, FIELD_SATURATED)) != 1 || int'(field(4, FIELD_UPDATE)) != 1)
++      fail("the acc_sat plan does not clamp where this run needs it");
++    probes = int'(field(2, FIELD_REPEAT));
++
++    step = "iterations before any sum clamps";
++    write_record(1, 0);
++    start_streams(1);
++    ready_mode = READY_HIGH;
++    run_until(int'(field(1, FIELD_REPEAT)));
++    check_record(1, 1'b1);
++    read_status(phase);
++    probes_end = iterations_done + probes;
++
++    // reads through the bin pass bracket the edge that sets ACC_SAT. Each waits until the port is
++    // idle, so that the edge where the request is first seen begins the transfer.
++    step = "ACC_SAT set edge, bracketed";
++    clear_acc_sat();
++    acc_sat_expected = FLAG_EITHER;
++    marker = dsp_edges + 10;
++    release_marker(marker);
++    last_clear = -1;
++    first_set = -1;
++    for (int reads = 0; reads < 800 && first_set < 0; reads++) begin
++      repeat (4) @(posedge clk_cfg);
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS");
++      if (value[2])
++        first_set = xfer_begin_edges - marker;
++      else
++        last_clear = xfer_begin_edges - marker;
++    end
++    iterations_done++;
++    $display("ACC_SAT first read set %0d clk_dsp edges after the marker beat, last read clear %0d", first_set,
++             last_clear);
++    if (first_set < 0 || last_clear < 0)
++      fail("no read of STATUS saw ACC_SAT rise");
++
++    // reads at single offsets narrow it to the offset whose read is performed at the set edge,
++    // one edge on each side beyond the bracket, since those reads began near clk_dsp edges
++    step = "ACC_SAT set edge, searched";
++    low = last_clear - 1;
++    high = first_set + 1;
++    while (high - low > 1 && iterations_done < probes_end - 5) begin
++      middle = (low + high) / 2;
++      probe(1'b0, middle, value);
++      if (value[2])
++        high = middle;
++      else
++        low = middle;
++    end
++    set_edge = low;
++    if (high - low != 1)
++      fail("the set edge was not found in the iterations of the plan");
++
++    step = "read at the set edge and at the next";
++    probe(1'b0, set_edge, value);
++    if (value[2] !== 1'b0)
++      fail("a read performed at the edge that sets ACC_SAT returned 1");
++    probe(1'b0, set_edge + 1, value);
++    if (value[2] !== 1'b1)
++      fail("a read performed one edge after ACC_SAT was set returned 0");
++
++    step = "write of 1 at the set edge and at the next";
++    probe(1'b1, set_edge, value);
++    if (value[2] !== 1'b1)
++      fail("a write of 1 at the edge that sets ACC_SAT cleared it");
++    probe(1'b1, set_edge + 1, value);
++    if (value[2] !== 1'b0)
++      fail("a write of 1 one edge after ACC_SAT was set left it set");
++
++    step = "rst_cfg_n in a bin pass";
++    marker_wait();
++    clear_acc_sat();
++    acc_sat_expected = FLAG_EITHER;
++    marker = dsp_edges + 10;
++    release_marker(marker);
++    wait (dsp_edges >= marker + set_edge + 30);
++    acc_sat_expected = FLAG_SET;
++    read_status(phase);
++    if (phase != PHASE_BINS)
++      fail($sformatf("STATUS.PHASE %0d ahead of rst_cfg_n", phase));
++    pulse_resets(1'b0, 1'b1, 1'b1);
++    cfg_access(1'b0, ADDR_STATUS, 32'h0, value, acked, 1'b1);
++    if (!acked)
++      fail("access in the first cycle after rst_cfg_n not acknowledged");
++    check_status(value, "STATUS in the first access after rst_cfg_n");
++    read_status(phase);
++    reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after rst_cfg_n");
++    iterations_done++;
++    marker_wait();
++    read_status(phase);
++
++    step = "clamping iterations";
++    while (iterations_done < probes_end) begin
++      marker_wait();
++      clear_acc_sat();
++      acc_sat_expected = FLAG_EITHER;
++      release_marker(dsp_edges + 10);
++      iterations_done++;
++      marker_wait();
++      acc_sat_expected = FLAG_SET;
++      read_status(phase);
++    end
++    check_record(2, 1'b1);
++
++    step = "iterations that clamp nothing";
++    write_record(3, 2);
++    clear_acc_sat();
++    run_until(iterations_done + int'(field(3, FIELD_REPEAT)));
++    check_record(3, 1'b1);
++    read_status(phase);
++
++    // only the Q sum of bin 0 clamps here, in the cycle of the I sums of record 2
++    step = "update iteration";
++    load_frame(4);
++    hold_last = 1'b1;
++    acc_sat_expected = FLAG_EITHER;
++    timed_access(1'b0, 32'h0, set_edge, value);
++    check_status(value, "STATUS in the bin pass");
++    if (value[2] !== 1'b0)
++      fail("a read performed at the edge where the Q sum sets ACC_SAT returned 1");
++    acc_sat_expected = FLAG_SET;
++    read_status(phase);
++    wait (sink_count == FRAME_BEATS - 1 && sink_pending);
++    check_record(4, 1'b1);
++    read_status(phase);
++    marker_pause = '{1'b0, 1'b0};
++    hold_last = 1'b0;
++
++    step = "rst_dsp_n in a bin pass";
++    wait_phase(PHASE_BINS);
++    pulse_resets(1'b1, 1'b0, 1'b0);
++    release_time = $realtime;
++    acc_sat_expected = FLAG_CLEAR;
++    cfg_access(1'b0, ADDR_STATUS, 32'h0, value, acked, 1'b1);
++    if (!acked)
++      fail("access in the first cycle after rst_dsp_n not acknowledged");
++    else if (xfer_ack < release_time + (INIT_CYCLES - 8) * dsp_period && value !== STATUS_RESET)
++      fail($sformatf("STATUS reads %08h in the first access after rst_dsp_n", value));
++    check_status(value, "STATUS in the first access after rst_dsp_n");
++    reg_expect(ADDR_ITERATION, 32'h0, "ITERATION after rst_dsp_n");
++
++    step = "iteration after rst_dsp_n";
++    write_record(5, 0);
++    wait_completed(1, 100);
++    check_record(5, 1'b0);
++    read_status(phase);
+   endtask
+ 
+   task automatic run_frames_test();
+@@ -1460,6 +1867,7 @@
+       "resets": limit_ns = 1.2e6;
+       "reset_frame": limit_ns = 6.0e6;
+       "accumulate": limit_ns = 8.0e6;
++      "acc_sat": limit_ns = 1.6e7;
+       "stop": limit_ns = 2.0e6;
+       default: limit_ns = 1.0e6;
+     endcase
+@@ -1476,8 +1884,8 @@
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("test=%s", test));
+     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+-    $readmemh("tests/cases/signals.hex", signal_words);
+-    $readmemh({"tests/cases/", test, ".hex"}, plan);
++    $readmemh({CASES, "signals.hex"}, signal_words);
++    $readmemh({CASES, test, ".hex"}, plan);
+     $display("run %s, seed %0d, clk_dsp %0.3f ns, clk_cfg %0.3f ns from %0.3f ns", test, seed, dsp_period,
+              cfg_period, cfg_phase);
+ 
+@@ -1486,7 +1894,7 @@
+     else
+       power_up(RESET_NS + random_range(0, 200));
+     if (record_count() == 0 || record_count() > MAX_RECORDS) begin
+-      fail($sformatf("tests/cases/%s.hex holds no plan", test));
++      fail($sformatf("%s%s.hex holds no plan", CASES, test));
+       finish_run();
+     end
+ 
+@@ -1496,6 +1904,7 @@
+       "reset_frame": run_reset_frame();
+       "stop": run_stop();
+       "accumulate": run_accumulate();
++      "acc_sat": run_acc_sat();
+       "stream", "shadow", "saturate": run_frames_test();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
