@@ -207,7 +207,7 @@ eco1-sources:
 
 # the base's synthesis on the patched copy, the netlist that sign-off proves
 # the changed layout against
-eco1_synth_inputs := $(synth_inputs) $(ECO1_PATCHES) eco/design.json
+eco1_synth_inputs := $(synth_inputs) eco/rtl.patch eco/design.json
 .PHONY: eco1-synth do-eco1-synth
 eco1-synth:
 	$(call stage,eco1-synth,$(eco1_synth_inputs))
@@ -271,14 +271,21 @@ handoff-eco1-commit:
 SIGNOFF_OUT ?= build/signoff/alc
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(SIGNOFF_ECO1_OUT) $(ECO1_SRC)
 	$(MAKE) --no-print-directory signoff-checks
 
 # the same on the flow folder as it stands, each stage redone only when its
 # inputs changed, with the hand-off views that sign-off compares
-.PHONY: signoff-checks
+.PHONY: signoff-checks signoff-checks-base signoff-checks-eco1
 SIGNOFF_ECO1_OUT ?= build/signoff/alc-eco1
-signoff-checks: eco2
+signoff-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-checks-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed on both"
+
+signoff-checks-base: eco2
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/alc.toml -D results=$(SIGNED_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
@@ -297,28 +304,31 @@ signoff-checks: eco2
 	python3 flow/check_targets.py --report $(SIGNOFF_OUT)/report.json --classes build/checks/cell_classes.csv \
 		|| failed="$$failed targets"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
-	if $(MAKE) --no-print-directory eco1 eco1-synth; then \
-		$(MAKE) --no-print-directory handoff-eco1 || failed="$$failed handoff_eco1"; \
-		signoff run signoff/alc_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_eco1"; \
-		python3 signoff/checks/four_state.py --netlist $(ECO1_RESULTS)/6_final.v --out build/checks/eco1/four_state_final \
-			|| failed="$$failed four_state_final_eco1"; \
-		python3 signoff/checks/four_state.py --design eco/design.json --out build/checks/eco1/four_state_rtl \
-			|| failed="$$failed four_state_rtl_eco1"; \
-		python3 signoff/checks/scan_shift.py --netlist $(ECO1_RESULTS)/6_final.v --top alc \
-			--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/eco1/scan_shift || failed="$$failed scan_shift_eco1"; \
-		ODB=$(ECO1_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
-			|| failed="$$failed slices_eco1"; \
-		SPARE_USED="$$(cat $(ECO1_RESULTS)/eco1_spares_used.txt)" ODB=$(ECO1_RESULTS)/6_final.odb OUT=build/checks/eco1/spares \
-			openroad -exit -no_init flow/check_spares.tcl || failed="$$failed spares_eco1"; \
-		ODB=$(ECO1_RESULTS)/6_final.odb CSV=build/checks/eco1/cell_classes.csv openroad -exit -no_init -threads 2 \
-			flow/cell_classes.tcl || failed="$$failed cell_classes_eco1"; \
-		python3 flow/check_targets.py --report $(SIGNOFF_ECO1_OUT)/report.json --classes build/checks/eco1/cell_classes.csv \
-			|| failed="$$failed targets_eco1"; \
-	else \
-		failed="$$failed eco1"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "signoff alc: failed:$$failed"; exit 1; fi; \
+	echo "signoff alc: every check passed"
+
+# the metal-only change of release 1.3, its sign-off and the own checks on it
+signoff-checks-eco1: eco1 eco1-synth
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-eco1 || failed="$$failed handoff_eco1"; \
+	signoff run signoff/alc_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_eco1"; \
+	python3 signoff/checks/four_state.py --netlist $(ECO1_RESULTS)/6_final.v --out build/checks/eco1/four_state_final \
+		|| failed="$$failed four_state_final"; \
+	python3 signoff/checks/four_state.py --design eco/design.json --out build/checks/eco1/four_state_rtl \
+		|| failed="$$failed four_state_rtl"; \
+	python3 signoff/checks/scan_shift.py --netlist $(ECO1_RESULTS)/6_final.v --top alc \
+		--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/eco1/scan_shift || failed="$$failed scan_shift"; \
+	ODB=$(ECO1_RESULTS)/6_final.odb SLICE_MAP=$(SLICE_MAP) openroad -exit -no_init flow/check_slices.tcl \
+		|| failed="$$failed slices_routed"; \
+	SPARE_USED="$$(cat $(ECO1_RESULTS)/eco1_spares_used.txt)" ODB=$(ECO1_RESULTS)/6_final.odb \
+		OUT=build/checks/eco1/spares openroad -exit -no_init flow/check_spares.tcl || failed="$$failed spares"; \
+	ODB=$(ECO1_RESULTS)/6_final.odb CSV=build/checks/eco1/cell_classes.csv openroad -exit -no_init -threads 2 \
+		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
+	python3 flow/check_targets.py --report $(SIGNOFF_ECO1_OUT)/report.json --classes build/checks/eco1/cell_classes.csv \
+		|| failed="$$failed targets"; \
+	cat $(FLOW_DIR)/eco1_paths/table.rst; \
+	if [ -n "$$failed" ]; then echo "signoff alc-eco1: failed:$$failed"; exit 1; fi; \
+	echo "signoff alc-eco1: every check passed"
 
 include flow/handoff.mk
 

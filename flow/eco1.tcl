@@ -659,7 +659,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -droute_end_iter 6
 step "detailed route"
 
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
-record "$violations antenna violations after the change, no diode added"
+set own 0
+foreach name $names {
+  if {[$block findNet $name] ne "NULL"} { incr own [check_antennas -net $name] }
+}
+record "$violations antenna violations after the change, $own of them on touched nets, no diode added"
 close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
