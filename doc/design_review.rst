@@ -408,3 +408,100 @@ R7. The second reading ran the scripts on copies of the first build's
      - Plan corrected, and the entry's last buffer is kept by name when the
        entry is built.
      - Plan, section Clock tree.
+
+Metal-only change of release 1.3
+--------------------------------
+
+The plan for the accumulator saturation flag and the revision in ``ID``,
+made by metal only on release 1.2's spare cells (Plan, section Metal-only
+change of release 1.3), was read against the RTL, the flow and spare
+scripts, the sign-off configuration and the records of release 1.2 before
+any of it was written, which found E1 to E5. Writing the change found F1
+and F2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 8 26 18
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1 one configuration for two designs
+     - ``signoff/alc.toml`` names its design description and ``[files]``,
+       and an included sign-off file cannot be overridden. A configuration
+       that included it could not name the patched design, so the bench,
+       coverage, mutants and the ``rtl`` check would judge the frozen RTL,
+       which differs from the changed layout in ``ID`` bits 1:0 and
+       ``STATUS`` bit 2.
+     - high
+     - What both share moves to ``signoff/alc.common.toml``.
+       ``signoff/alc.toml`` and ``signoff/alc_eco1.toml`` each name their
+       own design description, ``[files]`` and ``[[rebuilt]]``.
+     - Sign-off of ``alc`` and ``alc-eco1`` in the release run, and of
+       ``alc-eco1`` with ``--only lock,design,bench`` in ``make test``.
+   * - E2 flag beside the accumulators
+     - With the flag beside the bin update, both the clear and the read
+       cross 1.2 to 1.8 mm to the register port, about 300 fF on a
+       ``sg13g2_sdfrbpq_1`` output and two or three repeaters a net from
+       groups that hold one buffer each.
+     - high
+     - The flag is a ``clk_dsp`` spare flip-flop beside the register port.
+       Only the set term crosses, first registered in a spare flip-flop
+       beside the bin update and then repeated by spare buffers.
+     - ``electrical``, ``antenna`` and ``slack`` of ``alc-eco1``.
+   * - E3 critical path
+     - Bits 24:23 and 49:48 of ``acc_q`` drive the ``sat24`` select into
+       ``divide24`` and on to ``step_shift_q`` and ``step_round_q``, the
+       worst setup path before the timing ECO. A load or a split there can
+       take much of the setup margin while only the new paths are reported.
+     - high
+     - The select nets are tapped at the net of their function with the
+       most setup slack and a free load, and the worst path through every
+       touched net is reported before and after the change.
+     - The table of the change's record (Release 1.3 runs).
+   * - E4 decode and count
+     - ``ID_VALUE`` is folded into the read logic and ``STATUS`` drives
+       nothing into bit 2, so the change seemed to need a new decode of
+       ``hold_addr[15:2]`` of about 20 cells against one NAND2, NOR2, XOR2
+       and buffer a group.
+     - high
+     - ``ID`` changes by an XOR2 on read data bits 1 and 0 under the ``ID``
+       decode, one decode serves ``ID``, the ``STATUS`` read and the clear,
+       and the spares are counted by group against the groups within
+       150 um before the script is written.
+     - The spare list of the plan and the spare check with ``SPARE_USED``
+       on the changed block.
+   * - E5 update iterations and coverage
+     - The accumulator is written with 0 on an update iteration while the
+       sum still saturates, and the one saturating case saturates I upward
+       only, so Q, downward saturation, a set with a clear and a write of 0
+       went untested.
+     - medium
+     - Every saturated sum of a bin pass sets the flag, update iterations
+       included. The bench reads, clears during and after the next bin
+       pass, writes 0, and adds a case that saturates Q downward with a
+       clear timed onto a set.
+     - The patched bench in ``make test``, and its mutants in the release
+       run.
+   * - F1 decodes already present
+     - The read logic of the synthesized block already holds nets that
+       decode word 0 (``ID``) and word 2 (``STATUS``) of ``hold_addr[15:2]``,
+       in both polarities, so a new decode would have duplicated them.
+     - low
+     - The change finds those nets by their function on all 16,384 word
+       addresses and takes them, splitting a copy at the fanout limit by a
+       spare buffer, so it needs no decode cells.
+     - The change's record (Release 1.3 runs).
+   * - F2 no single read data net
+     - Synthesis merged the write-zero select into the last gate of read
+       data bits 0 and 2, so neither bit has a net that carries the read
+       word alone.
+     - low
+     - The change tries each gate input in the fan-in of the hold register
+       that no handshake or write-enable register reaches, nearest first,
+       and takes the first at which the XOR2 (or, for bit 2, an AND-OR
+       term) gives the required function of the hold register's input.
+     - The function checks of the change (FLW-0992), seen to fail on a
+       wrong connection.

@@ -556,6 +556,150 @@ took, whose connections are then not checked, and a spare tie that it left
 without loads is accepted. ``signoff/checks/scan_shift.py`` fails on any
 flip-flop that lies in no chain.
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 adds the accumulator saturation flag ``STATUS.ACC_SAT`` and
+raises the revision in ``ID`` to 2 (Interface, section Registers) by metal
+alone, on release 1.2's signed block. The RTL, testbench, model, cases and
+flow scripts of release 1.2 stay as they are, so that ``make`` still builds
+its database exactly. The RTL, model, case generator, testbench and
+interface changes are patches in ``eco/``, which ``make eco1-sources``
+applies to a copy of the sources in ``build/eco1/src``, whose design
+description is ``eco/design.json``. The base's synthesis of that copy
+(``make eco1-synth``) is the netlist that sign-off proves the changed
+layout against.
+
+Function and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bin update flags a bin as clamped in the cycle of its accumulate stage,
+when the sign bit and bit 23 of the I or the Q sum differ and the stage
+holds a bin (``bin_valid_q[4]``). The init pass holds no bin there, so it
+never sets the flag. The clamp is registered on the ungated ``clk_dsp`` in a
+spare flip-flop beside ``bin_valid_q[4]``, and that register's output is the
+only net of the change that crosses to the register port. The flag itself
+is a spare flip-flop beside the register port, reset by the synchronized
+``clk_dsp`` reset, set by the clamp register, and cleared by a register
+write to ``STATUS`` with write data bit 2 set, where a set wins. The bin
+update runs on a gated clock, while both new registers sit on the
+free-running clock as every spare flip-flop does. The clamp term holds no
+bin outside a bin pass, so the difference never shows.
+
+The read logic already decodes word 0 (``ID``) and word 2 (``STATUS``) of
+``hold_addr[15:2]`` for its other bits. The change takes those decodes and
+builds none. ``ID`` reads revision 2 through an XOR2 on read data bits 1
+and 0 under the ``ID`` decode, and ``STATUS`` bit 2 takes the flag under the
+``STATUS`` decode through an a21o. Both sit ahead of the hold register's
+write-zero select and load enable.
+
+Spare list
+~~~~~~~~~~
+
+The ``sat24`` logic of the I sum (``acc_q[24]``) lies at the bottom of the
+bin update's column, the Q sum's (``acc_q[49]``) 330 um above it,
+``bin_valid_q[4]`` 480 um higher and the register port (``rdata_hold``)
+750 um above that and to the west. The terms are therefore joined on the
+way up, each travelling once. Within 150 um of the register port lie groups
+53, 52, 03, 39 and 56 (23 to 129 um), of the I sum's logic groups 62 and 25,
+of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
+07 and 55. The change takes 17 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Place
+     - Cells taken
+     - Groups within reach
+   * - Register port
+     - ``spare_53_ff`` (flag), ``spare_53_ao`` (next state), ``spare_53_mux``
+       and ``spare_53_nand`` (clear), ``spare_53_xor`` and ``spare_39_xor``
+       (``ID``), ``spare_03_ao`` (``STATUS`` bit 2), ``spare_53_buf``
+       (``ID`` decode split)
+     - 5
+   * - ``sat24``, I
+     - ``spare_62_mux`` (no overflow)
+     - 2
+   * - ``sat24``, Q
+     - ``spare_61_mux`` (no overflow), ``spare_61_nand`` (overflow in I or Q)
+     - 3
+   * - ``bin_valid_q[4]``
+     - ``spare_38_ao`` (valid and overflow), ``spare_38_ff`` (clamp register)
+     - 4
+   * - Between
+     - ``spare_24_buf`` (I to Q), ``spare_16_buf`` (to the valid bit),
+       ``spare_23_buf`` and ``spare_13_buf`` (clamp register to flag)
+     -
+
+Each place takes at most a third of each role within reach, so the change
+goes ahead with a margin. In all it takes 2 of 74 flip-flops, 3 of 70
+``mux2``, 2 of 70 ``nand2``, 3 of 70 ``a21o``, 2 of 70 ``xor2`` and 5 of 70
+buffers. ``flow/eco1.tcl`` stops (FLW-0983) if a place has no free spare of
+a role within 150 um.
+
+A new connection longer than 300 um is repeated by spare buffers at most
+300 um apart, because no diode may be added. A first layout without that
+rule, with the clamp register by the I sum, ran 870 um of ``bin_valid_q[4]``
+into an a21o input and broke the antenna rule (a ratio of 614 against 200).
+The groups in the bin update's column stand up to 257 um apart.
+
+Taps
+~~~~
+
+``flow/eco1.tcl`` finds every tapped net from registers that synthesis
+names (``acc_q``, ``bin_valid_q``, ``hold_addr``, ``hold_we``,
+``hold_wdata``, the handshake registers and ``rdata_hold``) and then by its
+logic function, evaluated on 16,384 patterns at once from the kit's
+Liberty: the word decodes on every word address, the ``sat24`` selects on
+the four values of the two top bits of a sum, and the write strobe, the
+reset copies and the valid bit against random values of every other
+start point. A net qualifies only with room for its new loads under the
+fanout limit of 8. A decode net at the limit is split by a spare buffer
+that takes the load nearest to it.
+
+=========================  =======================  =====  =====================================
+Function                   Net                      Loads  Choice
+=========================  =======================  =====  =====================================
+positive overflow, I       ``_28446_``              2      most setup slack of 4 nets (+1.564 ns)
+no negative overflow, I    ``net15986``             6      most setup slack of 4 nets (+2.054 ns)
+positive overflow, Q       ``_28385_``              2      most setup slack of 4 nets (+0.851 ns)
+no negative overflow, Q    ``net15993``             6      most setup slack of 4 nets (+0.807 ns)
+``ID`` decode              ``_35163_``, split       7      nearest the port, two new loads
+``STATUS`` decode          ``_35313_``              1      two new loads
+write strobe               ``_35041_``              2      one new load
+write data bit 2           ``hold_wdata[2]``        1      one new load
+``bin_valid_q[4]``         the register's output    4      one new load
+synchronized reset         ``net17460``             4      nearest leaf with room
+=========================  =======================  =====  =====================================
+
+Net names are those of the build that made release 1.3 and are found
+afresh in every build. The ``sat24`` selects lie on the bin update's
+critical path (``acc_q`` through ``divide24`` to ``step_shift_q`` and
+``step_round_q``). Of the nets that carry each select, the change taps the
+one with the most setup slack on sign-off's extraction of release 1.2 and
+moves none of their loads. The read data taps are found by trying each gate
+input in the fan-in of ``rdata_hold[k]`` that no handshake or write-enable
+register reaches, nearest first, and taking the first at which the new gate
+gives the required function of the register's input. Before the rewired
+netlist is routed, the script evaluates the inputs of the clamp register,
+the flag and read data bits 0 to 2 again against the function that the
+interface gives, and stops on a difference (FLW-0992).
+
+Routing and estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The change touches 48 nets: 12 tapped nets and the valid bit, 16 new spare
+outputs, the two flip-flops' outputs, the 17 tie nets that the used spares
+leave, and the ``ID`` decode copy that moves behind its split. Their wires
+are destroyed and rebuilt by an incremental global route and a detailed
+route, with no diode and no fill change. The router also moves some
+neighbouring wires. The spare trial rerouted 16 nets for 6 touched, so the
+estimate is 140 nets rerouted, which the sign-off goal bounds. Hold on a new
+short path would be mended with spare buffers or inverter pairs, since a
+delay cell would change the base layers. None was needed: the new paths
+had at least +0.238 ns of hold slack on the global route's estimate.
+
 Clock tree
 ----------
 

@@ -84,8 +84,8 @@ Check                                 Holds                                     
                                       charge within 3%                                  model file and an ngspice error: each stops
 ``flow/check_spares.tcl``             spare groups, cells and ties within 1,000, every  on spares added by script to release 1.1's placed
                                       register within 150 um of a group, each spare's   and signed databases: an open input, a connected
-                                      pins, supplies and hold as planned, at least four output, a tied pin moved to a logic net, hold taken
-                                      ``clk_cfg`` flip-flops                            off a gate and put on a flip-flop, a supply pin
+                                      pins, supplies and hold as planned, at least      output, a tied pin moved to a logic net, hold taken
+                                      four ``clk_cfg`` flip-flops                       off a gate and put on a flip-flop, a supply pin
                                                                                         cut, a group removed, a flip-flop out of its
                                                                                         chain, a misnamed tie, an unplaced spare, a
                                                                                         budget of 800, five ``clk_cfg`` flip-flops
@@ -134,3 +134,86 @@ Capture abort one cycle later (seed 2)     The sequencer is already idle in that
 ``started_q[14]`` stuck at 0 (seed 2)      Reaching it needs 16,384 started iterations, too long for the
                                            testbench's time budget. It stays a survivor.
 =========================================  =================================================================
+
+Release 1.3
+-----------
+
+The change of release 1.3 is verified by the same testbench with the
+patches of ``eco/`` applied, in the copy under ``build/eco1/src`` that
+``make eco1-sources`` writes. The patched model reports, for every
+iteration, each bin sum that ``sat24`` clamps and keeps ``ACC_SAT`` as the
+interface description gives it. The patched case generator writes the first
+clamping iteration and the number of clamped bins into each record, extends
+``accumulate`` by the iteration after its update and adds the case
+``acc_sat``. Every ``STATUS`` read of every run compares bit 2, and every
+``ID`` read expects ``0x414C4302``. The other seven cases stay byte-equal to
+the committed ones, and ``signals.hex`` gains one constant signal.
+
+=====================  ================================================================
+Run                    Content
+=====================  ================================================================
+``test=accumulate``    The I sums clamp upward in all 512 bins of iteration 129 and of
+                       the update. The flag is read set after 129; writes of 0 to bit 2,
+                       writes to other registers and a read that carries write data
+                       leave it set; cleared during the update's transforms it reads 0,
+                       cleared inside the update's bin pass it is set again, cleared
+                       after the update it reads 0, and one more iteration from the
+                       cleared accumulators leaves it clear.
+``test=acc_sat``       Constant streams with ``UPDATE_LOG2`` = 12 (taken as 8). Bin 0's
+                       I sum clamps downward once a pass in 16 iterations, and only
+                       bin 0's Q sum clamps, upward, in the update. A read is placed on
+                       the edge that sets the flag (it returns 0, the read one edge
+                       later returns 1), a write of 1 on that edge leaves the flag set
+                       and one edge later clears it, ``rst_cfg_n`` alone and
+                       ``rst_dsp_n`` alone in the bin pass (``STATUS.PHASE`` = 4) are
+                       each followed by an access in the first cycle after the reset,
+                       and one iteration follows ``rst_dsp_n``.
+=====================  ================================================================
+
+The bench finds the setting edge from the ports alone, since it may not
+look inside the block. The streams wait at their marker beat, which the
+bench releases at an edge of its choice. One iteration of repeated reads
+brackets the edge, and single reads in later iterations, each started on a
+``clk_cfg`` edge at least 0.5 ns from any ``clk_dsp`` edge, narrow it to the
+offset whose read is performed at the setting edge (2,649 edges after the
+marker beat on the RTL).
+
+A Q sum cannot clamp downward. The Q error is the negated Q of the rotated
+bin, between -32,767 and +32,768, and at most 256 bin passes add into an
+accumulator between two clears, because every 256th iteration is an update
+whatever ``UPDATE_LOG2`` holds. The Q sum therefore stays above
+-256 x 32,767 = -8,388,352, short of -8,388,608, and can clamp only upward in
+an update's bin pass. The model's test ``test_quadrature_sum_reach`` states
+this, and ``acc_sat`` clamps Q upward and I downward instead.
+
+The 11 runs take 16 s of Verilator time together. The patched model's 72
+tests pass. Line coverage of the patched RTL was 99.68% and branch coverage
+99.37%, with the new logic fully covered. The mutant check caught 27 of 30
+over all modules and 16 of 20 in control logic with the default draw; its
+one mutant in the new logic (the clear's address compare) was caught by
+``accumulate``, and the seven survivors are those of release 1.2 listed
+above. Draws with seeds 2 and 3 caught 29 and 30 of 30, including a mutant
+of the clamp register stuck at 1. Hand-made variants of the new logic in a
+scratch copy (clear winning over set, a write of 0 clearing, reads
+clearing, any address clearing, the I or the Q term dropped, a spurious set
+on negative sums, the valid bit stuck, a flag never set, the reset lost)
+were each caught.
+
+Known limits of these tests:
+
+- A flag that rose one edge early for reads and writes alike would pass. A
+  variant that sets the flag from the unregistered clamp passed, since the
+  ports give no reference to the edge where a sum is formed.
+- The write on the setting edge assumes that reads and writes are performed
+  at the same distance from their start edge. Were they not, the pair of
+  writes would fail rather than pass.
+- Timed accesses cover bin 0 only, and the Q clamp gets one timed read.
+  ``accumulate`` covers clamps in all bins with untimed accesses, and there a
+  clear inside a pass whose every bin clamps cannot be told from an ignored
+  clear.
+- Each reset is tried at one point of one bin pass.
+
+``flow/eco1.tcl`` checks the rewired logic by its function before routing
+(FLW-0992). On release 1.2's database with the flag's hold term wired to the
+write strobe in place of the flag's own output, it stopped with "flag D
+computes the wrong function".

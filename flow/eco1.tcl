@@ -498,40 +498,74 @@ set reset_net [copy_near [[$ack_level findITerm RESET_B] getNet] $flop 1]
 record "tap reset [$reset_net getName], [loads $reset_net] loads"
 step "register port points"
 
-# clamp register beside the bin update, on the ungated clock
-set selects_place [driver_inst [dict get $::selects I positive]]
-set clamp_flop [nearest_spare ff $selects_place]
-set valid_net [copy_near [q $bin_valid] $clamp_flop 1]
-record "tap valid [$valid_net getName], [loads $valid_net] loads"
-step "clamp register"
+# A new connection longer than 300 um is repeated by spare buffers at most
+# 300 um apart, because no diode may be added: 870 um of bin_valid_q[4]
+# into an a21o input broke the antenna rule (a ratio of 614 against 200).
+# The groups in the bin update's column lie up to 257 um apart.
+set ::span [expr {300 * $dbu}]
+proc reach {net sink} {
+  set target [$sink getInst]
+  set here [driver_inst $net]
+  set hops 0
+  while {[distance $here $target] > $::span} {
+    set best ""
+    dict for {group cells} $::spare_cells {
+      if {![free $group buf]} continue
+      set candidate [dict get $cells buf]
+      set left [distance $candidate $target]
+      if {[distance $here $candidate] > $::span || $left >= [distance $here $target] - 50 * $::dbu} continue
+      if {$best eq "" || $left < [lindex $best 0]} { set best [list $left $group] }
+    }
+    if {$best eq ""} { utl::error FLW 991 "no spare buffer from [$here getName] toward [$target getName]" }
+    set buffer [take [lindex $best 1] buf]
+    rewire [$buffer findITerm A] $net
+    set net [new_net $buffer X]
+    set here $buffer
+    incr hops
+  }
+  rewire $sink $net
+  if {$hops} {
+    record "repeated toward [$target getName]/[[$sink getMTerm] getName] by $hops spare buffers"
+  }
+  return $hops
+}
 
-# clamp: valid and (overflow in I or in Q)
+# clamp: valid and (overflow in I or in Q), joined on the way from the
+# selects to bin_valid_q[4] and registered beside that register, so that
+# each term travels once
 foreach lane {I Q} {
   set positive [dict get $::selects $lane positive]
   set no_negative [dict get $::selects $lane no_negative]
-  set mux [nearest_spare mux [driver_inst $positive]]
-  rewire [$mux findITerm S] $positive
-  rewire [$mux findITerm A0] $no_negative
-  set no_overflow($lane) [new_net $mux X]
+  set lane_mux($lane) [nearest_spare mux [driver_inst $positive]]
+  reach $positive [$lane_mux($lane) findITerm S]
+  reach $no_negative [$lane_mux($lane) findITerm A0]
+  set no_overflow($lane) [new_net $lane_mux($lane) X]
 }
-set nand [nearest_spare nand $clamp_flop]
-rewire [$nand findITerm A] $no_overflow(I)
-rewire [$nand findITerm B] $no_overflow(Q)
+lassign [lsort -real -index 0 [list [list [distance $lane_mux(I) $bin_valid] I] [list [distance $lane_mux(Q) $bin_valid] Q]]] near far
+set near [lindex $near 1]
+set far [lindex $far 1]
+set nand [nearest_spare nand $lane_mux($near)]
+reach $no_overflow($far) [$nand findITerm A]
+reach $no_overflow($near) [$nand findITerm B]
 set overflow [new_net $nand Y]
+set clamp_flop [nearest_spare ff $bin_valid]
+set valid_net [copy_near [q $bin_valid] $clamp_flop 1]
+record "tap valid [$valid_net getName], [loads $valid_net] loads"
 set and [nearest_spare ao $clamp_flop]
-rewire [$and findITerm A1] $valid_net
-rewire [$and findITerm A2] $overflow
+reach $valid_net [$and findITerm A1]
+reach $overflow [$and findITerm A2]
 set clamp [new_net $and X]
 rewire [$clamp_flop findITerm D] $clamp
 set clamp_q [q $clamp_flop]
+step "clamp register"
 
 # flag: set by the clamp register, cleared by a write of 1 to STATUS bit 2
 set mux [nearest_spare mux $flop]
-rewire [$mux findITerm S] $status_net
-rewire [$mux findITerm A1] $wdata_net
+reach $status_net [$mux findITerm S]
+reach $wdata_net [$mux findITerm A1]
 set clear_data [new_net $mux X]
 set nand [nearest_spare nand $flop]
-rewire [$nand findITerm A] $write_net
+reach $write_net [$nand findITerm A]
 rewire [$nand findITerm B] $clear_data
 set keep [new_net $nand Y]
 set next [nearest_spare ao $flop]
@@ -539,38 +573,8 @@ rewire [$next findITerm A1] [q $flop]
 rewire [$next findITerm A2] $keep
 set flag_d [new_net $next X]
 rewire [$flop findITerm D] $flag_d
-rewire [$flop findITerm RESET_B] $reset_net
-
-# clamp register output to the flag, repeated by spare buffers at most
-# 400 um apart
-set span [expr {400 * $dbu}]
-set driver_net $clamp_q
-set here $clamp_flop
-set hops 0
-while 1 {
-  set best ""
-  dict for {group cells} $::spare_cells {
-    if {![free $group buf]} continue
-    set candidate [dict get $cells buf]
-    set step_length [distance $here $candidate]
-    set left [distance $candidate $next]
-    # the first buffer sits by the register, whose output is weak
-    if {$hops == 0} {
-      if {$best eq "" || $step_length < [lindex $best 0]} { set best [list $step_length $group] }
-      continue
-    }
-    if {$step_length > $span || $left >= [distance $here $next] - 50 * $dbu} continue
-    if {$best eq "" || $left < [lindex $best 0]} { set best [list $left $group] }
-  }
-  if {$best eq ""} { utl::error FLW 991 "no spare buffer toward the flag from [$here getName]" }
-  set buffer [take [lindex $best 1] buf]
-  rewire [$buffer findITerm A] $driver_net
-  set driver_net [new_net $buffer X]
-  set here $buffer
-  incr hops
-  if {[distance $here $next] <= $span} break
-}
-rewire [$next findITerm B1] $driver_net
+reach $reset_net [$flop findITerm RESET_B]
+set hops [reach $clamp_q [$next findITerm B1]]
 record "clamp to flag: [$clamp_flop getName] to [$flop getName], [format %.0f [expr {[distance $clamp_flop $flop] / $dbu}]] um, $hops spare buffers"
 
 # ID bits: XOR2 under the ID decode
@@ -578,7 +582,7 @@ foreach bit {1 0} {
   set xor [nearest_spare xor [$point($bit) getInst]]
   set net [$point($bit) getNet]
   rewire [$xor findITerm A] $net
-  rewire [$xor findITerm B] $id_net
+  reach $id_net [$xor findITerm B]
   rewire $point($bit) [new_net $xor X]
 }
 
@@ -586,14 +590,14 @@ foreach bit {1 0} {
 set gate [$point(2) getInst]
 if {$status_form eq "or"} {
   set or [nearest_spare ao $gate]
-  rewire [$or findITerm A1] $status_net
-  rewire [$or findITerm A2] [q $flop]
+  reach $status_net [$or findITerm A1]
+  reach [q $flop] [$or findITerm A2]
   rewire [$or findITerm B1] [$point(2) getNet]
   rewire $point(2) [new_net $or X]
 } else {
   set nand [nearest_spare nand $gate]
-  rewire [$nand findITerm A] $status_net
-  rewire [$nand findITerm B] [q $flop]
+  reach $status_net [$nand findITerm A]
+  reach [q $flop] [$nand findITerm B]
   set masked [new_net $nand Y]
   set and [nearest_spare ao $gate]
   rewire [$and findITerm A1] [$point(2) getNet]

@@ -35,11 +35,13 @@ close $in
 
 set in [open [file join [file dirname $::env(ALC_ECO1_NETS)] eco1_endpoints.txt]]
 while {[gets $in line] >= 0} {
-  set pin [lindex $line 0]
+  set split [string first " " $line]
+  set pin [string range $line 0 [expr {$split - 1}]]
+  set what [string range $line [expr {$split + 1}] end]
   set inst [$block findInst [file dirname $pin]]
   if {$inst eq "NULL"} { utl::error FLW 994 "no cell for endpoint $pin" }
   set pins [get_pins -quiet $pin]
-  puts $report "endpoint $pin [lrange $line 1 end] | [worst max -to $pins] | [worst min -to $pins]"
+  puts $report "endpoint $pin ($what) | [worst max -to $pins] | [worst min -to $pins]"
 }
 close $in
 close $report

@@ -55,7 +55,7 @@ handoff:
 		done; \
 	done
 
-	python3 flow/handoff/check_views.py --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) | tee $(HANDOFF_WORK)/views.txt
+	python3 flow/handoff/check_views.py --config $(HANDOFF_CONFIG) --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) | tee $(HANDOFF_WORK)/views.txt
 	grep -q "^VIEWS CHECKED" $(HANDOFF_WORK)/views.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 

@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 140
 
 # hand-off views of release 1.3, built by make handoff-eco1
 [[rebuilt]]

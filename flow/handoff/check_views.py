@@ -103,8 +103,18 @@ for (side, layer), names in sorted(edges.items()):
     print(f"{side:6} {layer:7} {len(names):5}  {bus_summary(names)}")
 
 # timing models
-config = tomllib.loads(args.config.read_text())
-unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
+# the configuration's allow entries, with those of every file it includes
+unread = set()
+pending = [args.config]
+while pending:
+    path = pending.pop()
+    if not path.is_file():
+        fail(f"{path}: sign-off configuration not found")
+        continue
+    config = tomllib.loads(path.read_text())
+    if "include" in config:
+        pending.append(pathlib.Path(config["include"]))
+    unread |= {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
 
 for corner in args.corners:
     path = args.views / f"alc_{corner}.lib"
