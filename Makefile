@@ -345,9 +345,14 @@ port-timing:
 	cat build/checks/port_timing_slow.txt build/checks/port_timing_fast.txt
 
 # the layout picture of the README, from the signed GDS and DEF
-.PHONY: layout-image
+.PHONY: layout-image layout-image-eco1
 layout-image:
 	$(PYTHON_EXE) flow/layout_image.py $(SIGNED_RESULTS)/6_final.gds runs/alc_layout.png $(SIGNED_RESULTS)/6_final.def
+
+# release 1.3, with the spares that the change took marked
+layout-image-eco1:
+	$(PYTHON_EXE) flow/layout_image.py $(ECO1_RESULTS)/6_final.gds runs/alc_layout_1.3.png $(ECO1_RESULTS)/6_final.def \
+		$(ECO1_RESULTS)/eco1_spares_used.txt
 
 # continuous integration: model, sign-off of the sources, the flow through
 # placement with its own checks, and the early sign-off of the placed design

@@ -442,6 +442,26 @@ proc change_point {register change expected} {
   return ""
 }
 
+# The register port's changes are checked on other patterns. On every word
+# address, as above, ID and STATUS would each take one pattern of 16,384,
+# and a read of them almost none, so a wrong change could pass. Here a
+# quarter of the patterns address ID, a quarter STATUS and the rest a random
+# word, against random values of every other start point.
+forget
+array unset ::start
+array set ::start {}
+set words {}
+for {set pattern 0} {$pattern < $::patterns} {incr pattern} {
+  lappend words [lindex [list 0 2 [expr {int(rand() * 16384)}] [expr {int(rand() * 16384)}]] [expr {$pattern % 4}]]
+}
+for {set bit 2} {$bit < 16} {incr bit} {
+  set digits ""
+  foreach word [lreverse $words] {
+    append digits [expr {($word >> ($bit - 2)) & 1}]
+  }
+  set ::start([[q [register "u_cfg_port.hold_addr\[$bit\]*"]] getName]) [expr "0b$digits"]
+}
+
 # register port start points: the handshake registers and the write data.
 # A change of read data goes ahead of the write-zero select and the hold
 # register's load enable, so on a net that none of these registers reach.
@@ -619,6 +639,16 @@ foreach bit {0 1 2} {
 foreach {what net expected} $checks {
   if {[value $net] != $expected} { utl::error FLW 992 "$what computes the wrong function" }
   record "checked $what by function"
+}
+
+# each change must show on enough patterns for the checks to mean something
+foreach {what bits} [list "ID read" [expr {$read & $id_bits}] "STATUS read with the flag set" \
+    [expr {$read & $status_bits & $flag_bits}] "clear" [expr {$write & $status_bits}] \
+    "clamp" [expr {[value [q $bin_valid]] & ([value [q $acc_i_sign]] ^ [value [q $acc_i_top]])}]] {
+  set count 0
+  foreach digit [split [format %llb $bits] ""] { incr count $digit }
+  if {$count < 64} { utl::error FLW 995 "$what shows on $count patterns only" }
+  record "$what shows on $count of $::patterns patterns"
 }
 step "check by function"
 

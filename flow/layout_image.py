@@ -38,6 +38,7 @@ UNITS = (
 CLOCK_TREE = re.compile(r"^(clkbuf_|delaybuf_|clkload)")
 SPARES = re.compile(r"^(spare_|tie_spare_)")
 SRAM_FILL = "#c6d3e3"
+USED = "#000000"
 SRAM_EDGE = "#4a5d7a"
 BANKS = {"obs": "observation", "ref": "reference", "acc": "accumulator", "corr": "correction"}
 
@@ -162,7 +163,7 @@ def write_png(path, image):
                   + chunk(b"IEND", b""))
 
 
-def main(gds_path, png_path, def_path):
+def main(gds_path, png_path, def_path, used_path=None):
     layout = pya.Layout()
     layout.read(gds_path)
     top = layout.top_cell()
@@ -279,6 +280,20 @@ def main(gds_path, png_path, def_path):
                 region.insert(pya.Box(grown.left, die.top, grown.right, die.top + tick))
         image = paint(image, region, fill)
 
+    # spares that a metal-only change took, each marked by a square ring
+    used = set()
+    if used_path:
+        used = set(open(used_path).read().split())
+        boxes = {name: box for name, box in cells if name in used}
+        if set(boxes) != used:
+            raise SystemExit(f"layout_image: used spares not in the layout: {sorted(used - set(boxes))}")
+        ring = pya.Region()
+        for box in boxes.values():
+            centre = box.center()
+            outer = pya.Box(centre.x - 5 * PIXEL, centre.y - 5 * PIXEL, centre.x + 5 * PIXEL, centre.y + 5 * PIXEL)
+            ring += pya.Region(outer) - pya.Region(outer.enlarged(-2 * PIXEL, -2 * PIXEL))
+        image = paint(image, ring, USED)
+
     # legend
     x = die.right + (MARGIN + 12) * PIXEL
     y = die.top - 16 * PIXEL
@@ -286,6 +301,8 @@ def main(gds_path, png_path, def_path):
     y -= 28 * PIXEL
     present = set(units.values())
     entries = [(title, fill) for title, fill, _ in UNITS if title in present] + [("SRAM", SRAM_FILL)]
+    if used:
+        entries.append((f"{len(used)} spares used", USED))
     for title, fill in entries:
         image = paint(image, pya.Region(pya.Box(x, y, x + 16 * PIXEL, y + 11 * PIXEL)), fill)
         image = paint(image, text_region(title, 11 * PIXEL, x + 24 * PIXEL, y), "#202020")
@@ -302,8 +319,9 @@ def main(gds_path, png_path, def_path):
 
 
 if "gds" in globals():
-    main(gds, png, globals().get("def_file") or re.sub(r"\.gds$", ".def", gds))
+    main(gds, png, globals().get("def_file") or re.sub(r"\.gds$", ".def", gds), globals().get("used"))
 elif __name__ == "__main__":
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: layout_image.py GDS PNG [DEF]")
-    main(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else re.sub(r"\.gds$", ".def", sys.argv[1]))
+    if len(sys.argv) not in (3, 4, 5):
+        raise SystemExit("usage: layout_image.py GDS PNG [DEF [USED_SPARES]]")
+    main(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) >= 4 else re.sub(r"\.gds$", ".def", sys.argv[1]),
+         sys.argv[4] if len(sys.argv) == 5 else None)
