@@ -603,7 +603,7 @@ bin update's column, the Q sum's (``acc_q[49]``) 330 um above it,
 way up, each travelling once. Within 150 um of the register port lie groups
 53, 52, 03, 39 and 56 (23 to 129 um), of the I sum's logic groups 62 and 25,
 of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
-07 and 55. The change takes 17 cells.
+07 and 55. The change takes 16 cells.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +615,7 @@ of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
    * - Register port
      - ``spare_53_ff`` (flag), ``spare_53_ao`` (next state), ``spare_53_mux``
        and ``spare_53_nand`` (clear), ``spare_53_xor`` and ``spare_39_xor``
-       (``ID``), ``spare_03_ao`` (``STATUS`` bit 2), ``spare_53_buf``
-       (``ID`` decode split)
+       (``ID``), ``spare_56_ao`` (``STATUS`` bit 2)
      - 5
    * - ``sat24``, I
      - ``spare_62_mux`` (no overflow)
@@ -634,7 +633,7 @@ of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
 
 Each place takes at most a third of each role within reach, so the change
 goes ahead with a margin. In all it takes 2 of 74 flip-flops, 3 of 70
-``mux2``, 2 of 70 ``nand2``, 3 of 70 ``a21o``, 2 of 70 ``xor2`` and 5 of 70
+``mux2``, 2 of 70 ``nand2``, 3 of 70 ``a21o``, 2 of 70 ``xor2`` and 4 of 70
 buffers. ``flow/eco1.tcl`` stops (FLW-0983) if a place has no free spare of
 a role within 150 um.
 
@@ -656,7 +655,8 @@ the four values of the two top bits of a sum, and the write strobe, the
 reset copies and the valid bit against random values of every other
 start point. A net qualifies only with room for its new loads under the
 fanout limit of 8. A decode net at the limit is split by a spare buffer
-that takes the load nearest to it.
+that takes the load nearest to it. The table gives each net's loads before
+the change.
 
 =========================  =======================  =====  =====================================
 Function                   Net                      Loads  Choice
@@ -665,10 +665,10 @@ positive overflow, I       ``_28446_``              2      most setup slack of 4
 no negative overflow, I    ``net15986``             6      most setup slack of 4 nets (+2.054 ns)
 positive overflow, Q       ``_28385_``              2      most setup slack of 4 nets (+0.851 ns)
 no negative overflow, Q    ``net15993``             6      most setup slack of 4 nets (+0.807 ns)
-``ID`` decode              ``_35163_``, split       7      nearest the port, two new loads
+``ID`` decode              ``_35281_``              1      nearest copy with room for two loads
 ``STATUS`` decode          ``_35313_``              1      two new loads
-write strobe               ``_35041_``              2      one new load
-write data bit 2           ``hold_wdata[2]``        1      one new load
+write strobe               ``_35041_``              6      one new load
+write data bit 2           ``hold_wdata[2]``        4      one new load
 ``bin_valid_q[4]``         the register's output    4      one new load
 synchronized reset         ``net17460``             4      nearest leaf with room
 =========================  =======================  =====  =====================================
@@ -689,9 +689,9 @@ interface gives, and stops on a difference (FLW-0992).
 Routing and estimate
 ~~~~~~~~~~~~~~~~~~~~
 
-The change touches 48 nets: 12 tapped nets and the valid bit, 16 new spare
-outputs, the two flip-flops' outputs, the 17 tie nets that the used spares
-leave, and the ``ID`` decode copy that moves behind its split. Their wires
+The change touches 46 nets: 10 tapped nets, the 3 read data nets whose
+gate input moves to a new gate, 14 new spare outputs, the two flip-flops'
+outputs and the 17 tie nets that the used spares leave. Their wires
 are destroyed and rebuilt by an incremental global route and a detailed
 route, with no diode and no fill change. The router also moves some
 neighbouring wires. The spare trial rerouted 16 nets for 6 touched, so the

@@ -367,6 +367,7 @@ foreach {kind word} {id 0 status 2} {
   set decode($kind) [lindex $best 1]
   record [format "tap %-12s %s, %d loads" "$kind decode" [$decode($kind) getName] [loads $decode($kind)]]
 }
+
 step "address decodes"
 
 # a net and its buffered copies, found by function: every net in the
@@ -442,17 +443,24 @@ proc change_point {register change expected} {
   return ""
 }
 
+# the flag's flip-flop by the port, and the decode copies nearest to it,
+# chosen while the patterns still hold every word address
+set flop [nearest_spare ff $rdata(2)]
+set status_net [copy_near $decode(status) $flop 2]
+set id_net [copy_near $decode(id) $flop 2]
+
 # The register port's changes are checked on other patterns. On every word
 # address, as above, ID and STATUS would each take one pattern of 16,384,
 # and a read of them almost none, so a wrong change could pass. Here a
-# quarter of the patterns address ID, a quarter STATUS and the rest a random
+# quarter of the patterns address ID, a quarter STATUS, a quarter one of
+# the 16 lowest words, where the other registers lie, and a quarter any
 # word, against random values of every other start point.
 forget
 array unset ::start
 array set ::start {}
 set words {}
 for {set pattern 0} {$pattern < $::patterns} {incr pattern} {
-  lappend words [lindex [list 0 2 [expr {int(rand() * 16384)}] [expr {int(rand() * 16384)}]] [expr {$pattern % 4}]]
+  lappend words [lindex [list 0 2 [expr {int(rand() * 16)}] [expr {int(rand() * 16384)}]] [expr {$pattern % 4}]]
 }
 for {set bit 2} {$bit < 16} {incr bit} {
   set digits ""
@@ -470,7 +478,6 @@ set we [value [q $hold_we]]
 set read [expr {$strobe & ~$we & $::mask}]
 set ::control_nets [list [q $req_sync] [q $ack_level] [q $cfg_up_sync] [q $hold_we]]
 set write [expr {$strobe & $we}]
-set flop [nearest_spare ff $rdata(2)]
 set flag_bits [value [q $flop]]
 set id_bits [value $decode(id)]
 set status_bits [value $decode(status)]
@@ -509,8 +516,6 @@ foreach net [fanout_nets [list [q $req_sync] [q $ack_level] [q $cfg_up_sync] [q 
 }
 if {$write_net eq ""} { utl::error FLW 990 "no net computes the register write strobe" }
 set wdata_net [copy_near [q $wdata_2] $flop 1]
-set status_net [copy_near $decode(status) $flop 2]
-set id_net [copy_near $decode(id) $flop 2]
 record "tap write strobe [$write_net getName], write data bit 2 [$wdata_net getName], decodes [$status_net getName] and [$id_net getName]"
 
 # the synchronized clk_dsp reset, taken where a register of the port gets it
