@@ -278,10 +278,18 @@ signoff:
 # inputs changed, with the hand-off views that sign-off compares
 .PHONY: signoff-checks signoff-checks-base signoff-checks-eco1
 SIGNOFF_ECO1_OUT ?= build/signoff/alc-eco1
-signoff-checks:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-checks-base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
+# the two sign-offs run side by side, each with its log in build/checks
+signoff-checks: eco2
+	@mkdir -p build/checks
+	@( $(MAKE) --no-print-directory signoff-checks-base > build/checks/signoff_base.log 2>&1; \
+		echo $$? > build/checks/signoff_base.status ) & \
+	( $(MAKE) --no-print-directory signoff-checks-eco1 > build/checks/signoff_eco1.log 2>&1; \
+		echo $$? > build/checks/signoff_eco1.status ) & \
+	wait; \
+	cat build/checks/signoff_base.log build/checks/signoff_eco1.log; \
+	failed=""; \
+	[ "$$(cat build/checks/signoff_base.status)" = 0 ] || failed="$$failed base"; \
+	[ "$$(cat build/checks/signoff_eco1.status)" = 0 ] || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed on both"
 
@@ -309,12 +317,13 @@ signoff-checks-base: eco2
 
 # the metal-only change of release 1.3, its sign-off and the own checks on it
 signoff-checks-eco1: eco1 eco1-synth
-	@failed=""; \
+	@mkdir -p build/checks/eco1; \
+	failed=""; \
 	$(MAKE) --no-print-directory handoff-eco1 || failed="$$failed handoff_eco1"; \
 	signoff run signoff/alc_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_eco1"; \
-	python3 signoff/checks/four_state.py --netlist $(ECO1_RESULTS)/6_final.v --out build/checks/eco1/four_state_final \
-		|| failed="$$failed four_state_final"; \
-	python3 signoff/checks/four_state.py --design eco/design.json --out build/checks/eco1/four_state_rtl \
+	python3 signoff/checks/four_state.py --id 414C4302 --netlist $(ECO1_RESULTS)/6_final.v \
+		--out build/checks/eco1/four_state_final || failed="$$failed four_state_final"; \
+	python3 signoff/checks/four_state.py --id 414C4302 --design eco/design.json --out build/checks/eco1/four_state_rtl \
 		|| failed="$$failed four_state_rtl"; \
 	python3 signoff/checks/scan_shift.py --netlist $(ECO1_RESULTS)/6_final.v --top alc \
 		--clock 0-6=clk_dsp --clock 7=clk_cfg --out build/checks/eco1/scan_shift || failed="$$failed scan_shift"; \
@@ -326,6 +335,8 @@ signoff-checks-eco1: eco1 eco1-synth
 		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
 	python3 flow/check_targets.py --report $(SIGNOFF_ECO1_OUT)/report.json --classes build/checks/eco1/cell_classes.csv \
 		|| failed="$$failed targets"; \
+	yosys -q -s signoff/checks/merged_registers.ys > build/checks/eco1/merged_registers.log 2>&1 \
+		|| failed="$$failed merged_registers"; \
 	cat $(FLOW_DIR)/eco1_paths/table.rst; \
 	if [ -n "$$failed" ]; then echo "signoff alc-eco1: failed:$$failed"; exit 1; fi; \
 	echo "signoff alc-eco1: every check passed"
@@ -362,6 +373,7 @@ test:
 	signoff run signoff/alc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) --no-print-directory eco1-sources
 	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
+	yosys -q -s signoff/checks/merged_registers.ys
 	signoff run signoff/alc_eco1.toml --only lock,design,bench --out build/ci/function_eco1
 	$(MAKE) --no-print-directory place
 	signoff run signoff/alc.toml --early $(RESULTS)/3_place.odb --out build/ci/early

@@ -417,7 +417,7 @@ made by metal only on release 1.2's spare cells (Plan, section Metal-only
 change of release 1.3), was read against the RTL, the flow and spare
 scripts, the sign-off configuration and the records of release 1.2 before
 any of it was written, which found E1 to E5. Writing the change found F1
-and F2.
+and F2, and its runs F3 and F4.
 
 .. list-table::
    :header-rows: 1
@@ -505,3 +505,21 @@ and F2.
        term) gives the required function of the hold register's input.
      - The function checks of the change (FLW-0992), seen to fail on a
        wrong connection.
+   * - F3 long new wires
+     - The clamp register beside the I sum took ``bin_valid_q[4]`` from
+       870 um away into an a21o input, an antenna ratio of 614 against 200,
+       and no diode may be added.
+     - high
+     - The terms join on the way up the bin update's column, and every new
+       connection over 300 um is repeated by spare buffers.
+     - The antenna count of the change and ``antenna`` of ``alc-eco1``.
+   * - F4 function checks without reads
+     - The change's function checks ran on every word address, so ``ID``
+       and ``STATUS`` each held one pattern of 16,384 and a read of them
+       almost none. Two wrong layouts passed them and failed sign-off's
+       ``equiv`` and ``gatesim``.
+     - high
+     - Dense patterns for the register port, decode copies chosen on every
+       word address, and at least 64 patterns for each change (FLW-0995).
+     - FLW-0992 on both wrong layouts, and ``equiv`` and ``gatesim`` of
+       rec13.

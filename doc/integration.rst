@@ -254,6 +254,33 @@ than 1 ps from the project's constraints on the same inputs. On rec12, as on rec
 worst slack was equal, in both modes at the slow and the fast corner, for all
 paths, the paths from inputs and the paths to outputs.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the block in metal only. For firmware, ``ID`` reads
+0x414C4302, whose bits 7:0 give revision 2, and ``STATUS`` bit 2 is
+``ACC_SAT``, set when the bin update saturates an accumulator sum and
+cleared by writing 1 to bit 2 of ``STATUS`` (Interface, section Registers).
+Firmware that reads revision 1 must treat bit 2 as absent. A write to
+``STATUS`` was ignored before; it now clears the flag wherever bit 2 of the
+write data is 1, so firmware should write ``STATUS`` only to clear it. A
+set flag means that ``UPDATE_LOG2`` lets a persistent error reach the 24-bit
+limit of the accumulators, and the corrections of that update were taken
+from saturated sums.
+
+For the chip, the footprint, pins, supply pins and obstructions do not
+change: ``handoff/eco1/alc.lef`` equals ``handoff/alc.lef`` byte for byte,
+and the GDS differs from release 1.2's in metal and vias alone (sign-off's
+``frozen`` check on base layers, pins, pin order, outline, placement and
+clock tree). The netlists, the SPEF files, the constraints and the Liberty
+models change, since 17 spare cells are now wired. ``make handoff-eco1``
+builds release 1.3's views into ``build/handoff_eco1/``, and
+``handoff/eco1/`` holds its LEF and Liberty. No value of the Liberty
+tables moved by more than 0.018 at slow, 0.010 at typical and 0.006 at fast
+(ns or pF), from rec13's views against release 1.2's. The two spare flip-flops that the change uses stay in
+their scan chains, so the chains keep their lengths and order, but the
+test patterns of the chip must be generated again for the new logic.
+
 Known limits
 ------------
 

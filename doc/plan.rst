@@ -603,7 +603,7 @@ bin update's column, the Q sum's (``acc_q[49]``) 330 um above it,
 way up, each travelling once. Within 150 um of the register port lie groups
 53, 52, 03, 39 and 56 (23 to 129 um), of the I sum's logic groups 62 and 25,
 of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
-07 and 55. The change takes 16 cells.
+07 and 55. The change takes 17 cells.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +615,8 @@ of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
    * - Register port
      - ``spare_53_ff`` (flag), ``spare_53_ao`` (next state), ``spare_53_mux``
        and ``spare_53_nand`` (clear), ``spare_53_xor`` and ``spare_39_xor``
-       (``ID``), ``spare_56_ao`` (``STATUS`` bit 2)
+       (``ID``), ``spare_56_ao`` (``STATUS`` bit 2), ``spare_53_buf``
+       (``ID`` decode split)
      - 5
    * - ``sat24``, I
      - ``spare_62_mux`` (no overflow)
@@ -633,7 +634,7 @@ of the Q sum's groups 61, 24 and 30, and of ``bin_valid_q[4]`` groups 38, 63,
 
 Each place takes at most a third of each role within reach, so the change
 goes ahead with a margin. In all it takes 2 of 74 flip-flops, 3 of 70
-``mux2``, 2 of 70 ``nand2``, 3 of 70 ``a21o``, 2 of 70 ``xor2`` and 4 of 70
+``mux2``, 2 of 70 ``nand2``, 3 of 70 ``a21o``, 2 of 70 ``xor2`` and 5 of 70
 buffers. ``flow/eco1.tcl`` stops (FLW-0983) if a place has no free spare of
 a role within 150 um.
 
@@ -665,7 +666,7 @@ positive overflow, I       ``_28446_``              2      most setup slack of 4
 no negative overflow, I    ``net15986``             6      most setup slack of 4 nets (+2.054 ns)
 positive overflow, Q       ``_28385_``              2      most setup slack of 4 nets (+0.851 ns)
 no negative overflow, Q    ``net15993``             6      most setup slack of 4 nets (+0.807 ns)
-``ID`` decode              ``_35281_``              1      nearest copy with room for two loads
+``ID`` decode              ``_35163_``, split       7      no copy with room, split by a buffer
 ``STATUS`` decode          ``_35313_``              1      two new loads
 write strobe               ``_35041_``              6      one new load
 write data bit 2           ``hold_wdata[2]``        4      one new load
@@ -689,16 +690,17 @@ interface gives, and stops on a difference (FLW-0992).
 Routing and estimate
 ~~~~~~~~~~~~~~~~~~~~
 
-The change touches 46 nets: 10 tapped nets, the 3 read data nets whose
-gate input moves to a new gate, 14 new spare outputs, the two flip-flops'
+The change touches 47 nets: 10 tapped nets, the 3 read data nets whose
+gate input moves to a new gate, 15 new spare outputs, the two flip-flops'
 outputs and the 17 tie nets that the used spares leave. Their wires
 are destroyed and rebuilt by an incremental global route and a detailed
 route, with no diode and no fill change. The router also moves some
 neighbouring wires. The spare trial rerouted 16 nets for 6 touched, so the
 estimate is 140 nets rerouted, which the sign-off goal bounds. Hold on a new
 short path would be mended with spare buffers or inverter pairs, since a
-delay cell would change the base layers. None was needed: the new paths
-had at least +0.238 ns of hold slack on the global route's estimate.
+delay cell would change the base layers. None was needed: on sign-off's
+extraction the new paths kept at least +0.197 ns of hold slack at the fast
+corner.
 
 Clock tree
 ----------

@@ -214,6 +214,24 @@ Known limits of these tests:
 - Each reset is tried at one point of one bin pass.
 
 ``flow/eco1.tcl`` checks the rewired logic by its function before routing
-(FLW-0992). On release 1.2's database with the flag's hold term wired to the
-write strobe in place of the flag's own output, it stopped with "flag D
-computes the wrong function".
+(FLW-0992), on patterns of which a quarter address ``ID``, a quarter
+``STATUS`` and a quarter one of the 16 lowest words, and stops unless each
+change shows on at least 64 patterns (FLW-0995). On release 1.2's database
+it stopped with FLW-0992 on each of three wrong layouts: the flag's hold
+term wired to the write strobe ("flag D computes the wrong function"), the
+XOR2 of ``ID`` bit 0 on the read term without the ``ID`` word, and both
+XOR2 gates on a net that decodes words 0 and 1 ("read data bit 0 D
+computes the wrong function"). The last two had passed its first checks,
+which ran on every word address and so held almost no ``ID`` read, and
+sign-off's ``equiv`` and ``gatesim`` caught them (Release 1.3 runs).
+
+``signoff/checks/merged_registers.ys`` stands in for the ``rtl`` item that
+sign-off reports on the changed block (Release notes, section Release
+1.3). It proves by induction from reset, in Yosys, that the sequencer's
+``issue_ext_a1`` equals ``issue_tag1[0]`` and ``twiddle_mode[1]`` equals
+``issue_tag1[1]`` in every cycle, the merge by which the netlist feeds
+``u_lane1.ext_a_q[1]`` and ``u_twiddle_rom.mode_q[1]``. Asked to prove
+``twiddle_mode[0]`` equal to ``issue_tag1[1]`` instead, it fails. The
+four-state check takes the expected ``ID`` with ``--id``; with release
+1.2's value on the changed block it failed on each of its three reads of
+``ID``.

@@ -47,6 +47,10 @@ rec12      make signoff --record    +0.2880     0      +0.032       0           
            (23)
 clean-9    clean make signoff (24)  +0.2880     0      +0.032       0                met       734,986   46,203
 trial      spare trial (25)         +0.2876     0      +0.032       0                met       734,986   46,203
+eco1-a     change, routed (26)      not run     0      not run      0                not run   734,986   46,203
+eco1-b     change, sign-off (27)    met         0      met          0                not run   734,986   46,203
+eco1-c     change, sign-off (27)    met         0      met          0                not run   734,986   46,203
+rec13      change, sign-off (28)    +0.2877     0      +0.031       0                met       734,986   46,203
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -85,6 +89,17 @@ sign-off run gave SIGNOFF PASS.
 (25) ``make spare-trial`` on a copy of rec12's second ECO round, judged by
 ``signoff/spare_trial.toml`` with ``--only
 frozen,routing,antenna,electrical,slack,drc,lvs``.
+(26) ``make eco1`` of release 1.3 at commit 00920a9 on release 1.2's block,
+rebuilt from commit 9d0c2d6 in the working build folder; one antenna
+violation on a touched net (``release_1.3.rst``). (27) At commits 451f06c
+and 34dc8e4, judged by a whole sign-off of ``alc-eco1``, which failed on
+the register port's function. Both runs were stopped during DRC, once the
+failure was known, so they wrote no figures. (28) ``make eco1`` and ``make
+signoff-checks-eco1 NUM_CORES=4 SIGNOFF_FLAGS=--record`` at commit 02f00f8,
+and ``make signoff-checks-base`` with the record at 00920a9 for release
+1.2's block, which gave SIGNOFF PASS; ``alc-eco1`` failed on ``rtl``
+(pending as a fault of the command) and on ``rebuilt`` before its views
+were committed.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -107,15 +122,18 @@ clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
 ``clock_tree.rst``, ``release_1.1.rst`` (the tree and tie trials, build-1,
 build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
-spare trial).
+spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
+eco1-c and rec13).
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
-``--record``, renewed by rec12; ``alc_layout.png`` by ``make layout-image``
-(``flow/layout_image.py``) from rec12's GDS and DEF;
-``release_1.0_figures.rst``, ``release_1.1_figures.rst`` and
-``release_1.2_figures.rst`` by ``flow/release_figures.py``. The files
+``--record``, renewed by rec12 and given rows for ``alc-eco1`` by rec13;
+``alc_layout.png`` by ``make layout-image`` (``flow/layout_image.py``) from
+rec12's GDS and DEF, and ``alc_layout_1.3.png`` by ``make
+layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
+``release_1.1_figures.rst``, ``release_1.2_figures.rst`` and
+``release_1.3_figures.rst`` by ``flow/release_figures.py``. The files
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
-``signoff_clean9.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
+``signoff_clean9.txt``, ``signoff_rec13.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
 ``release_1.1.txt`` and ``release_1.2.txt`` are excerpts of those runs'
 output, and ``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -32,7 +32,8 @@ def check(args):
     models = kit_models.cell_models(out / "models")
     models += kit_models.macro_models(out / "models", design["macros"])
 
-    command = [iverilog, "-g2012", "-DFUNCTIONAL", f"-DALC_TOP={top}", "-s", "alc_four_state_tb",
+    command = [iverilog, "-g2012", "-DFUNCTIONAL", f"-DALC_TOP={top}", f"-DALC_ID=32'h{args.id:08X}",
+               "-s", "alc_four_state_tb",
                "-o", str(out / "four_state.vvp"), str(bench)]
     command += [str(path) for path in sources + models]
     start = time.monotonic()
@@ -60,6 +61,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design description without it")
     parser.add_argument("--design", default="design.json", help="design description, from the repository root")
+    parser.add_argument("--id", type=lambda text: int(text, 16), default=0x414C4301,
+                        help="the ID register's value, in hexadecimal")
     parser.add_argument("--top", help="top module, design.json's top by default")
     parser.add_argument("--out", required=True, help="build folder for models, logs and the simulation")
     parser.add_argument("--frame", action="store_true",

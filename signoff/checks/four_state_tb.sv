@@ -3,6 +3,9 @@
 `ifndef ALC_TOP
 `define ALC_TOP alc
 `endif
+`ifndef ALC_ID
+`define ALC_ID 32'h414C_4301
+`endif
 
 module alc_four_state_tb;
 
@@ -14,7 +17,7 @@ module alc_four_state_tb;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_ITERATION = 16'h0028;
-  localparam logic [31:0] ID_VALUE = 32'h414C_4301;
+  localparam logic [31:0] ID_VALUE = `ALC_ID;
 
   // RUN with an update interval of one, so that every iteration ends in a tap frame
   localparam logic [31:0] CONTROL_RUN = 32'h0000_0001;
