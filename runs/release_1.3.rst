@@ -106,9 +106,15 @@ and gatesim among them, and failed two:
   synthesis merged ``issue_ext_a1`` and ``twiddle_mode[1]``, and the netlist
   logic is that of release 1.2's block, whose ``rtl`` check passes against
   the same sequencer, lane and twiddle RTL. A second run of the check gave
-  the same result. It stands in ``signoff/pending`` as a fault of the
-  sign-off command, and ``signoff/checks/merged_registers.ys`` proves the
-  merge by induction from reset.
+  the same result. A probe configuration that held release 1.2's RTL
+  against the changed netlist reported the same two registers beside the
+  three changed read data bits, and named the two spare flip-flops that the
+  change put to use as registers without a partner, while release 1.2's RTL
+  against release 1.2's netlist passes. The check's verdict on the two
+  registers thus follows the spare flip-flops, not their logic. It stands
+  in ``signoff/pending`` as a fault of the sign-off command, and
+  ``signoff/checks/merged_registers.ys`` proves the merge by induction from
+  reset.
 
 The project's four-state check failed on both the RTL and the netlist: its
 testbench expected ``ID`` 0x414C4301. It now takes the expected value

@@ -91,7 +91,7 @@ The full table by cell class, clock and power group is in
 | 1.3 | this commit | Metal-only change on the spare cells of release 1.2: accumulator saturation flag ACC_SAT in STATUS bit 2, revision 2 in ID | Not signed off: `rtl` open as a fault of the command (rec13) | `make signoff NUM_CORES=8` with the locked limits beside the checkout, which builds release 1.2 and makes the change with `make eco1` |
 
 The document Release notes (`doc/release_notes.rst`) gives the tables,
-histories and known weaknesses of releases 1.0 to 1.2.
+histories and known weaknesses of releases 1.0 to 1.3.
 
 ## Open items
 
@@ -124,10 +124,12 @@ It runs the model's tests, the tests of the LEF pin check and of the scan
 check, and sign-off of the sources (`signoff run signoff/alc.toml --only
 lock,design,bench,coverage,mutants`). It then applies the patches of release
 1.3 to a copy of the sources (`make eco1-sources`), runs the patched model's
-tests and `signoff run signoff/alc_eco1.toml --only lock,design,bench`, and
+tests, the proof of the sequencer's merged registers
+(`signoff/checks/merged_registers.ys`) and `signoff run
+signoff/alc_eco1.toml --only lock,design,bench`, and
 last runs the flow through placement with its own checks and the early
-sign-off of the placed design. Before the steps of release 1.3 were added it
-took about 11 minutes. `make place` builds synthesis, floorplan and
+sign-off of the placed design. `.ci/run` on a clean clone of the release
+commit with an empty HOME took 11 minutes. `make place` builds synthesis, floorplan and
 placement alone.
 
 `make signoff` rebuilds the block of release 1.2 from an empty flow folder
