@@ -260,7 +260,7 @@ Release 1.3
 Release 1.3 changes the block in metal only. For firmware, ``ID`` reads
 0x414C4302, whose bits 7:0 give revision 2, and ``STATUS`` bit 2 is
 ``ACC_SAT``, set when the bin update saturates an accumulator sum and
-cleared by writing 1 to bit 2 of ``STATUS`` (Interface, section Registers).
+cleared by writing 1 to bit 2 of ``STATUS`` (Interface, section Registers, as ``eco/interface.patch`` changes it).
 Firmware that reads revision 1 must treat bit 2 as absent. A write to
 ``STATUS`` was ignored before; it now clears the flag wherever bit 2 of the
 write data is 1, so firmware should write ``STATUS`` only to clear it. A

@@ -560,7 +560,7 @@ Metal-only change of release 1.3
 --------------------------------
 
 Release 1.3 adds the accumulator saturation flag ``STATUS.ACC_SAT`` and
-raises the revision in ``ID`` to 2 (Interface, section Registers) by metal
+raises the revision in ``ID`` to 2 (Interface, section Registers, as ``eco/interface.patch`` changes it) by metal
 alone, on release 1.2's signed block. The RTL, testbench, model, cases and
 flow scripts of release 1.2 stay as they are, so that ``make`` still builds
 its database exactly. The RTL, model, case generator, testbench and

@@ -9,7 +9,7 @@ Release 1.3
 -----------
 
 Release 1.3 adds the accumulator saturation flag ``STATUS.ACC_SAT`` and
-reads revision 2 in ``ID`` (Interface, section Registers), made by metal
+reads revision 2 in ``ID`` (Interface, section Registers, as ``eco/interface.patch`` changes it), made by metal
 alone on release 1.2's signed block with 17 of its spare cells (Plan,
 section Metal-only change of release 1.3). Release 1.2's RTL, testbench,
 model, cases and flow scripts are unchanged, and ``make`` still builds its
