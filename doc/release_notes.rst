@@ -19,9 +19,16 @@ committed ones. The change's sources are patches in ``eco/``, its stage is
 ``flow/eco1.tcl`` and its sign-off configuration ``signoff/alc_eco1.toml``.
 The runs are recorded in Release 1.3 runs.
 
-Release 1.3 is not signed off. In rec13, sign-off of ``alc-eco1`` passed
-every check but ``rebuilt``, since its views were committed only after the
-run, and ``rtl``, which reports ``u_twiddle_rom.mode_q[1]`` and
+Release 1.3 is commit 5ecc629, with rec13's views and record. Run
+clean-10, ``make signoff NUM_CORES=8`` in one piece on a clean checkout of
+5ecc629 with the locked limits beside it, took 100 minutes. It gave SIGNOFF
+PASS for ``alc`` with 31 checks passed and SIGNOFF OPEN for ``alc-eco1``
+with 31 checks passed (lock, rebuilt, goals and record among them) and
+``rtl`` open, every own check passing on both, and every figure equal to
+rec13's (``runs/signoff_clean10.txt``).
+
+Release 1.3 is not signed off. Sign-off of ``alc-eco1`` reports ``rtl``,
+which names ``u_twiddle_rom.mode_q[1]`` and
 ``u_lane1.ext_a_q[1]`` as different from the RTL. The change touches
 neither, their logic is release 1.2's, which passes the same check, and
 ``signoff/checks/merged_registers.ys`` proves the register merge that they
@@ -41,7 +48,8 @@ resized
 Nets touched, rerouted         47, 61 (plan's estimate 140)
 Antenna violations, diodes     0, none added
 Detailed route                 274 s
-Machine time after the base    37 minutes, the change's stage and its sign-off
+Machine time after the base    37 minutes in rec13 and 36 in clean-10, the
+                               change's stage and its sign-off
 Worst setup, hold              +0.2877 ns, +0.0313 ns (release 1.2: +0.2880 ns,
                                +0.0317 ns)
 Largest loss on a ``sat24``    114 ps, to +0.737 ns
@@ -62,7 +70,8 @@ Known weaknesses of release 1.3
   an ``ID`` or ``STATUS`` read, and passed two wrong layouts, which
   sign-off's ``equiv`` and ``gatesim`` caught. They now run on dense
   patterns and fail on both.
-- The record run worked in one build folder, in two parts.
+- The record run worked in one build folder, in two parts; clean-10
+  repeated it from a clean checkout with the same figures.
 - Release 1.2's weaknesses stand, apart from the spare cells, of which one
   change has now been made.
 

@@ -51,6 +51,7 @@ eco1-a     change, routed (26)      not run     0      not run      0           
 eco1-b     change, sign-off (27)    met         0      met          0                not run   734,986   46,203
 eco1-c     change, sign-off (27)    met         0      met          0                not run   734,986   46,203
 rec13      change, sign-off (28)    +0.2877     0      +0.031       0                met       734,986   46,203
+clean-10   clean make signoff (29)  +0.2877     0      +0.031       0                met       734,986   46,203
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -100,6 +101,9 @@ and ``make signoff-checks-base`` with the record at 00920a9 for release
 1.2's block, which gave SIGNOFF PASS; ``alc-eco1`` failed on ``rtl``
 (pending as a fault of the command) and on ``rebuilt`` before its views
 were committed.
+(29) As (14), on commit 5ecc629, the commit of release 1.3, building release
+1.2's block and making the change; SIGNOFF PASS for ``alc`` and SIGNOFF
+OPEN for ``alc-eco1`` with ``rtl`` alone open (``release_1.3.rst``).
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -123,7 +127,7 @@ clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
 build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
-eco1-c and rec13).
+eco1-c, rec13 and clean-10).
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
 ``--record``, renewed by rec12 and given rows for ``alc-eco1`` by rec13;
@@ -133,7 +137,7 @@ layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
 ``release_1.1_figures.rst``, ``release_1.2_figures.rst`` and
 ``release_1.3_figures.rst`` by ``flow/release_figures.py``. The files
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
-``signoff_clean9.txt``, ``signoff_rec13.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
+``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
 ``release_1.1.txt`` and ``release_1.2.txt`` are excerpts of those runs'
 output, and ``timing_clean7.txt`` of clean-7's timing and clock reports.

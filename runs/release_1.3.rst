@@ -191,10 +191,33 @@ flip-flops' outputs is that of their scan path. The block's worst setup
 slack went from +0.2880 to +0.2877 ns and its worst hold slack from +0.0317
 to +0.0313 ns, both on paths that the change does not touch.
 
+The release run (clean-10)
+--------------------------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit 5ecc629, the
+release commit, with the locked limits beside it and an empty HOME, ran in
+one piece in 100 minutes: 64 to build release 1.2's block, then both
+sign-offs side by side. For ``alc`` it gave SIGNOFF PASS with 31 checks
+passed (lock, rebuilt, goals and record among them; frozen, levels and
+faults not applicable) and every own check passed, in 24 minutes. For
+``alc-eco1`` the change's stage took 12 minutes and its views, sign-off and
+own checks 24, so the change took 36 minutes of machine time after the
+base. Its sign-off gave::
+
+    OPEN  rtl          5 of 6 items passed, 367 s
+            fail registers: 2 of 5273 registers' next states differ from the
+            RTL: u_twiddle_rom.mode_q[1], u_lane1.ext_a_q[1] [open: tool: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN alc-eco1 (not signed off): 31 passed; open: rtl; not
+    applicable: levels, faults
+
+with lock, rebuilt, goals and record passing, and every own check passed
+on the changed block, the merged-register proof included. The change made
+the same choices as in rec13, and its path table came out equal line for
+line. The figures of both equal rec13's (``signoff_clean10.txt``).
+
 Unchecked
 ---------
 
-The record's sign-off ran in the build folder at ``NUM_CORES=4``, in two
-parts (``signoff-checks-base`` and ``signoff-checks-eco1``), not as one
-``make signoff`` from a clean checkout. That run follows at the release
-commit.
+The views of release 1.3 have not been used in a chip flow, and the chip's
+test patterns have not been generated for the changed logic.

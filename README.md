@@ -23,17 +23,23 @@ change took ringed in black, and the pins outside the die edge.
 Release 1.3 keeps release 1.2's base layers, cells, placement, clock tree,
 pins and outline, and rewires spare cells in metal (`flow/eco1.tcl`). Its
 RTL, model, case and testbench changes are patches in `eco/`. Run rec13 made
-the change on release 1.2's block and judged it. Release 1.3 is **not signed
-off**: sign-off of `alc-eco1` passes every check but `rtl`, which reports two
-registers that the change does not touch as different from the RTL while
-release 1.2's identical logic passes. That item stands in `signoff/pending`
-as a fault of the sign-off command, with an own proof in its place (Open
-items). Release 1.2's block, rebuilt in the same run, gave SIGNOFF PASS with
-every figure equal to rec12's.
+the change on release 1.2's block and wrote the record and views that commit
+5ecc629 holds. Run clean-10, `make signoff NUM_CORES=8` on a clean checkout
+of 5ecc629 with the locked limits beside it, built release 1.2's block and
+made the change in one piece in 100 minutes, with rec13's figures. Release
+1.3 is **not signed off**: sign-off of `alc-eco1` gave SIGNOFF OPEN, with 31
+checks passed (lock, rebuilt, goals and record among them) and `rtl` open. That
+check reports two registers that the change does not touch as different
+from the RTL, while release 1.2's identical logic passes it, so the item
+stands in `signoff/pending` as a fault of the sign-off command, with an own
+proof in its place (Open items). Release 1.2's block gave SIGNOFF PASS in
+the same run, with every figure equal to rec12's, and every own check
+passed on both.
 
 ## Targets and results
 
-Figures are release 1.3's from run rec13 (Release 1.3 runs), timing
+Figures are release 1.3's from run rec13, which clean-10 repeated to the
+last digit (Release 1.3 runs), timing
 sign-off's on its own extraction of the routed block with 5% OCV. Port rows
 come from `make port-timing` on the changed block.
 
@@ -76,7 +82,7 @@ come from `make port-timing` on the changed block.
 | Spares in use | 0 of 704 | 17 of 704 |
 | Wire length | 2,430,840 um | 2,433,880 um |
 | LEF | `handoff/alc.lef` | equal, byte for byte |
-| Sign-off | SIGNOFF PASS | `rtl` open as a fault of the command |
+| Sign-off (clean-10) | SIGNOFF PASS | SIGNOFF OPEN, `rtl` open as a fault of the command |
 
 The full table by cell class, clock and power group is in
 `runs/release_1.3_figures.rst`.
@@ -88,7 +94,7 @@ The full table by cell class, clock and power group is in
 | 1.0 | 7f4f413 | First signed release: the flow and design of commit d3d353f with the hand-off views, 51,661 placed cells | Signed off (clean-7) | `git checkout 7f4f413`, then `make signoff NUM_CORES=8` with the locked limits of its time beside the checkout |
 | 1.1 | 875c272 | Cells and power recovered: clock tree rebuilt without dummy loads, tie cells shared, a planned scan-enable tree and 500 pF of decap; 45,110 placed cells and 70.2 mW, against 51,661 and 83.1 mW | Signed off (clean-8) | `git checkout 875c272`, then `make signoff NUM_CORES=8` with the locked limits of its time beside the checkout |
 | 1.2 | 4eddbc8 | 70 spare groups (969 cells with their ties) for metal-only changes, a buffered clk_dsp entry and a hold margin restored to +0.032 ns; RTL, outline, pins, supply pins and macro placement unchanged | Signed off (clean-9) | `git checkout 4eddbc8`, then `make signoff NUM_CORES=8` with the locked limits of its time beside the checkout |
-| 1.3 | this commit | Metal-only change on the spare cells of release 1.2: accumulator saturation flag ACC_SAT in STATUS bit 2, revision 2 in ID | Not signed off: `rtl` open as a fault of the command (rec13) | `make signoff NUM_CORES=8` with the locked limits beside the checkout, which builds release 1.2 and makes the change with `make eco1` |
+| 1.3 | 5ecc629 | Metal-only change on 17 spare cells of release 1.2: accumulator saturation flag ACC_SAT in STATUS bit 2, revision 2 in ID | Not signed off: SIGNOFF OPEN, `rtl` open as a fault of the command (clean-10) | `git checkout 5ecc629`, then `make signoff NUM_CORES=8` with the locked limits beside the checkout, which builds release 1.2 and makes the change with `make eco1` |
 
 The document Release notes (`doc/release_notes.rst`) gives the tables,
 histories and known weaknesses of releases 1.0 to 1.3.
@@ -107,8 +113,6 @@ histories and known weaknesses of releases 1.0 to 1.3.
   alike, and it times accesses on bin 0 only.
 - The change's own function checks passed two wrong layouts before their
   patterns were made dense; sign-off's equiv and gatesim caught both.
-- The record run worked in one build folder in parts, and the clean release
-  run follows.
 - From release 1.2: hold +0.031 ns against the ECO's margin of 0.04 ns, SRAM
   clock roots unrepeatered, ties above their bound, decap not sized from a
   dynamic analysis, no corner scaling in OpenRCX, and views not yet used in a
@@ -138,9 +142,10 @@ views, and runs the whole sign-off (`signoff run signoff/alc.toml` on the
 second ECO round) and the project's checks. It then makes the change of
 release 1.3 on that block (`make eco1`), builds its views, signs off
 `alc-eco1` with `signoff/alc_eco1.toml` and runs the project's checks on it.
+Both sign-offs run side by side, each with its log in `build/checks/`.
 It fails if any check fails. At `NUM_CORES=8` it took 100 minutes in
-clean-7, 92 minutes in rec11 and 91 minutes in rec12, before the change of
-release 1.3 was added. `make signoff-checks` does the same on the flow
+clean-10, the release run of 1.3, of which the change and its sign-off took
+36 minutes after release 1.2's block was built. `make signoff-checks` does the same on the flow
 folder as it stands, redoing only the stages whose inputs changed.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` builds
 the views alone and `make handoff-commit` copies the LEF and Liberty into
