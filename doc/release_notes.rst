@@ -25,7 +25,9 @@ clean-10, ``make signoff NUM_CORES=8`` in one piece on a clean checkout of
 PASS for ``alc`` with 31 checks passed and SIGNOFF OPEN for ``alc-eco1``
 with 31 checks passed (lock, rebuilt, goals and record among them) and
 ``rtl`` open, every own check passing on both, and every figure equal to
-rec13's (``runs/signoff_clean10.txt``).
+rec13's (``runs/signoff_clean10.txt``). ``signoff run --release`` on its
+databases gave SIGNOFF PASS for ``alc`` with nothing open and SIGNOFF FAIL
+for ``alc-eco1`` on the open ``rtl`` item (``runs/release_1.3.txt``).
 
 Release 1.3 is not signed off. Sign-off of ``alc-eco1`` reports ``rtl``,
 which names ``u_twiddle_rom.mode_q[1]`` and

@@ -139,5 +139,5 @@ layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
 ``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
-``release_1.1.txt`` and ``release_1.2.txt`` are excerpts of those runs'
+``release_1.1.txt``, ``release_1.2.txt`` and ``release_1.3.txt`` are excerpts of those runs'
 output, and ``timing_clean7.txt`` of clean-7's timing and clock reports.

@@ -216,6 +216,11 @@ on the changed block, the merged-register proof included. The change made
 the same choices as in rec13, and its path table came out equal line for
 line. The figures of both equal rec13's (``signoff_clean10.txt``).
 
+``signoff run --release`` on clean-10's databases gave SIGNOFF PASS for
+``alc`` with nothing open, and SIGNOFF FAIL for ``alc-eco1``, since the
+release bars admit no open item and ``rtl`` stands open
+(``release_1.3.txt``).
+
 Unchecked
 ---------
 

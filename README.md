@@ -32,9 +32,9 @@ checks passed (lock, rebuilt, goals and record among them) and `rtl` open. That
 check reports two registers that the change does not touch as different
 from the RTL, while release 1.2's identical logic passes it, so the item
 stands in `signoff/pending` as a fault of the sign-off command, with an own
-proof in its place (Open items). Release 1.2's block gave SIGNOFF PASS in
-the same run, with every figure equal to rec12's, and every own check
-passed on both.
+proof in its place (Open items), and `signoff run --release` fails on it.
+Release 1.2's block gave SIGNOFF PASS in the same run and with `--release`,
+with every figure equal to rec12's, and every own check passed on both.
 
 ## Targets and results
 
