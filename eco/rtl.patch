@@ -125,3 +125,56 @@ diff -ruN a/rtl/alc_regs.sv b/rtl/alc_regs.sv
    // shadow copies
    // the copy takes the register value from before the edge, so a write in
    // the shadow_load cycle is left for the next iteration
+diff -ruN a/rtl/alc_sequencer.sv b/rtl/alc_sequencer.sv
+--- a/rtl/alc_sequencer.sv	2026-12-26 02:58:05.500059649 +0000
++++ b/rtl/alc_sequencer.sv	2026-12-26 02:58:05.504825947 +0000
+@@ -335,7 +335,6 @@
+   logic [1:0] next_read1;
+   logic       next_op1;
+   logic       next_butterfly1;
+-  logic       next_ext_a1;
+   logic [1:0] next_tag1;
+   logic [8:0] next_index;
+   logic [1:0] next_mode;
+@@ -359,7 +358,6 @@
+     next_read1 = '0;
+     next_op1 = 1'b0;
+     next_butterfly1 = 1'b0;
+-    next_ext_a1 = 1'b0;
+     next_tag1 = '0;
+     next_index = '0;
+     next_mode = TWIDDLE_FORWARD;
+@@ -397,7 +395,6 @@
+     end
+     if (rotate_issue) begin
+       next_op1 = 1'b1;
+-      next_ext_a1 = 1'b1;
+       next_tag1 = 2'b01;
+       next_index = rotate_q;
+       next_mode = TWIDDLE_INVERSE;
+@@ -416,6 +413,9 @@
+     end
+   end
+ 
++  // one register with the low tag bit, as synthesis merges them: the rtl check cannot pair a merged copy
++  assign issue_ext_a1 = issue_tag1[0];
++
+   // issue registers
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -427,7 +427,6 @@
+       issue_read1 <= '0;
+       issue_op1 <= 1'b0;
+       issue_butterfly1 <= 1'b0;
+-      issue_ext_a1 <= 1'b0;
+       issue_tag1 <= '0;
+       issue_row0 <= '0;
+       issue_row1 <= '0;
+@@ -446,7 +445,6 @@
+       issue_read1 <= next_read1;
+       issue_op1 <= next_op1;
+       issue_butterfly1 <= next_butterfly1;
+-      issue_ext_a1 <= next_ext_a1;
+       issue_tag1 <= next_tag1;
+       issue_row0 <= next_row0;
+       issue_row1 <= next_row1;
