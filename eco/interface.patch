@@ -1,5 +1,5 @@
---- a/doc/interface.rst	2026-12-25 18:52:11.220280543 +0000
-+++ b/doc/interface.rst	2026-12-25 18:52:45.879791098 +0000
+--- a/doc/interface.rst	2026-12-26 03:07:17.919451806 +0000
++++ b/doc/interface.rst	2026-12-26 03:07:17.922674610 +0000
 @@ -140,9 +140,9 @@
  ======  ===============  ======  ============  =====================================================
  Offset  Name             Access  Reset         Fields
@@ -31,7 +31,7 @@
  
  ``STATUS.PHASE`` is 0 idle, 1 init pass, 2 marker wait or capture, 3 forward
  transforms, 4 bin pass, 5 inverse transforms, 6 tap frame.
-@@ -176,6 +177,19 @@
+@@ -176,6 +177,22 @@
  from the start of marker wait to the end of the iteration. The reset value of
  ``STATUS`` is 0x00000011 (init pass).
  
@@ -41,8 +41,11 @@
 +0, because the saturated sum has already set the correction step. The init
 +pass never sets it. The sum is registered at one rising edge of ``clk_dsp``
 +and written into the accumulator bank at the next, and ``ACC_SAT`` is 1 from
-+the edge after that, two cycles after the sum is formed. A read performed at
-+that edge still returns 0. Writing 1 to bit 2 of ``STATUS`` clears the flag
++the edge after that, two cycles after the sum is formed. The bin pass forms
++one pair of sums a cycle in bin order. The sums of bin k are registered at the
++(17 + k)-th rising edge of ``clk_dsp`` after the edge at which ``STATUS.PHASE``
++turns from 3 to 4, so a clamp in bin k sets ``ACC_SAT`` at edge 19 + k. A read
++performed at that edge still returns 0. Writing 1 to bit 2 of ``STATUS`` clears the flag
 +at the edge where the write is performed, unless a saturated sum sets it at
 +the same edge, in which case it stays 1. Writing 0 to bit 2 leaves it, and a
 +write to ``STATUS`` changes no other bit. ``rst_dsp_n`` clears it, and
@@ -51,7 +54,7 @@
  ``TONE_POWER``, ``STEP``, ``REF_BIN``, ``XSPEC_SHIFT``, ``THRESHOLD``,
  ``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: the iteration uses the values
  that the registers hold at its first captured beat. A write takes effect at
-@@ -236,6 +250,9 @@
+@@ -236,6 +253,9 @@
                                           performed after both resets are asserted.
  Transfer with ``CUT`` write-1            ``CUT`` is cleared unless a cut happens in the same
                                           cycle, in which case it stays set.
