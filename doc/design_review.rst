@@ -417,7 +417,7 @@ made by metal only on release 1.2's spare cells (Plan, section Metal-only
 change of release 1.3), was read against the RTL, the flow and spare
 scripts, the sign-off configuration and the records of release 1.2 before
 any of it was written, which found E1 to E5. Writing the change found F1
-and F2, and its runs F3 and F4.
+and F2, its runs F3 and F4, and its sign-off F5.
 
 .. list-table::
    :header-rows: 1
@@ -523,3 +523,19 @@ and F2, and its runs F3 and F4.
        word address, and at least 64 patterns for each change (FLW-0995).
      - FLW-0992 on both wrong layouts, and ``equiv`` and ``gatesim`` of
        rec13.
+   * - F5 merged register without a partner
+     - Synthesis merges the sequencer's ``issue_ext_a1`` into
+       ``issue_tag1[0]``. Once the RTL gains the flag's two registers, the
+       ``rtl`` check of ``alc-eco1`` finds no partner for ``issue_ext_a1``
+       and reports ``u_lane1.ext_a_q[1]`` and ``u_twiddle_rom.mode_q[1]`` as
+       different, on the changed layout and on the patched synthesis alike,
+       while release 1.2's RTL against its own netlist passes. Release 1.3
+       stood open on it.
+     - high
+     - The change's RTL drives ``issue_ext_a1`` from ``issue_tag1[0]``, one
+       register as the netlist has it. ``signoff/checks/merged_registers.ys``
+       proves the pair equal in every cycle of release 1.2's RTL and the
+       rewritten sequencer equal to release 1.2's with that register
+       replaced. The layout is unchanged.
+     - ``rtl`` of ``alc-eco1`` in the release run of 1.3.1, and the proof in
+       ``make test``.

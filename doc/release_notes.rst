@@ -29,13 +29,16 @@ rec13's (``runs/signoff_clean10.txt``). ``signoff run --release`` on its
 databases gave SIGNOFF PASS for ``alc`` with nothing open and SIGNOFF FAIL
 for ``alc-eco1`` on the open ``rtl`` item (``runs/release_1.3.txt``).
 
-Release 1.3 is not signed off. Sign-off of ``alc-eco1`` reports ``rtl``,
-which names ``u_twiddle_rom.mode_q[1]`` and
-``u_lane1.ext_a_q[1]`` as different from the RTL. The change touches
-neither, their logic is release 1.2's, which passes the same check, and
-``signoff/checks/merged_registers.ys`` proves the register merge that they
-rest on. That item stands in ``signoff/pending`` as a fault of the sign-off
-command.
+Release 1.3 is not signed off, and release 1.3.1 supersedes it on the same
+layout. Sign-off of ``alc-eco1`` reported ``rtl``, which named
+``u_twiddle_rom.mode_q[1]`` and ``u_lane1.ext_a_q[1]`` as different from the
+RTL. The item was put in ``signoff/pending`` as a fault of the sign-off
+command, on the reading that the verdict followed the two spare flip-flops
+in use. Later probes showed that reading wrong. The check fails the same
+way on the patched synthesis, which holds no spare, and passes the
+unchanged layout once the patched RTL takes ``issue_ext_a1`` from
+``issue_tag1[0]``, the register into which synthesis merges it (Release 1.3
+runs, section Cause of the rtl item).
 
 Change
 ~~~~~~
@@ -61,7 +64,7 @@ select
 Known weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The ``rtl`` item stands open as above.
+- The ``rtl`` item stands open, its cause in the change's own RTL.
 - A Q accumulator sum cannot saturate downward, so the bench covers Q
   upward and I downward. The Q term of the new logic is proved by ``equiv``
   and exercised upward only.

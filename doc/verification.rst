@@ -225,13 +225,20 @@ computes the wrong function"). The last two had passed its first checks,
 which ran on every word address and so held almost no ``ID`` read, and
 sign-off's ``equiv`` and ``gatesim`` caught them (Release 1.3 runs).
 
-``signoff/checks/merged_registers.ys`` stands in for the ``rtl`` item that
-sign-off reports on the changed block (Release notes, section Release
-1.3). It proves by induction from reset, in Yosys, that the sequencer's
-``issue_ext_a1`` equals ``issue_tag1[0]`` and ``twiddle_mode[1]`` equals
-``issue_tag1[1]`` in every cycle, the merge by which the netlist feeds
-``u_lane1.ext_a_q[1]`` and ``u_twiddle_rom.mode_q[1]``. Asked to prove
-``twiddle_mode[0]`` equal to ``issue_tag1[1]`` instead, it fails. The
+The patched sequencer drives ``issue_ext_a1`` from ``issue_tag1[0]``, one
+register where release 1.2's RTL has two that synthesis merges, because
+the ``rtl`` check of the changed block finds no partner for the merged
+copy once the RTL gains the flag's registers (Release 1.3 runs, section
+Cause of the rtl item). ``signoff/checks/merged_registers.ys`` proves the
+rewrite in Yosys, in ``make test`` and in the change's own checks. It
+proves by induction from reset that ``issue_ext_a1`` equals
+``issue_tag1[0]`` and ``twiddle_mode[1]`` equals ``issue_tag1[1]`` in every
+cycle of release 1.2's RTL, and then that the patched sequencer equals
+release 1.2's with the register ``issue_ext_a1`` replaced by
+``issue_tag1[0]``, every other register paired by name. Asked to prove
+``twiddle_mode[0]`` equal to ``issue_tag1[1]``, the first part fails. The
+second fails on a patched sequencer that takes ``issue_tag1[1]`` instead,
+and on one whose rotate issue writes tag 3. The
 four-state check takes the expected ``ID`` with ``--id``; with release
 1.2's value on the changed block it failed on each of its three reads of
 ``ID``.

@@ -110,11 +110,38 @@ and gatesim among them, and failed two:
   against the changed netlist reported the same two registers beside the
   three changed read data bits, and named the two spare flip-flops that the
   change put to use as registers without a partner, while release 1.2's RTL
-  against release 1.2's netlist passes. The check's verdict on the two
-  registers thus follows the spare flip-flops, not their logic. It stands
-  in ``signoff/pending`` as a fault of the sign-off command, and
-  ``signoff/checks/merged_registers.ys`` proves the merge by induction from
-  reset.
+  against release 1.2's netlist passes. That probe was taken to show that
+  the verdict follows the spare flip-flops, and the item was put in
+  ``signoff/pending`` as a fault of the sign-off command. The reading was
+  wrong (Cause of the rtl item, below).
+
+Cause of the rtl item
+~~~~~~~~~~~~~~~~~~~~~
+
+A clean rebuild of commit 4491741 repeated clean-10, and three probes of
+``signoff run signoff/alc_eco1.toml --only rtl`` were then run on it, each
+with its own output folder:
+
+==========================================================  ==================================
+Probe                                                       Result
+==========================================================  ==================================
+The change's database with the output nets of               The same failure, also with
+``spare_53_ff`` and ``spare_38_ff`` renamed to the patched   ``--seed 2`` and ``--seed 3``
+RTL's registers (``u_regs.acc_sat``,
+``u_regs.acc_clamp_q``)
+The patched synthesis (``eco1_synth/1_2_yosys.v``, no        The same failure. Release 1.2's
+spare in it) as the final netlist                           synthesis against its RTL passes
+The change's database unchanged, against patched RTL in      PASS, 6 of 6 items
+which ``issue_ext_a1`` is ``assign issue_ext_a1 =
+issue_tag1[0];``
+==========================================================  ==================================
+
+The spares are not the cause. Synthesis merges ``issue_ext_a1`` into
+``issue_tag1[0]``, and once the RTL gains the flag's two registers the check
+no longer finds a partner for the merged register. Release 1.3.1 makes the
+third probe's rewrite in ``eco/rtl.patch`` on the same layout, and
+``signoff/checks/merged_registers.ys`` proves it equal to release 1.2's
+sequencer (Release 1.3.1 runs).
 
 The project's four-state check failed on both the RTL and the netlist: its
 testbench expected ``ID`` 0x414C4301. It now takes the expected value
