@@ -66,7 +66,8 @@
       "+test=saturate",
       "+test=stop",
       "+test=accumulate",
-      "+test=acc_sat"
+      "+test=acc_sat",
+      "+test=acc_sat_bins"
     ]
   },
   "spec": "build/eco1/src/doc/interface.rst",

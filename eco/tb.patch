@@ -1,5 +1,5 @@
---- a/tb/alc_tb.sv	2026-12-25 19:00:32.079505814 +0000
-+++ b/tb/alc_tb.sv	2026-12-25 19:22:26.396064088 +0000
+--- a/tb/alc_tb.sv	2026-12-26 03:34:01.317510634 +0000
++++ b/tb/alc_tb.sv	2026-12-26 03:34:01.321351026 +0000
 @@ -2,7 +2,7 @@
  
  module alc_tb;
@@ -9,16 +9,24 @@
    localparam int RECORD = 96;
    localparam int MAX_RECORDS = 32;
    localparam int FIELD_SIGNAL = 0;
-@@ -17,6 +17,8 @@
+@@ -17,12 +17,15 @@
    localparam int FIELD_PEAK = 9;
    localparam int FIELD_ITERATION = 10;
    localparam int FIELD_REPEAT = 11;
 +  localparam int FIELD_SATURATED = 12;
 +  localparam int FIELD_CLAMPED_BINS = 13;
++  localparam int FIELD_FIRST_CLAMP = 14;
    localparam int FIELD_FRAME = 16;
  
    localparam int FRAME_BEATS = 65;
-@@ -37,7 +39,7 @@
+   localparam int PERIOD_BEATS = 64;
+   localparam int SIGNAL_BEATS = 128;
+-  localparam int MAX_SIGNALS = 16;
++  localparam int MAX_SIGNALS = 32;
+ 
+   localparam logic [15:0] ADDR_ID = 16'h0000;
+   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+@@ -37,7 +40,7 @@
    localparam logic [15:0] ADDR_ITERATION = 16'h0028;
    localparam logic [15:0] ADDR_PORT_STATUS = 16'h002C;
  
@@ -27,7 +35,7 @@
    localparam logic [31:0] CONTROL_RESET = 32'h0000_0400;
    localparam logic [31:0] STATUS_RESET = 32'h0000_0011;
    localparam logic [31:0] TONE_POWER_RESET = 32'h0000_4000;
-@@ -50,6 +52,11 @@
+@@ -50,6 +53,11 @@
    localparam int PHASE_INVERSE = 5;
    localparam int PHASE_TAPS = 6;
  
@@ -39,7 +47,7 @@
    // where the registers of the next iteration are written, besides the phases above
    localparam int WRITE_IN_WAIT = 7;
    localparam int WRITE_AT_HOLD = 8;
-@@ -132,6 +139,7 @@
+@@ -132,6 +140,7 @@
    endclocking
  
    // run options
@@ -47,7 +55,7 @@
    string test = "workload";
    int seed = 1;
    logic [255:0] signal_words [0:MAX_SIGNALS * SIGNAL_BEATS - 1];
-@@ -202,6 +210,51 @@
+@@ -202,6 +211,51 @@
      forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
    end
  
@@ -99,7 +107,7 @@
    // streams, index 0 observation and 1 reference
    bit stream_on [2] = '{1'b0, 1'b0};
    bit streams_held = 1'b0;
-@@ -400,6 +453,7 @@
+@@ -400,6 +454,7 @@
    // register port master
    bit master_abandon = 1'b0;
    real xfer_begin = 0.0;
@@ -107,7 +115,7 @@
    real xfer_ack = 0.0;
    int transfers = 0;
    bit cfg_prev_ack = 1'b0;
-@@ -450,8 +504,10 @@
+@@ -450,8 +505,10 @@
        @(cfg_cb);
        if (master_abandon)
          break;
@@ -119,7 +127,7 @@
        if (cfg_cb.cfg_ack === 1'b1) begin
          acked = 1'b1;
          rdata = cfg_cb.cfg_rdata;
-@@ -491,18 +547,28 @@
+@@ -491,18 +548,28 @@
        fail($sformatf("%s reads %08h, expected %08h", what, value, expected));
    endtask
  
@@ -152,7 +160,7 @@
      phase = int'(value[6:4]);
    endtask
  
-@@ -1388,12 +1454,20 @@
+@@ -1388,12 +1455,20 @@
    endtask
  
    // accumulators driven into saturation over 129 iterations without an update, then one update
@@ -173,7 +181,7 @@
      write_record(1, 0);
      start_streams(1);
      ready_mode = READY_HIGH;
-@@ -1401,16 +1475,349 @@
+@@ -1401,16 +1476,548 @@
      wait_completed(1);
      check_record(1, 1'b0);
  
@@ -255,15 +263,15 @@
 +    read_status(phase);
 +  endtask
 +
-+  // ACC_SAT on constant streams. Bin 0 alone clamps in each iteration of record 2, so each of its
-+  // bin passes sets the flag at one clk_dsp edge, a fixed number of edges after the marker beat.
-+  // The streams wait at their marker beat between those iterations, and the bench releases it at
-+  // an edge of its choice. In the first iteration STATUS is read over and over, which brackets the
-+  // set edge within about 25 edges. Each later iteration places one read a chosen number of edges
-+  // after the marker beat, and a search over these offsets finds the offset whose read is
-+  // performed at the set edge: it returns 0, and the read one edge later returns 1. Writes of 1
-+  // at these two offsets then land on the set edge and on the edge after it.
++  // ACC_SAT against the bin pass schedule. The streams wait at their marker beat between
++  // iterations, and the bench releases it at an edge of its choice. Timed reads of STATUS.PHASE
++  // find the offset from the marker beat whose read is performed at the edge where PHASE turns
++  // from 3 to 4, and the flag of a clamp in bin k must then rise at the offset 19 + k later: a
++  // read there returns 0, a read one edge later returns 1, a write of 1 there leaves the flag set
++  // and a write of 1 one edge later clears it.
 +  int iterations_done = 0;
++  int bins_offset = 0;
++  int access_lag = 0;
 +
 +  task automatic release_marker(int marker);
 +    if (dsp_edges >= marker - 1)
@@ -290,36 +298,42 @@
 +  endtask
 +
 +  // An access that a clk_cfg edge begins, offset clk_dsp edges after the edge that samples the
-+  // marker beat. The edge is picked clear of clk_dsp edges, so that the handshake performs the
-+  // access at the same distance from it every time, whether read or write.
-+  task automatic timed_access(bit we, logic [31:0] wdata, int offset, output logic [31:0] rdata);
++  // marker beat, or before it for a negative offset. The edge is picked clear of clk_dsp edges, so
++  // that the handshake performs every access the same number of edges after it.
++  int timed_marker = 0;
++
++  task automatic timed_access(bit we, logic [15:0] address, logic [31:0] wdata, int offset,
++                              output logic [31:0] rdata);
 +    longint begin_ps;
 +    int begin_edges;
-+    int marker;
++    int lead;
 +    bit acked;
 +
-+    begin_ps = cfg_edge_ps + cfg_period_ps * ((offset + 200) * dsp_period_ps / cfg_period_ps);
++    lead = offset > 0 ? offset + 200 : 200;
++    begin_ps = cfg_edge_ps + cfg_period_ps * (lead * dsp_period_ps / cfg_period_ps);
 +    while (!clear_of_dsp(begin_ps))
 +      begin_ps += cfg_period_ps;
 +    begin_edges = edges_before(begin_ps);
-+    marker = begin_edges - offset;
-+    if (offset < 400)
-+      fail($sformatf("timed access %0d edges after the marker beat, within the capture", offset));
-+    release_marker(marker);
-+    #((begin_ps - now_ps() - 25000) / 1000.0);
-+    cfg_access(we, ADDR_STATUS, wdata, rdata, acked);
-+    if (!acked || xfer_begin_edges != begin_edges || now_ps() < begin_ps)
++    timed_marker = begin_edges - offset;
++    fork
++      release_marker(timed_marker);
++      begin
++        #((begin_ps - now_ps() - 25000) / 1000.0);
++        cfg_access(we, address, wdata, rdata, acked);
++      end
++    join
++    if (!acked || xfer_begin_edges != begin_edges || xfer_begin < begin_ps / 1000.0 - 0.001)
 +      fail($sformatf("timed access began after %0d clk_dsp edges, planned %0d", xfer_begin_edges, begin_edges));
 +  endtask
 +
-+  // one iteration of record 2, with ACC_SAT cleared in marker wait and one timed access. A read
++  // one iteration with ACC_SAT cleared in marker wait and one timed access of STATUS. A read
 +  // returns what it read, a write what STATUS reads once the iteration has ended.
 +  task automatic probe(bit we, int offset, output logic [31:0] result);
 +    logic [31:0] value;
 +    marker_wait();
 +    clear_acc_sat();
 +    acc_sat_expected = FLAG_EITHER;
-+    timed_access(we, we ? ACC_SAT : 32'h0, offset, result);
++    timed_access(we, ADDR_STATUS, we ? ACC_SAT : 32'h0, offset, result);
 +    if (!we)
 +      check_status(result, "STATUS in the bin pass");
 +    iterations_done++;
@@ -342,6 +356,10 @@
 +    int started;
 +    int completed;
 +    int phase;
++    if (iterations_done >= last) begin
++      fail($sformatf("%0d iterations done, plan ends at %0d", iterations_done, last));
++      return;
++    end
 +    marker_pause = '{1'b0, 1'b0};
 +    forever begin
 +      read_status(phase);
@@ -358,22 +376,198 @@
 +    marker_wait();
 +  endtask
 +
-+  task automatic run_acc_sat();
-+    int probes;
-+    int probes_end;
++  // STATUS.PHASE read back to back through one iteration brackets the edge where it turns from 3
++  // to 4, and timed reads in the next iterations narrow the bracket to one edge
++  task automatic find_bin_pass();
 +    int marker;
-+    int last_clear;
-+    int first_set;
++    int last_forward;
++    int first_bins;
 +    int low;
 +    int high;
 +    int middle;
++    int phase;
++    logic [31:0] value;
++
++    step = "bin pass start, bracketed";
++    marker_wait();
++    marker = dsp_edges + 10;
++    release_marker(marker);
++    last_forward = -1;
++    first_bins = -1;
++    for (int reads = 0; reads < 800 && first_bins < 0; reads++) begin
++      repeat (4) @(posedge clk_cfg);
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS");
++      phase = int'(value[6:4]);
++      if (phase == PHASE_BINS)
++        first_bins = xfer_begin_edges - marker;
++      else if (phase == PHASE_CAPTURE || phase == PHASE_FORWARD)
++        last_forward = xfer_begin_edges - marker;
++      else
++        fail($sformatf("STATUS.PHASE %0d ahead of the bin pass", phase));
++    end
++    iterations_done++;
++    if (first_bins < 0 || last_forward < 0)
++      fail("no read of STATUS saw the bin pass begin");
++
++    step = "bin pass start, searched";
++    low = last_forward - 1;
++    high = first_bins + 1;
++    while (high - low > 1) begin
++      middle = (low + high) / 2;
++      marker_wait();
++      timed_access(1'b0, ADDR_STATUS, 32'h0, middle, value);
++      check_status(value, "STATUS");
++      iterations_done++;
++      phase = int'(value[6:4]);
++      $display("read %0d clk_dsp edges after the marker beat: STATUS.PHASE %0d", middle, phase);
++      if (phase == PHASE_BINS)
++        high = middle;
++      else if (phase == PHASE_FORWARD)
++        low = middle;
++      else
++        fail($sformatf("STATUS.PHASE %0d next to the bin pass", phase));
++    end
++    bins_offset = low;
++    marker_wait();
++    $display("STATUS.PHASE turns from 3 to 4 at the edge that performs a read %0d clk_dsp edges after the marker beat",
++             bins_offset);
++  endtask
++
++  // reads and writes of 1 at the edge where a clamp in bin k sets ACC_SAT, and one edge later
++  task automatic check_set_edge(int bin);
++    int set_offset;
++    logic [31:0] value;
++
++    set_offset = bins_offset + 19 + bin;
++    step = $sformatf("read at the set edge of bin %0d and at the next", bin);
++    probe(1'b0, set_offset, value);
++    if (value[2] !== 1'b0)
++      fail($sformatf("a read performed at edge %0d of the bin pass returned ACC_SAT 1", 19 + bin));
++    probe(1'b0, set_offset + 1, value);
++    if (value[2] !== 1'b1)
++      fail($sformatf("a read performed at edge %0d of the bin pass returned ACC_SAT 0", 20 + bin));
++
++    step = $sformatf("write of 1 at the set edge of bin %0d and at the next", bin);
++    probe(1'b1, set_offset, value);
++    if (value[2] !== 1'b1)
++      fail($sformatf("a write of 1 performed at edge %0d of the bin pass cleared ACC_SAT", 19 + bin));
++    probe(1'b1, set_offset + 1, value);
++    if (value[2] !== 1'b0)
++      fail($sformatf("a write of 1 performed at edge %0d of the bin pass left ACC_SAT set", 20 + bin));
++  endtask
++
++  // The shadow copy is taken at the second edge after the marker beat, so a write of TONE_POWER
++  // 32767 performed up to the edge after the marker beat stops the clamp of bin 256 for that
++  // iteration. Timed writes find the offset where that ends, and with it the number of edges from
++  // the start of an access to the edge that performs it, which places resets at a given edge.
++  task automatic find_access_lag(int record);
++    int low;
++    int high;
++    int middle;
++    string outcome;
++    logic [31:0] value;
++
++    step = "edges from the start of an access to its edge";
++    low = -13;
++    high = 3;
++    while (high - low > 1) begin
++      middle = (low + high) / 2;
++      marker_wait();
++      clear_acc_sat();
++      acc_sat_expected = FLAG_EITHER;
++      timed_access(1'b1, ADDR_TONE_POWER, 32'h0000_7FFF, middle, value);
++      iterations_done++;
++      marker_wait();
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS after a write of TONE_POWER");
++      reg_write(ADDR_TONE_POWER, field32(record, FIELD_TONE_POWER));
++      outcome = value[2] ? "left for the next iteration" : "seen";
++      $display("write of TONE_POWER %0d clk_dsp edges after the marker beat: %s", middle, outcome);
++      if (value[2])
++        high = middle;
++      else
++        low = middle;
++    end
++    access_lag = 1 - low;
++    $display("an access is performed %0d clk_dsp edges after the one before its start edge", access_lag);
++    if (access_lag < 1 || access_lag > 8)
++      fail($sformatf("an access takes %0d clk_dsp edges, outside 1 to 8", access_lag));
++  endtask
++
++  function automatic int phase_of(logic [31:0] value);
++    return int'(value[6:4]);
++  endfunction
++
++  // rst_cfg_n or rst_dsp_n asserted inside cycle `cycle` of the bin pass, the cycle that ends
++  // with that edge after the edge where STATUS.PHASE turns to 4, then a read of STATUS in the first
++  // clk_cfg cycle after the reset. The flag is cleared in marker wait, and the pass clamps first in
++  // the bin whose flag edge is set_cycle.
++  task automatic reset_in_pass(bit dsp, int cycle, int set_cycle);
++    int marker;
++    int pass_edge;
++    int ack_edges;
++    real release_time;
++    logic [31:0] value;
++    bit acked;
++
++    step = $sformatf("%s in cycle %0d of a bin pass that sets ACC_SAT at edge %0d", dsp ? "rst_dsp_n" : "rst_cfg_n",
++                     cycle, set_cycle);
++    marker_wait();
++    clear_acc_sat();
++    acc_sat_expected = FLAG_EITHER;
++    marker = dsp_edges + 10;
++    release_marker(marker);
++    pass_edge = marker + bins_offset + access_lag;
++    wait (dsp_edges == pass_edge + cycle - 1);
++    #(dsp_period * 0.3);
++    pulse_resets(dsp, !dsp, !dsp);
++    release_time = $realtime;
++    cfg_access(1'b0, ADDR_STATUS, 32'h0, value, acked, 1'b1);
++    ack_edges = dsp_edges;
++    if (!acked) begin
++      fail("access in the first cycle after the reset not acknowledged");
++    end else if (dsp) begin
++      acc_sat_expected = FLAG_CLEAR;
++      check_status(value, "STATUS in the first access after rst_dsp_n");
++      if (xfer_ack < release_time + (INIT_CYCLES - 8) * dsp_period && value !== STATUS_RESET)
++        fail($sformatf("STATUS reads %08h in the first access after rst_dsp_n", value));
++    end else begin
++      // performed lag edges after its first request edge at the earliest, and before cfg_ack
++      if (xfer_begin_edges + access_lag > pass_edge + set_cycle)
++        acc_sat_expected = FLAG_SET;
++      else if (ack_edges <= pass_edge + set_cycle)
++        acc_sat_expected = FLAG_CLEAR;
++      check_status(value, "STATUS in the first access after rst_cfg_n");
++      if (phase_of(value) != PHASE_BINS && phase_of(value) != PHASE_INVERSE)
++        fail($sformatf("STATUS reads %08h after rst_cfg_n in a bin pass", value));
++    end
++
++    if (dsp) begin
++      reg_expect(ADDR_ITERATION, 32'h0, "ITERATION after rst_dsp_n");
++      iterations_done = 0;
++    end else begin
++      iterations_done++;
++      marker_wait();
++      acc_sat_expected = FLAG_SET;
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS after a clamping iteration with rst_cfg_n");
++      reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after rst_cfg_n");
++    end
++  endtask
++
++  task automatic run_acc_sat();
++    int probes;
++    int probes_end;
 +    int set_edge;
 +    int phase;
++    int marker;
 +    logic [31:0] value;
 +    bit acked;
 +    real release_time;
 +
 +    if (int'(field(2, FIELD_SATURATED)) != 1 || int'(field(2, FIELD_CLAMPED_BINS)) != 1
++        || int'(field(2, FIELD_FIRST_CLAMP)) != 0
 +        || int'(field(1, FIELD_SATURATED)) != 0 || int'(field(3, FIELD_SATURATED)) != 0
 +        || int'(field(4, FIELD_SATURATED)) != 1 || int'(field(4, FIELD_UPDATE)) != 1)
 +      fail("the acc_sat plan does not clamp where this run needs it");
@@ -383,67 +577,15 @@
 +    write_record(1, 0);
 +    start_streams(1);
 +    ready_mode = READY_HIGH;
++    run_until(int'(field(1, FIELD_REPEAT)) - 10);
++    find_bin_pass();
 +    run_until(int'(field(1, FIELD_REPEAT)));
 +    check_record(1, 1'b1);
 +    read_status(phase);
 +    probes_end = iterations_done + probes;
 +
-+    // reads through the bin pass bracket the edge that sets ACC_SAT. Each waits until the port is
-+    // idle, so that the edge where the request is first seen begins the transfer.
-+    step = "ACC_SAT set edge, bracketed";
-+    clear_acc_sat();
-+    acc_sat_expected = FLAG_EITHER;
-+    marker = dsp_edges + 10;
-+    release_marker(marker);
-+    last_clear = -1;
-+    first_set = -1;
-+    for (int reads = 0; reads < 800 && first_set < 0; reads++) begin
-+      repeat (4) @(posedge clk_cfg);
-+      reg_read(ADDR_STATUS, value);
-+      check_status(value, "STATUS");
-+      if (value[2])
-+        first_set = xfer_begin_edges - marker;
-+      else
-+        last_clear = xfer_begin_edges - marker;
-+    end
-+    iterations_done++;
-+    $display("ACC_SAT first read set %0d clk_dsp edges after the marker beat, last read clear %0d", first_set,
-+             last_clear);
-+    if (first_set < 0 || last_clear < 0)
-+      fail("no read of STATUS saw ACC_SAT rise");
-+
-+    // reads at single offsets narrow it to the offset whose read is performed at the set edge,
-+    // one edge on each side beyond the bracket, since those reads began near clk_dsp edges
-+    step = "ACC_SAT set edge, searched";
-+    low = last_clear - 1;
-+    high = first_set + 1;
-+    while (high - low > 1 && iterations_done < probes_end - 5) begin
-+      middle = (low + high) / 2;
-+      probe(1'b0, middle, value);
-+      if (value[2])
-+        high = middle;
-+      else
-+        low = middle;
-+    end
-+    set_edge = low;
-+    if (high - low != 1)
-+      fail("the set edge was not found in the iterations of the plan");
-+
-+    step = "read at the set edge and at the next";
-+    probe(1'b0, set_edge, value);
-+    if (value[2] !== 1'b0)
-+      fail("a read performed at the edge that sets ACC_SAT returned 1");
-+    probe(1'b0, set_edge + 1, value);
-+    if (value[2] !== 1'b1)
-+      fail("a read performed one edge after ACC_SAT was set returned 0");
-+
-+    step = "write of 1 at the set edge and at the next";
-+    probe(1'b1, set_edge, value);
-+    if (value[2] !== 1'b1)
-+      fail("a write of 1 at the edge that sets ACC_SAT cleared it");
-+    probe(1'b1, set_edge + 1, value);
-+    if (value[2] !== 1'b0)
-+      fail("a write of 1 one edge after ACC_SAT was set left it set");
++    check_set_edge(0);
++    set_edge = bins_offset + 19;
 +
 +    step = "rst_cfg_n in a bin pass";
 +    marker_wait();
@@ -487,12 +629,12 @@
 +    check_record(3, 1'b1);
 +    read_status(phase);
 +
-+    // only the Q sum of bin 0 clamps here, in the cycle of the I sums of record 2
++    // only the Q sum of bin 0 clamps here, at the edge of the I sums of record 2
 +    step = "update iteration";
 +    load_frame(4);
 +    hold_last = 1'b1;
 +    acc_sat_expected = FLAG_EITHER;
-+    timed_access(1'b0, 32'h0, set_edge, value);
++    timed_access(1'b0, ADDR_STATUS, 32'h0, set_edge, value);
 +    check_status(value, "STATUS in the bin pass");
 +    if (value[2] !== 1'b0)
 +      fail("a read performed at the edge where the Q sum sets ACC_SAT returned 1");
@@ -522,18 +664,84 @@
 +    wait_completed(1, 100);
 +    check_record(5, 1'b0);
 +    read_status(phase);
++  endtask
++
++  // ACC_SAT in the first, middle and last bins of both banks. Records 2 to 6 each clamp in one
++  // bin alone, and record 7 in bins 509 to 511, where rst_dsp_n cuts it.
++  task automatic run_acc_sat_bins();
++    int clamp_bins [5] = '{256, 1, 255, 510, 511};
++    int cycles [6] = '{2, 300, 528, 529, 530, 531};
++    int last;
++    int bin;
++    int phase;
++
++    if (record_count() != 8 || int'(field(1, FIELD_SATURATED)) != 0 || int'(field(7, FIELD_SATURATED)) != 1
++        || int'(field(7, FIELD_FIRST_CLAMP)) != 509 || int'(field(7, FIELD_CLAMPED_BINS)) != 3
++        || int'(field(8, FIELD_SATURATED)) != 0)
++      fail("the acc_sat_bins plan does not clamp where this run needs it");
++    for (int record = 2; record <= 6; record++)
++      if (int'(field(record, FIELD_SATURATED)) != 1 || int'(field(record, FIELD_CLAMPED_BINS)) != 1
++          || int'(field(record, FIELD_FIRST_CLAMP)) != clamp_bins[record - 2])
++        fail($sformatf("record %0d of the acc_sat_bins plan does not clamp in bin %0d alone", record,
++                       clamp_bins[record - 2]));
++
++    step = "build-up";
++    write_record(1, 0);
++    start_streams(1);
++    ready_mode = READY_HIGH;
++    run_until(int'(field(1, FIELD_REPEAT)) - 10);
++    find_bin_pass();
++    run_until(int'(field(1, FIELD_REPEAT)));
++    check_record(1, 1'b1);
++    read_status(phase);
++
++    for (int record = 2; record <= 6; record++) begin
++      bin = clamp_bins[record - 2];
++      select_signal(record);
++      last = iterations_done + int'(field(record, FIELD_REPEAT));
++      check_set_edge(bin);
++      if (bin == 256)
++        find_access_lag(record);
++      if (bin == 1) begin
++        reset_in_pass(1'b0, 17 + bin, 19 + bin);
++        reset_in_pass(1'b0, 19 + bin, 19 + bin);
++      end
++      if (bin == 511)
++        foreach (cycles[n])
++          reset_in_pass(1'b0, cycles[n], 19 + bin);
++      if (iterations_done < last) begin
++        step = $sformatf("clamping iterations of bin %0d", bin);
++        acc_sat_expected = FLAG_EITHER;
++        run_until(last);
++        acc_sat_expected = FLAG_SET;
++        read_status(phase);
++      end
++      check_record(record, 1'b1);
++    end
++
++    // edge 528 sets the flag of bin 509, writes the sum of bin 510 and registers that of bin 511
++    select_signal(7);
++    reset_in_pass(1'b1, 528, 528);
++
++    step = "iteration after rst_dsp_n";
++    write_record(8, 0, 1'b1);
++    select_signal(8);
++    run_until(1);
++    check_record(8, 1'b1);
++    read_status(phase);
    endtask
  
    task automatic run_frames_test();
-@@ -1460,6 +1867,7 @@
+@@ -1460,6 +2067,8 @@
        "resets": limit_ns = 1.2e6;
        "reset_frame": limit_ns = 6.0e6;
        "accumulate": limit_ns = 8.0e6;
 +      "acc_sat": limit_ns = 1.6e7;
++      "acc_sat_bins": limit_ns = 2.4e7;
        "stop": limit_ns = 2.0e6;
        default: limit_ns = 1.0e6;
      endcase
-@@ -1476,8 +1884,8 @@
+@@ -1476,8 +2085,8 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("test=%s", test));
      random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
@@ -544,7 +752,7 @@
      $display("run %s, seed %0d, clk_dsp %0.3f ns, clk_cfg %0.3f ns from %0.3f ns", test, seed, dsp_period,
               cfg_period, cfg_phase);
  
-@@ -1486,7 +1894,7 @@
+@@ -1486,7 +2095,7 @@
      else
        power_up(RESET_NS + random_range(0, 200));
      if (record_count() == 0 || record_count() > MAX_RECORDS) begin
@@ -553,11 +761,12 @@
        finish_run();
      end
  
-@@ -1496,6 +1904,7 @@
+@@ -1496,6 +2105,8 @@
        "reset_frame": run_reset_frame();
        "stop": run_stop();
        "accumulate": run_accumulate();
 +      "acc_sat": run_acc_sat();
++      "acc_sat_bins": run_acc_sat_bins();
        "stream", "shadow", "saturate": run_frames_test();
        default: fail($sformatf("unknown test %s", test));
      endcase
