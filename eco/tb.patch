@@ -1,5 +1,5 @@
---- a/tb/alc_tb.sv	2026-12-26 03:34:01.317510634 +0000
-+++ b/tb/alc_tb.sv	2026-12-26 03:34:01.321351026 +0000
+--- a/tb/alc_tb.sv	2026-12-26 04:03:55.214816381 +0000
++++ b/tb/alc_tb.sv	2026-12-26 04:03:55.217452884 +0000
 @@ -2,7 +2,7 @@
  
  module alc_tb;
@@ -737,7 +737,7 @@
        "reset_frame": limit_ns = 6.0e6;
        "accumulate": limit_ns = 8.0e6;
 +      "acc_sat": limit_ns = 1.6e7;
-+      "acc_sat_bins": limit_ns = 2.4e7;
++      "acc_sat_bins": limit_ns = 1.2e7;
        "stop": limit_ns = 2.0e6;
        default: limit_ns = 1.0e6;
      endcase
