@@ -1,5 +1,5 @@
---- a/tb/alc_tb.sv	2026-12-26 04:03:55.214816381 +0000
-+++ b/tb/alc_tb.sv	2026-12-26 04:03:55.217452884 +0000
+--- a/tb/alc_tb.sv	2026-12-26 04:19:18.664160779 +0000
++++ b/tb/alc_tb.sv	2026-12-26 04:19:18.666948397 +0000
 @@ -2,7 +2,7 @@
  
  module alc_tb;
@@ -181,7 +181,7 @@
      write_record(1, 0);
      start_streams(1);
      ready_mode = READY_HIGH;
-@@ -1401,16 +1476,548 @@
+@@ -1401,16 +1476,553 @@
      wait_completed(1);
      check_record(1, 1'b0);
  
@@ -502,8 +502,9 @@
 +  // rst_cfg_n or rst_dsp_n asserted inside cycle `cycle` of the bin pass, the cycle that ends
 +  // with that edge after the edge where STATUS.PHASE turns to 4, then a read of STATUS in the first
 +  // clk_cfg cycle after the reset. The flag is cleared in marker wait, and the pass clamps first in
-+  // the bin whose flag edge is set_cycle.
-+  task automatic reset_in_pass(bit dsp, int cycle, int set_cycle);
++  // the bin whose flag edge is set_cycle. With flag_kept, used with rst_dsp_n only, the flag stays
++  // set from an earlier pass and the pass must clamp nothing.
++  task automatic reset_in_pass(bit dsp, int cycle, int set_cycle, bit flag_kept = 1'b0);
 +    int marker;
 +    int pass_edge;
 +    int ack_edges;
@@ -511,11 +512,21 @@
 +    logic [31:0] value;
 +    bit acked;
 +
-+    step = $sformatf("%s in cycle %0d of a bin pass that sets ACC_SAT at edge %0d", dsp ? "rst_dsp_n" : "rst_cfg_n",
-+                     cycle, set_cycle);
++    if (flag_kept)
++      step = $sformatf("%s in cycle %0d of a bin pass with ACC_SAT already set", dsp ? "rst_dsp_n" : "rst_cfg_n",
++                       cycle);
++    else
++      step = $sformatf("%s in cycle %0d of a bin pass that sets ACC_SAT at edge %0d",
++                       dsp ? "rst_dsp_n" : "rst_cfg_n", cycle, set_cycle);
 +    marker_wait();
-+    clear_acc_sat();
-+    acc_sat_expected = FLAG_EITHER;
++    if (flag_kept) begin
++      acc_sat_expected = FLAG_SET;
++      reg_read(ADDR_STATUS, value);
++      check_status(value, "STATUS in marker wait ahead of the reset");
++    end else begin
++      clear_acc_sat();
++      acc_sat_expected = FLAG_EITHER;
++    end
 +    marker = dsp_edges + 10;
 +    release_marker(marker);
 +    pass_edge = marker + bins_offset + access_lag;
@@ -643,26 +654,20 @@
 +    wait (sink_count == FRAME_BEATS - 1 && sink_pending);
 +    check_record(4, 1'b1);
 +    read_status(phase);
-+    marker_pause = '{1'b0, 1'b0};
 +    hold_last = 1'b0;
++    iterations_done++;
 +
-+    step = "rst_dsp_n in a bin pass";
-+    wait_phase(PHASE_BINS);
-+    pulse_resets(1'b1, 1'b0, 1'b0);
-+    release_time = $realtime;
-+    acc_sat_expected = FLAG_CLEAR;
-+    cfg_access(1'b0, ADDR_STATUS, 32'h0, value, acked, 1'b1);
-+    if (!acked)
-+      fail("access in the first cycle after rst_dsp_n not acknowledged");
-+    else if (xfer_ack < release_time + (INIT_CYCLES - 8) * dsp_period && value !== STATUS_RESET)
-+      fail($sformatf("STATUS reads %08h in the first access after rst_dsp_n", value));
-+    check_status(value, "STATUS in the first access after rst_dsp_n");
-+    reg_expect(ADDR_ITERATION, 32'h0, "ITERATION after rst_dsp_n");
++    // The update left every accumulator at 0, so the next pass clamps nothing. This run does not
++    // measure the access lag, because a seen write of TONE_POWER would move every bin off the plan
++    // at THRESHOLD 0. The 3 edges of acc_sat_bins are taken, and cycle 270 is far enough from
++    // either end of the pass for an error of a few edges.
++    access_lag = 3;
++    reset_in_pass(1'b1, 270, 0, 1'b1);
 +
 +    step = "iteration after rst_dsp_n";
 +    write_record(5, 0);
-+    wait_completed(1, 100);
-+    check_record(5, 1'b0);
++    run_until(1);
++    check_record(5, 1'b1);
 +    read_status(phase);
 +  endtask
 +
@@ -732,7 +737,7 @@
    endtask
  
    task automatic run_frames_test();
-@@ -1460,6 +2067,8 @@
+@@ -1460,6 +2072,8 @@
        "resets": limit_ns = 1.2e6;
        "reset_frame": limit_ns = 6.0e6;
        "accumulate": limit_ns = 8.0e6;
@@ -741,7 +746,7 @@
        "stop": limit_ns = 2.0e6;
        default: limit_ns = 1.0e6;
      endcase
-@@ -1476,8 +2085,8 @@
+@@ -1476,8 +2090,8 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("test=%s", test));
      random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
@@ -752,7 +757,7 @@
      $display("run %s, seed %0d, clk_dsp %0.3f ns, clk_cfg %0.3f ns from %0.3f ns", test, seed, dsp_period,
               cfg_period, cfg_phase);
  
-@@ -1486,7 +2095,7 @@
+@@ -1486,7 +2100,7 @@
      else
        power_up(RESET_NS + random_range(0, 200));
      if (record_count() == 0 || record_count() > MAX_RECORDS) begin
@@ -761,7 +766,7 @@
        finish_run();
      end
  
-@@ -1496,6 +2105,8 @@
+@@ -1496,6 +2110,8 @@
        "reset_frame": run_reset_frame();
        "stop": run_stop();
        "accumulate": run_accumulate();
