@@ -40,6 +40,26 @@ unchanged layout once the patched RTL takes ``issue_ext_a1`` from
 ``issue_tag1[0]``, the register into which synthesis merges it (Release 1.3
 runs, section Cause of the rtl item).
 
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+==========================  ======================  ==============================
+Figure                      1.2 (rec13)             1.3 (rec13)
+==========================  ======================  ==============================
+``ID``                      0x414C4301              0x414C4302
+``STATUS`` bit 2            reads 0                 ``ACC_SAT``, write 1 to clear
+Setup slack, worst          +0.2880 ns              +0.2877 ns
+Hold slack, worst           +0.0317 ns              +0.0313 ns
+Power                       71.63 mW                71.63 mW
+Placed cells                46,203                  46,203
+Spares in use               0 of 704                17 of 704
+Wire length                 2,430,840 um            2,433,880 um
+LEF                         ``handoff/alc.lef``     equal, byte for byte
+==========================  ======================  ==============================
+
+The full table by cell class, clock and power group is in
+``runs/release_1.3_figures.rst``.
+
 Change
 ~~~~~~
 

@@ -143,40 +143,85 @@ patches of ``eco/`` applied, in the copy under ``build/eco1/src`` that
 ``make eco1-sources`` writes. The patched model reports, for every
 iteration, each bin sum that ``sat24`` clamps and keeps ``ACC_SAT`` as the
 interface description gives it. The patched case generator writes the first
-clamping iteration and the number of clamped bins into each record, extends
-``accumulate`` by the iteration after its update and adds the case
-``acc_sat``. Every ``STATUS`` read of every run compares bit 2, and every
-``ID`` read expects ``0x414C4302``. The other seven cases stay byte-equal to
-the committed ones, and ``signals.hex`` gains one constant signal.
+clamping iteration, the number of clamped bins and the first clamped bin
+into each record, extends ``accumulate`` by the iteration after its update,
+and adds the cases ``acc_sat`` and ``acc_sat_bins``, each with a plan that
+asserts every clamp the bench relies on. Every ``STATUS`` read of every run
+compares bit 2, and every ``ID`` read expects ``0x414C4302``. The other
+seven cases stay byte-equal to the committed ones, and ``signals.hex`` gains
+eight signals after the existing ones: one constant signal, six tones
+together (bins 1, 255, 256, 509, 510 and 511), five of those alone, and bins
+509 to 511 together. The cases regenerate byte for byte.
 
-=====================  ================================================================
-Run                    Content
-=====================  ================================================================
-``test=accumulate``    The I sums clamp upward in all 512 bins of iteration 129 and of
-                       the update. The flag is read set after 129; writes of 0 to bit 2,
-                       writes to other registers and a read that carries write data
-                       leave it set; cleared during the update's transforms it reads 0,
-                       cleared inside the update's bin pass it is set again, cleared
-                       after the update it reads 0, and one more iteration from the
-                       cleared accumulators leaves it clear.
-``test=acc_sat``       Constant streams with ``UPDATE_LOG2`` = 12 (taken as 8). Bin 0's
-                       I sum clamps downward once a pass in 16 iterations, and only
-                       bin 0's Q sum clamps, upward, in the update. A read is placed on
-                       the edge that sets the flag (it returns 0, the read one edge
-                       later returns 1), a write of 1 on that edge leaves the flag set
-                       and one edge later clears it, ``rst_cfg_n`` alone and
-                       ``rst_dsp_n`` alone in the bin pass (``STATUS.PHASE`` = 4) are
-                       each followed by an access in the first cycle after the reset,
-                       and one iteration follows ``rst_dsp_n``.
-=====================  ================================================================
+=======================  ==============================================================
+Run                      Content
+=======================  ==============================================================
+``test=accumulate``      The I sums clamp upward in all 512 bins of iteration 129 and
+                         of the update. The flag is read set after 129; writes of 0 to
+                         bit 2, writes to other registers and a read that carries
+                         write data leave it set; cleared during the update's
+                         transforms it reads 0, cleared inside the update's bin pass
+                         it is set again, cleared after the update it reads 0, and one
+                         more iteration from the cleared accumulators leaves it clear.
+``test=acc_sat``         Constant streams with ``UPDATE_LOG2`` = 12 (taken as 8).
+                         Bin 0's I sum clamps downward once a pass in 16 iterations,
+                         and only bin 0's Q sum clamps, upward, in the update. Reads
+                         and writes of 1 are timed at edges 19 and 20 of the pass, for
+                         I and for Q. ``rst_cfg_n`` alone is placed in the bin pass,
+                         and ``rst_dsp_n`` alone in cycle 270 of the pass after the
+                         update, with the flag set and no clamp in that pass. Each is
+                         followed by an access in the first ``clk_cfg`` cycle after
+                         the reset (``STATUS`` 0x00000011 after ``rst_dsp_n``), and one
+                         iteration from the cleared accumulators follows
+                         ``rst_dsp_n``.
+``test=acc_sat_bins``    A build-up of 128 iterations of six tones, then clamps in one
+                         bin at a time (256, 1, 255, 510, 511, so both banks and the
+                         first, middle and last bins), each with reads and writes of 1
+                         at edges 19 + k and 20 + k. ``rst_cfg_n`` alone in cycles 18
+                         and 20 of bin 1's pass and in cycles 2, 300, 528, 529, 530
+                         and 531 of bin 511's pass. ``rst_dsp_n`` alone at edge 528 of
+                         a pass that clamps bins 509 to 511, the edge at which bin
+                         509's flag sets, bin 510's sum is written and bin 511's sum
+                         is registered. Each reset is followed by an access in the
+                         first ``clk_cfg`` cycle after it.
+=======================  ==============================================================
 
-The bench finds the setting edge from the ports alone, since it may not
-look inside the block. The streams wait at their marker beat, which the
-bench releases at an edge of its choice. One iteration of repeated reads
-brackets the edge, and single reads in later iterations, each started on a
-``clk_cfg`` edge at least 0.5 ns from any ``clk_dsp`` edge, narrow it to the
-offset whose read is performed at the setting edge (2,649 edges after the
-marker beat on the RTL).
+The bench times the flag against the schedule of the interface description
+(Interface, section Registers), not against the flag itself. The streams
+wait at their marker beat, which the bench releases at an edge of its
+choice. Timed ``STATUS`` reads, each started on a ``clk_cfg`` edge at least
+0.5 ns from any ``clk_dsp`` edge, find the offset from the marker beat of
+the read performed at the edge where ``STATUS.PHASE`` turns from 3 to 4
+(2,630 edges on the RTL). For a clamp in bin k, a read performed at edge
+19 + k must return 0 and one at 20 + k must return 1, a write of 1 at
+19 + k must leave the flag set and one at 20 + k must clear it. Resets are
+placed on absolute ``clk_dsp`` edges through the access lag, which
+``acc_sat_bins`` measures from the shadow copy rule as 3 edges after the
+last ``clk_dsp`` edge before the access's start edge.
+
+Each new check was seen to fail on a variant of the patched RTL in a
+scratch copy:
+
+=============================================  ===============================================
+Variant                                        Failure
+=============================================  ===============================================
+Flag set from the unregistered clamp (one      A read at edge 19 returned ACC_SAT 1, and a
+edge early)                                    write of 1 at edge 19 cleared it, in every
+                                               timed bin and for the Q read of the update
+An extra register before the clamp register    A read at edge 20 returned 0, and a write of 1
+(one edge late)                                at edge 20 left the flag set, in every bin
+Clear registered (one edge late)               A write of 1 at edge 19 cleared the flag
+Clear from the first synchronizer stage (one   A write of 1 at edge 20 left the flag set
+edge early)
+Clear wins over set                            A write of 1 at edge 19 cleared the flag
+``rst_cfg_n`` clears the flag                  The first access after ``rst_cfg_n`` in cycles
+                                               18, 20, 528, 529 and 530 read ACC_SAT 0
+Flag without its asynchronous reset            ``STATUS`` read 0x00000015 in the first access
+                                               after ``rst_dsp_n``, at edge 528 and in cycle
+                                               270
+Clamp ignored in bank 1                        ``acc_sat`` passes, and ``acc_sat_bins`` fails
+                                               with a read at edge 21 returning 0
+=============================================  ===============================================
 
 A Q sum cannot clamp downward. The Q error is the negated Q of the rotated
 bin, between -32,767 and +32,768, and at most 256 bin passes add into an
@@ -186,32 +231,37 @@ whatever ``UPDATE_LOG2`` holds. The Q sum therefore stays above
 an update's bin pass. The model's test ``test_quadrature_sum_reach`` states
 this, and ``acc_sat`` clamps Q upward and I downward instead.
 
-The 11 runs take 16 s of Verilator time together. The patched model's 72
-tests pass. Line coverage of the patched RTL was 99.68% and branch coverage
-99.37%, with the new logic fully covered. The mutant check caught 27 of 30
-over all modules and 16 of 20 in control logic with the default draw; its
-one mutant in the new logic (the clear's address compare) was caught by
-``accumulate``, and the seven survivors are those of release 1.2 listed
-above. Draws with seeds 2 and 3 caught 29 and 30 of 30, including a mutant
-of the clamp register stuck at 1. Hand-made variants of the new logic in a
-scratch copy (clear winning over set, a write of 0 clearing, reads
-clearing, any address clearing, the I or the Q term dropped, a spurious set
-on negative sums, the valid bit stuck, a flag never set, the reset lost)
-were each caught.
+The 12 runs took 37 to 40 s of Verilator time together on a host busy with
+a layout run, where the 11 runs of release 1.3 took 20 s, and RUN_SECONDS in
+the release run of 1.3.1. The patched model's 72 tests pass. Line coverage of
+the patched RTL is 99.68% and branch coverage 99.37%, with the new logic
+fully covered. The mutant check catches 27 of 30 over all modules and 16 of
+20 in control logic with the default draw, and its one mutant in the new
+logic (the clear's address compare) is caught by ``accumulate``. The seven
+survivors are those of release 1.2 listed above, and the longer bench kills
+none of them. Their reasons were read again against the RTL, and no
+stimulus at the ports was found that could show any of them.
 
 Known limits of these tests:
 
-- A flag that rose one edge early for reads and writes alike would pass. A
-  variant that sets the flag from the unregistered clamp passed, since the
-  ports give no reference to the edge where a sum is formed.
-- The write on the setting edge assumes that reads and writes are performed
-  at the same distance from their start edge. Were they not, the pair of
-  writes would fail rather than pass.
-- Timed accesses cover bin 0 only, and the Q clamp gets one timed read.
-  ``accumulate`` covers clamps in all bins with untimed accesses, and there a
-  clear inside a pass whose every bin clamps cannot be told from an ignored
-  clear.
-- Each reset is tried at one point of one bin pass.
+- ``rst_dsp_n`` meets a clamp at one timed point only, edge 528, where a
+  flag sets and two sums are in flight together. Every ``rst_dsp_n`` clears
+  the accumulators, and a clamp needs at least 129 iterations of build-up
+  (5 to 6 s of simulation), so the cycle of a clamped sum and the cycle of
+  the set are not tried each alone. A clamp register held through reset is
+  caught only at that point.
+- Upward I clamps are timed nowhere, bin 509 is never clamped alone, and
+  the Q clamp gets one timed read. ``accumulate`` covers clamps in all bins
+  with untimed accesses, and there a clear inside a pass whose every bin
+  clamps cannot be told from an ignored clear.
+- Resets are placed through the access lag, which the bench derives from
+  the shadow copy rule. A design whose shadow copy moved by one edge would
+  put every reset one cycle off. The flag's edge checks do not depend on it.
+- The write checks assume that writes are performed at the same lag as
+  reads. Were they not, those checks would fail rather than pass.
+- The expected value after each ``rst_cfg_n`` comes from a bracket between
+  the request's first edge and ``cfg_ack``. None of the eight points falls
+  where either answer could be right.
 
 ``flow/eco1.tcl`` checks the rewired logic by its function before routing
 (FLW-0992), on patterns of which a quarter address ``ID``, a quarter
