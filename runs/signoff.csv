@@ -26,6 +26,6 @@ alc-eco1,max_delays_ns,7.142
 alc-eco1,period_ns,7.142
 alc-eco1,power_mw,71.6277
 alc-eco1,setup_slack_ns,0.287656
-alc-eco1,synth_cells,47024
+alc-eco1,synth_cells,46994
 alc-eco1,timed_endpoints,23272
 alc-eco1,wire_length_um,2.43388e+06
