@@ -281,6 +281,10 @@ tables moved by more than 0.018 at slow, 0.010 at typical and 0.006 at fast
 their scan chains, so the chains keep their lengths and order, but the
 test patterns of the chip must be generated again for the new logic.
 
+Release 1.3.1 is release 1.3's layout, signed off. Its netlist and DEF are
+release 1.3's byte for byte, and its views are those of ``handoff/eco1/``,
+so a chip that takes release 1.3 needs no change for 1.3.1.
+
 Known limits
 ------------
 

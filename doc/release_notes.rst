@@ -5,6 +5,40 @@ These notes give each release of the block ``alc``, newest first: its
 commit, how it was built and signed off, its figures and its known
 weaknesses.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout, signed off. The GDS, netlist, views
+and every layout figure equal release 1.3's (Against release 1.2, below).
+Two things in the change's own sources differ. The sequencer of
+``eco/rtl.patch`` drives ``issue_ext_a1`` from ``issue_tag1[0]``, one
+register as synthesis had already made it, so that the ``rtl`` check can
+pair every register of the netlist. ``signoff/checks/merged_registers.ys``
+proves the rewrite equal to release 1.2's sequencer. The patched testbench
+times ``ACC_SAT`` against the bin pass schedule that the interface
+description now gives, at five more bins and with resets at more points
+(Verification, section Release 1.3).
+
+Release 1.3.1 is commit 086d534, with rec14's record. Run clean-11, ``make
+signoff NUM_CORES=8`` in one piece on a clean checkout of 086d534 with the
+locked limits beside it, took 133 minutes. It gave SIGNOFF PASS for ``alc``
+with 31 checks passed and for ``alc-eco1`` with 32 (lock, rebuilt, goals,
+record and ``rtl`` among them), every own check passing on both, and every
+figure equal to rec14's (``runs/signoff_clean11.txt``). The
+runs are recorded in Release 1.3.1 runs.
+
+Known weaknesses of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_dsp_n`` meets a clamp at one timed point of the bench only, and
+  upward I clamps are not timed (Verification, section Release 1.3).
+- The seven surviving mutants of release 1.2 still survive, each for the
+  reason given in Verification, section Surviving mutants.
+- A Q accumulator sum cannot saturate downward, so the bench covers Q
+  upward and I downward.
+- Release 1.2's weaknesses stand, apart from the spare cells, of which one
+  change has now been made.
+
 Release 1.3
 -----------
 

@@ -231,9 +231,9 @@ whatever ``UPDATE_LOG2`` holds. The Q sum therefore stays above
 an update's bin pass. The model's test ``test_quadrature_sum_reach`` states
 this, and ``acc_sat`` clamps Q upward and I downward instead.
 
-The 12 runs took 37 to 40 s of Verilator time together on a host busy with
-a layout run, where the 11 runs of release 1.3 took 20 s, and RUN_SECONDS in
-the release run of 1.3.1. The patched model's 72 tests pass. Line coverage of
+The 12 runs took 37.7 s of Verilator time together in clean-11, the release
+run of 1.3.1, and 42 s in rec14, on a host that ran release 1.3's bench in
+22 s where clean-10 had read 13.4 s. The patched model's 72 tests pass. Line coverage of
 the patched RTL is 99.68% and branch coverage 99.37%, with the new logic
 fully covered. The mutant check catches 27 of 30 over all modules and 16 of
 20 in control logic with the default draw, and its one mutant in the new

@@ -52,6 +52,10 @@ eco1-b     change, sign-off (27)    met         0      met          0           
 eco1-c     change, sign-off (27)    met         0      met          0                not run   734,986   46,203
 rec13      change, sign-off (28)    +0.2877     0      +0.031       0                met       734,986   46,203
 clean-10   clean make signoff (29)  +0.2877     0      +0.031       0                met       734,986   46,203
+p22        change, sign-off (30)    +0.2877     0      +0.031       0                met       734,986   46,203
+rec14      make signoff --record    +0.2877     0      +0.031       0                met       734,986   46,203
+           (31)
+clean-11   clean make signoff (32)  +0.2877     0      +0.031       0                met       734,986   46,203
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -104,6 +108,13 @@ were committed.
 (29) As (14), on commit 5ecc629, the commit of release 1.3, building release
 1.2's block and making the change; SIGNOFF PASS for ``alc`` and SIGNOFF
 OPEN for ``alc-eco1`` with ``rtl`` alone open (``release_1.3.rst``).
+(30) Sign-off of ``alc-eco1`` on rec13's changed block with the rewritten
+sequencer of release 1.3.1 and a new patched synthesis, at commit 145b243;
+SIGNOFF PASS (``release_1.3.1.rst``). (31) ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in the working build folder, release 1.2's block
+from commit 9b6b343 and the change's sources from commit f282fd8
+(``release_1.3.1.rst``). (32) As (14), on commit 086d534, the commit of
+release 1.3.1.
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:

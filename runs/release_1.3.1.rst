@@ -1,0 +1,100 @@
+Release 1.3.1 runs
+==================
+
+Release 1.3.1 keeps release 1.3's layout and changes only the change's own
+sources: the sequencer of ``eco/rtl.patch`` drives ``issue_ext_a1`` from
+``issue_tag1[0]``, and the patched testbench times ``ACC_SAT`` against the
+bin pass schedule (Release 1.3 runs, section Cause of the rtl item;
+Verification, section Release 1.3).
+
+Rewrite against rec13's layout (p22)
+------------------------------------
+
+The change's database of rec13 stood in the working build folder. With
+the rewritten sequencer, ``make eco1-synth`` made the patched synthesis
+again (46,994 cells against 47,024, since the register is gone before
+synthesis rather than merged in it), and ``signoff run
+signoff/alc_eco1.toml --only rtl`` passed::
+
+    PASS  rtl          6 of 6 items passed, 108 s
+            note: nothing fails under the pending row alc-eco1:rtl:registers
+            in signoff 1.6d: remove the row if its fault is mended
+
+The row was removed. A whole sign-off of ``alc-eco1`` on the same database
+then gave SIGNOFF PASS with 32 checks passed (lock, rebuilt, goals and
+record among them; levels and faults not applicable). The layout was not
+made again, so every layout figure is rec13's.
+
+Record run (rec14)
+------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the working build
+folder rebuilt release 1.2's block from an empty flow folder (from commit
+9b6b343), made the change with the sources of commit f282fd8, and signed
+both off side by side in 134 minutes, against clean-10's 100 on the same
+flow, since the host ran slower than in release 1.3's runs. Release 1.2's
+block gave SIGNOFF PASS with 30 checks passed and its rows of
+``runs/signoff.csv`` unchanged. The change made the same choices as in
+rec13, with the same 17 spares, 47 nets touched and 61 rerouted, and its
+netlist and DEF came out equal to clean-10's byte for byte. Its sign-off
+gave::
+
+    PASS  bench        16 of 16 items passed, 92 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  frozen       7 of 7 items passed, 230 s
+    PASS  gatesim      24 of 24 items passed, 520 s
+    PASS  mutants      2 of 2 items passed, 552 s
+    PASS  rtl          6 of 6 items passed, 617 s
+    PASS  drc          3 of 3 items passed, 1505 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS alc-eco1: 31 passed; not applicable: levels, faults, record
+
+Every own check passed on both blocks, the merged-register proof among
+them. The record changed one figure, the patched synthesis's cell count
+(47,024 to 46,994), and the views built equal to the committed ones, so
+``handoff/`` is unchanged (``signoff_rec14.txt``).
+
+The mutant check caught 27 of 30 over all modules and 16 of 20 in control
+logic, with the seven survivors of release 1.2, and coverage was 99.68% of
+lines and 99.37% of branches.
+
+The bench's 12 runs took 42 s together, above the 40 s that the sign-off
+command advises and the target of this release. Run alone on one core, on
+the same host and RTL, they took 41 s, and release 1.3's patched bench
+22 s, which had read 13.4 s in clean-10. The new run ``acc_sat_bins`` takes
+about 9 s. Three repeats of ``accumulate`` alone read 5.7 to 8.3 s for the
+same 5 ms of simulated time, so the rest of the difference cannot be told
+from the host's load.
+
+Release run (clean-11)
+----------------------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit 086d534, the
+release commit, with the locked limits beside it and an empty HOME, ran in
+one piece in 133 minutes. Both sign-offs gave SIGNOFF PASS::
+
+    SIGNOFF PASS alc: 31 passed; not applicable: frozen, levels, faults
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  frozen       7 of 7 items passed, 210 s
+    PASS  gatesim      24 of 24 items passed, 442 s
+    PASS  mutants      2 of 2 items passed, 499 s
+    PASS  rtl          6 of 6 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 1275 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS alc-eco1: 32 passed; not applicable: levels, faults
+
+with lock, rebuilt, goals and record passing for both, and every own check
+passed on both blocks. Every figure equals rec14's
+(``signoff_clean11.txt``). The bench's 12 runs took 37.7 s together, under
+the 40 s of the target, with little margin on this host. The mutant check
+caught 27 of 30 and 16 of 20, with the same seven survivors, and coverage
+was 99.68% of lines and 99.37% of branches.
+
+
+Unchecked
+---------
+
+The views of release 1.3.1, equal to release 1.3's, have not been used in a
+chip flow, and the chip's test patterns have not been generated for the
+changed logic.
