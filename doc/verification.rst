@@ -202,26 +202,33 @@ last ``clk_dsp`` edge before the access's start edge.
 Each new check was seen to fail on a variant of the patched RTL in a
 scratch copy:
 
-=============================================  ===============================================
-Variant                                        Failure
-=============================================  ===============================================
-Flag set from the unregistered clamp (one      A read at edge 19 returned ACC_SAT 1, and a
-edge early)                                    write of 1 at edge 19 cleared it, in every
-                                               timed bin and for the Q read of the update
-An extra register before the clamp register    A read at edge 20 returned 0, and a write of 1
-(one edge late)                                at edge 20 left the flag set, in every bin
-Clear registered (one edge late)               A write of 1 at edge 19 cleared the flag
-Clear from the first synchronizer stage (one   A write of 1 at edge 20 left the flag set
-edge early)
-Clear wins over set                            A write of 1 at edge 19 cleared the flag
-``rst_cfg_n`` clears the flag                  The first access after ``rst_cfg_n`` in cycles
-                                               18, 20, 528, 529 and 530 read ACC_SAT 0
-Flag without its asynchronous reset            ``STATUS`` read 0x00000015 in the first access
-                                               after ``rst_dsp_n``, at edge 528 and in cycle
-                                               270
-Clamp ignored in bank 1                        ``acc_sat`` passes, and ``acc_sat_bins`` fails
-                                               with a read at edge 21 returning 0
-=============================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Variant
+     - Failure
+   * - Flag set from the unregistered clamp (one edge early)
+     - A read at edge 19 returned ACC_SAT 1, and a write of 1 at edge 19
+       cleared it, in every timed bin and for the Q read of the update
+   * - An extra register before the clamp register (one edge late)
+     - A read at edge 20 returned 0, and a write of 1 at edge 20 left the
+       flag set, in every bin
+   * - Clear registered (one edge late)
+     - A write of 1 at edge 19 cleared the flag
+   * - Clear from the first synchronizer stage (one edge early)
+     - A write of 1 at edge 20 left the flag set
+   * - Clear wins over set
+     - A write of 1 at edge 19 cleared the flag
+   * - ``rst_cfg_n`` clears the flag
+     - The first access after ``rst_cfg_n`` in cycles 18, 20, 528, 529 and
+       530 read ACC_SAT 0
+   * - Flag without its asynchronous reset
+     - ``STATUS`` read 0x00000015 in the first access after ``rst_dsp_n``,
+       at edge 528 and in cycle 270
+   * - Clamp ignored in bank 1
+     - ``acc_sat`` passes, and ``acc_sat_bins`` fails with a read at edge
+       21 returning 0
 
 A Q sum cannot clamp downward. The Q error is the negated Q of the rotated
 bin, between -32,767 and +32,768, and at most 256 bin passes add into an

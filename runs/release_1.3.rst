@@ -122,19 +122,22 @@ A clean rebuild of commit 4491741 repeated clean-10, and three probes of
 ``signoff run signoff/alc_eco1.toml --only rtl`` were then run on it, each
 with its own output folder:
 
-==========================================================  ==================================
-Probe                                                       Result
-==========================================================  ==================================
-The change's database with the output nets of               The same failure, also with
-``spare_53_ff`` and ``spare_38_ff`` renamed to the patched   ``--seed 2`` and ``--seed 3``
-RTL's registers (``u_regs.acc_sat``,
-``u_regs.acc_clamp_q``)
-The patched synthesis (``eco1_synth/1_2_yosys.v``, no        The same failure. Release 1.2's
-spare in it) as the final netlist                           synthesis against its RTL passes
-The change's database unchanged, against patched RTL in      PASS, 6 of 6 items
-which ``issue_ext_a1`` is ``assign issue_ext_a1 =
-issue_tag1[0];``
-==========================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Probe
+     - Result
+   * - The change's database with the output nets of ``spare_53_ff`` and
+       ``spare_38_ff`` renamed to the patched RTL's registers
+       (``u_regs.acc_sat``, ``u_regs.acc_clamp_q``)
+     - The same failure, also with ``--seed 2`` and ``--seed 3``
+   * - The patched synthesis (``eco1_synth/1_2_yosys.v``, no spare in it) as
+       the final netlist
+     - The same failure. Release 1.2's synthesis against its RTL passes
+   * - The change's database unchanged, against patched RTL in which
+       ``issue_ext_a1`` is ``assign issue_ext_a1 = issue_tag1[0];``
+     - PASS, 6 of 6 items
 
 The spares are not the cause. Synthesis merges ``issue_ext_a1`` into
 ``issue_tag1[0]``, and once the RTL gains the flag's two registers the check
