@@ -15,10 +15,9 @@ of the spare cells.
 
 <img src="runs/alc_layout_1.3.png" alt="Layout of alc, release 1.3.1" width="420">
 
-The picture is the layout of releases 1.3 and 1.3.1 (one layout), drawn from
-rec13's GDS and DEF by `make layout-image-eco1`: the eight SRAMs, the
-standard cells coloured by unit with the spare groups in cyan, the 17 spares
-in use ringed in black, and the pins outside the die edge.
+The layout of releases 1.3 and 1.3.1, drawn by `make layout-image-eco1`:
+SRAMs, cells coloured by unit, spare groups in cyan, the 17 spares in use
+ringed in black.
 
 Release 1.3.1 is **signed off**. Run clean-11, `make signoff NUM_CORES=8` on
 a clean checkout of the release commit with the locked limits beside it,
@@ -109,16 +108,14 @@ and took 133 minutes at `NUM_CORES=8` in clean-11. `make
 signoff-checks` redoes only the stages whose inputs changed, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
-Tools that the project needs, all installed on the build machine:
+Tools that the project needs:
 
-- `signoff`, the sign-off command. Only its SIGNOFF PASS verdict on
-  `signoff/alc.toml`, and for releases 1.3 and later on
-  `signoff/alc_eco1.toml`, signs the block off.
-- OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, OpenSTA and Yosys, and
-  the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`).
-- KLayout with its Python module (`$PYTHON_EXE`), ngspice with the kit's
-  models, Verilator, Icarus Verilog, `patch`, and Python 3.11 with pytest
-  and NumPy.
+- `signoff`, the sign-off command. Only its SIGNOFF PASS on
+  `signoff/alc.toml`, and from release 1.3 on `signoff/alc_eco1.toml`, signs
+  the block off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`) and the IHP SG13G2 PDK (`$PDK_ROOT`).
+- KLayout with its Python module (`$PYTHON_EXE`), ngspice, Verilator, Icarus
+  Verilog, `patch`, and Python 3.11 with pytest and NumPy.
 
 ## Open items
 
