@@ -24,8 +24,9 @@ signoff NUM_CORES=8`` in one piece on a clean checkout of 086d534 with the
 locked limits beside it, took 133 minutes. It gave SIGNOFF PASS for ``alc``
 with 31 checks passed and for ``alc-eco1`` with 32 (lock, rebuilt, goals,
 record and ``rtl`` among them), every own check passing on both, and every
-figure equal to rec14's (``runs/signoff_clean11.txt``). The
-runs are recorded in Release 1.3.1 runs.
+figure equal to rec14's (``runs/signoff_clean11.txt``). ``signoff run
+--release`` on its databases gave SIGNOFF PASS for both
+(``runs/release_1.3.1.txt``). The runs are recorded in Release 1.3.1 runs.
 
 Known weaknesses of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

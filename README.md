@@ -23,7 +23,8 @@ Release 1.3.1 is **signed off**. Run clean-11, `make signoff NUM_CORES=8` on
 a clean checkout of the release commit with the locked limits beside it,
 built release 1.2's block, made the change and gave SIGNOFF PASS for both
 `alc` (release 1.2's block) and `alc-eco1` (the changed block), with
-every own check passing on both. Release 1.3.1 has
+every own check passing on both, and `signoff run --release` passed both on
+its databases. Release 1.3.1 has
 release 1.3's layout. Only the change's RTL differs, in one register that
 synthesis had merged, which the `rtl` check of release 1.3 could not pair
 (Release notes, section Release 1.3.1).
