@@ -91,8 +91,8 @@ the 40 s of the target, with little margin on this host. The mutant check
 caught 27 of 30 and 16 of 20, with the same seven survivors, and coverage
 was 99.68% of lines and 99.37% of branches.
 
-``signoff run --release`` on clean-11's databases, one configuration at a
-time, gave SIGNOFF PASS for ``alc`` with 31 checks passed and for
+``signoff run --release`` on clean-11's databases, each configuration in a
+run of its own, gave SIGNOFF PASS for ``alc`` with 31 checks passed and for
 ``alc-eco1`` with 32, nothing open (``release_1.3.1.txt``).
 
 Unchecked
