@@ -81,8 +81,8 @@ First review
      - A tone-power write during the bin pass takes effect at a bin that
        depends on the synchronizer phase.
      - medium
-     - Shadow copies loaded at the first captured beat of each iteration,
-       and a readable iteration count.
+     - Shadow copies taken two edges after the first captured beat of each
+       iteration, and a readable iteration count.
      - The register-phase run: writes at every phase of an iteration.
    * - R9 stale marker
      - With the capture valid and marker registers behind the clock gate, a

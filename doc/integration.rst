@@ -78,7 +78,8 @@ Clocks
 ``clk_dsp`` is the 2.24 GS/s DAC clock divided by 16 (140 MHz). ``clk_cfg``
 is a 50 MHz clock with no phase relation to ``clk_dsp``. Both clocks must run
 while either reset is asserted, since each domain sees the other's reset
-through a synchronizer. Both pins are on the north edge, ``clk_dsp`` at
+through a synchronizer. ``clk_cfg`` may stop while no transfer is in flight
+and neither reset is asserted. Both pins are on the north edge, ``clk_dsp`` at
 x = 630.24 um and ``clk_cfg`` at x = 633.60 um.
 
 The block's tree delays each clock from its pin to the registers. The table
@@ -155,6 +156,19 @@ least four periods after the marker that starts a capture. The block accepts
 a beat on every cycle and never applies backpressure. The observation
 stream's source sits across the die, and its budget at the block's pins is
 3.2 ns of the 7.142 ns cycle. The reference stream has 2.9 ns.
+
+The loop converges at a bin only while the observation path, from the
+equalizer's output to the observation stream, turns the bin's phase by little
+(Plan, section Loop gain). After the block's alignment to a whole sample,
+that turn must stay below ``arccos(|g| / 2)`` at every levelled bin
+(``|Ar| + |Ai|`` at or above ``THRESHOLD``, Plan, section Bin pass), for a
+loop gain g: 63 degrees at the reset values' largest gain, 0.9. Within 15
+degrees the loop settles in one or two updates. The turn counts the path's
+own phase and its fractional delay tau, which adds ``360 tau k / 512``
+degrees at bin k (k from -256 to 255), up to ``180 |tau|`` at the band
+edges. A path of flat phase thus converges over the whole band with tau
+within 0.35 sample, and settles in one or two updates with tau within 0.08
+sample. At tau = 0.5 the band-edge bins never converge.
 
 Power
 -----

@@ -69,8 +69,8 @@ and capture independently, so their markers may arrive at different cycles.
 Capture ends when both streams hold 256 beats.
 
 The first captured beat of an iteration is the earlier of the two beat 0s (or
-both, on the same cycle). At that beat the block copies the shadowed registers
-and counts the iteration as started.
+both, on the same cycle). The block then copies the shadowed registers and
+counts the iteration as started (section Registers gives the edge).
 
 The signal must be periodic with period 512 samples over the four captured
 periods. The block does not check this.
@@ -119,16 +119,19 @@ and the port is idle. The port then samples ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``. The master holds ``cfg_req`` high and the other inputs stable
 until it samples ``cfg_ack`` high. ``cfg_ack`` is high for exactly one cycle
 per transfer, and ``cfg_rdata`` holds the read data in that cycle (0 for a
-write). ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. The port accepts the next
-request two to four ``clk_cfg`` cycles after ``cfg_ack``, so a master that
-keeps ``cfg_req`` high then starts the next transfer. Each transfer is
+write). ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. Each transfer is
 acknowledged exactly once.
 
 A transfer crosses to ``clk_dsp`` by a four-phase level handshake through
-two-stage synchronizers. From the start edge to ``cfg_ack`` takes three
-to five ``clk_cfg`` cycles, so back-to-back transfers take about seven and a
-half. No latency is guaranteed. The read or write is performed in one
-``clk_dsp`` cycle, whole.
+two-stage synchronizers, and the read or write is performed in one
+``clk_dsp`` cycle, whole. Outside resets, ``cfg_ack`` rises at the third or
+fourth ``clk_cfg`` edge after the start edge, or the fifth where a
+synchronizer resolves late. The next transfer can start at the fourth or
+fifth ``clk_cfg`` edge after the edge that raises ``cfg_ack``, or one edge
+later where a synchronizer resolves late, and a master that keeps ``cfg_req``
+high starts it there. Back-to-back transfers are thus acknowledged seven to
+nine ``clk_cfg`` cycles apart, or more where a synchronizer resolves late.
+Section Resets gives the wait after a reset.
 
 Addresses are byte addresses. Bits 1:0 of ``cfg_addr`` are ignored. A read of
 an address not listed returns 0, and a write to it, or to a read-only
@@ -160,34 +163,35 @@ Bits not listed read 0. Every register except ``PORT_STATUS`` is in the
 clears it.
 
 ``CONTROL.RUN`` set to 1 starts iterations once the init pass is over, and
-they repeat while it stays 1. Set to 0 during marker wait or capture, it
-aborts the iteration at once, with the accumulators, the correction table,
-``DELAY``, ``PEAK`` and the completed count unchanged. Set to 0 later in an
-iteration, it takes effect when that iteration ends, after the gain word of
-a tap frame. ``UPDATE_LOG2`` sets the update interval to 2^UPDATE_LOG2
-iterations, and values above 8 act as 8, so the reset value gives an update
-every 16th iteration. A read returns the value written. Intervals above 128
-iterations let a persistent error reach the 24-bit saturation of the
-accumulators.
+they repeat while it stays 1. Set to 0 during marker wait or capture, up to
+the edge that samples the last captured beat, it aborts the iteration at
+once, with the accumulators, the correction table, ``DELAY``, ``PEAK`` and
+the completed count unchanged. Set to 0 later in an iteration, it takes
+effect when that iteration ends, after the gain word of a tap frame.
+``RUN`` is read when the iteration ends, so a 1 written again before then
+lets the iterations go on. ``UPDATE_LOG2`` sets the update interval to
+2^UPDATE_LOG2 iterations, and values above 8 act as 8, so the reset value
+gives an update every 16th iteration. A read returns the value written.
+Intervals above 128 iterations let a persistent error reach the 24-bit
+saturation of the accumulators.
 
 ``STATUS.PHASE`` is 0 idle, 1 init pass, 2 marker wait or capture, 3 forward
-transforms, 4 bin pass, 5 inverse transforms, 6 tap frame.
-``STATUS.INIT_BUSY`` is 1 during the init pass and ``STATUS.ACTIVE`` is 1
-from the start of marker wait to the end of the iteration. The reset value of
-``STATUS`` is 0x00000011 (init pass).
+transforms, 4 bin pass, 5 inverse transforms and alignment result, 6 tap
+frame. ``STATUS.INIT_BUSY`` is 1 during the init pass and ``STATUS.ACTIVE``
+is 1 from the start of marker wait to the end of the iteration. The reset
+value of ``STATUS`` is 0x00000011 (init pass).
 
 ``TONE_POWER``, ``STEP``, ``REF_BIN``, ``XSPEC_SHIFT``, ``THRESHOLD``,
-``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: the iteration uses the values
-that the registers hold at its first captured beat. A write takes effect at
-the next iteration that starts after the write is performed. The copy is
-taken at the second rising edge of ``clk_dsp`` after the edge that samples the
-first captured beat, so a write performed at an earlier edge is seen by that
-iteration and a later one is not.
+``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: each iteration uses a copy
+of them, which is taken at the second rising edge of ``clk_dsp`` after the
+edge that samples the first captured beat, so a write performed at an earlier
+edge is seen by that iteration, and one performed at that edge or later is
+not.
 
 ``DELAY``, ``PEAK`` and the completed count of ``ITERATION`` change together,
 in one cycle, when the alignment of an iteration ends. The started count
-changes at each first captured beat, including that of an iteration that is
-later aborted. Both counts wrap at 65,536.
+changes at the edge of the copy, including for an iteration that is later
+aborted. Both counts wrap at 65,536.
 
 Iteration
 ---------

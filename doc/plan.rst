@@ -174,15 +174,29 @@ keeps most of its 16 bits, and sets ``TONE_POWER`` in the same scale.
 Loop gain
 ~~~~~~~~~
 
-The correction update closes a first-order loop per bin. Its gain is about
-2^UPDATE_LOG2 2^-STEP A / 16384, where A is the rotated cross-spectrum of the
-bin at unity correction. The reset values (an update every 16th iteration,
-``STEP`` 5, ``XSPEC_SHIFT`` 6, ``TONE_POWER`` 0x4000) give a gain between 0.5
-and 0.9 for a full-scale multitone, so the loop settles in one or two updates.
-A gain above 2 makes the error change sign at every update. The first
-iteration after a reset rotates with ``DELAY`` 0, so its error enters the
-accumulators with the phase slope of the true delay. The loop converges all
-the same, one update later.
+The correction update closes a first-order loop per bin. Its gain is the
+complex number ``g = 2^UPDATE_LOG2 2^-STEP A / 16384``, where A is the
+rotated cross-spectrum of the bin at unity correction, and each update
+multiplies the bin's error by ``1 - g``. The phase phi of g is the phase that
+the observation path leaves on the bin after the rotation by ``DELAY``, since
+the error ``(TONE_POWER - Ar, -Ai)`` carries no estimate of it. The loop
+converges while ``|g| < 2 cos(phi)``, and never with ``|phi|`` at 90 degrees
+or more. A delay of d + tau samples, with d in ``DELAY``, leaves
+``phi = 360 tau k / 512`` degrees at bin k, with bins 256 to 511 counted as
+k - 512, so up to ``180 |tau|`` degrees at the band edges, on top of the
+path's own phase.
+
+The reset values (an update every 16th iteration, ``STEP`` 5,
+``XSPEC_SHIFT`` 6, ``TONE_POWER`` 0x4000) give ``|g|`` between 0.5 and 0.9
+for a full-scale multitone. The loop then converges while ``|phi|`` stays
+below 63 degrees at ``|g| = 0.9`` and below 75 degrees at 0.5. Within 15
+degrees at most 0.53 of the error is left after an update, against 0.1 to 0.5
+at 0 degrees, and the loop settles in one or two updates. At 30 degrees up to
+0.62 is left, at 45 degrees 0.74 and at 60 degrees 0.95. A fractional delay
+up to 0.08 sample keeps the band within 15 degrees, and one above 0.35 sample
+puts the band edges beyond 63 degrees. The first iteration after a reset
+rotates with ``DELAY`` 0, so its error enters the accumulators with the phase
+slope of the true delay. The loop converges all the same, one update later.
 
 With an update every 16th iteration the accumulators reach at most 21 bits.
 Their 24-bit saturation acts only with intervals above 128 iterations and a

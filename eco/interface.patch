@@ -1,6 +1,6 @@
---- a/doc/interface.rst	2026-12-26 03:07:17.919451806 +0000
-+++ b/doc/interface.rst	2026-12-26 03:07:17.922674610 +0000
-@@ -140,9 +140,9 @@
+--- a/doc/interface.rst	2026-12-26 15:44:22.383649524 +0000
++++ b/doc/interface.rst	2026-12-26 15:44:22.387027850 +0000
+@@ -143,9 +143,9 @@
  ======  ===============  ======  ============  =====================================================
  Offset  Name             Access  Reset         Fields
  ======  ===============  ======  ============  =====================================================
@@ -12,7 +12,7 @@
  0x0C    ``TONE_POWER``   RW      0x00004000    [15:0] target, two's complement
  0x10    ``STEP``         RW      0x00000005    [3:0] update shift
  0x14    ``REF_BIN``      RW      0x00000000    [8:0] bin of the gain word
-@@ -154,7 +154,8 @@
+@@ -157,7 +157,8 @@
  0x2C    ``PORT_STATUS``  RW1C    0x00000000    [0] CUT: a transfer was cut by a ``clk_dsp`` reset
  ======  ===============  ======  ============  =====================================================
  
@@ -22,18 +22,18 @@
  ``clk_dsp`` domain and is cleared by ``rst_dsp_n``. ``PORT_STATUS`` is in the
  ``clk_cfg`` domain and is cleared by ``rst_cfg_n``. Writing 1 to ``CUT``
  clears it.
-@@ -168,7 +169,7 @@
- iterations, and values above 8 act as 8, so the reset value gives an update
- every 16th iteration. A read returns the value written. Intervals above 128
- iterations let a persistent error reach the 24-bit saturation of the
--accumulators.
-+accumulators, which ``STATUS.ACC_SAT`` reports.
+@@ -173,7 +174,7 @@
+ 2^UPDATE_LOG2 iterations, and values above 8 act as 8, so the reset value
+ gives an update every 16th iteration. A read returns the value written.
+ Intervals above 128 iterations let a persistent error reach the 24-bit
+-saturation of the accumulators.
++saturation of the accumulators, which ``STATUS.ACC_SAT`` reports.
  
  ``STATUS.PHASE`` is 0 idle, 1 init pass, 2 marker wait or capture, 3 forward
- transforms, 4 bin pass, 5 inverse transforms, 6 tap frame.
-@@ -176,6 +177,22 @@
- from the start of marker wait to the end of the iteration. The reset value of
- ``STATUS`` is 0x00000011 (init pass).
+ transforms, 4 bin pass, 5 inverse transforms and alignment result, 6 tap
+@@ -181,6 +182,22 @@
+ is 1 from the start of marker wait to the end of the iteration. The reset
+ value of ``STATUS`` is 0x00000011 (init pass).
  
 +``STATUS.ACC_SAT`` is set when the bin pass forms an accumulator sum that
 +saturates to 24 bits, in I or in Q, in either direction and for any bin. Sums
@@ -52,9 +52,9 @@
 +``rst_cfg_n`` leaves it.
 +
  ``TONE_POWER``, ``STEP``, ``REF_BIN``, ``XSPEC_SHIFT``, ``THRESHOLD``,
- ``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: the iteration uses the values
- that the registers hold at its first captured beat. A write takes effect at
-@@ -236,6 +253,9 @@
+ ``TAP_SHIFT`` and ``UPDATE_LOG2`` are shadowed: each iteration uses a copy
+ of them, which is taken at the second rising edge of ``clk_dsp`` after the
+@@ -240,6 +257,9 @@
                                           performed after both resets are asserted.
  Transfer with ``CUT`` write-1            ``CUT`` is cleared unless a cut happens in the same
                                           cycle, in which case it stays set.
