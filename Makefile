@@ -346,14 +346,48 @@ include flow/handoff.mk
 # worst slack of each interface in func mode on sign-off's extraction of the
 # signed block, from the hand-off SPEFs
 .PHONY: port-timing
+PORT_TIMING_OUT ?= build/checks
 port-timing:
+	mkdir -p $(PORT_TIMING_OUT)
 	for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_$$corner CORNERS=$$corner \
 			ALC_REPORT_DB=$(abspath $(SIGNED_RESULTS))/6_final.odb ALC_REPORT_SPEF=$$(ls $(abspath $(HANDOFF_DIR))/alc_$${corner}_*.spef) \
-			OUT=$(CURDIR)/build/checks/port_timing_$$corner.txt || exit 1; \
+			OUT=$(abspath $(PORT_TIMING_OUT))/port_timing_$$corner.txt || exit 1; \
 		grep -q "^PORT TIMING DONE" $(LOGS)/port_timing_$$corner.log || exit 1; \
 	done
-	cat build/checks/port_timing_slow.txt build/checks/port_timing_fast.txt
+	cat $(PORT_TIMING_OUT)/port_timing_slow.txt $(PORT_TIMING_OUT)/port_timing_fast.txt
+
+# the figures of the integration notes for the block handed off (release
+# 1.3.1), after make signoff: interface slack, SRAM clock pins, and hold at
+# fast on the hand-off netlist with and without the antenna diodes, beside
+# sign-off's own figures, in build/checks/eco1/handoff_figures.txt
+FIGURES_WORK := build/checks/eco1/figures
+.PHONY: handoff-figures
+handoff-figures:
+	rm -rf $(FIGURES_WORK)
+	$(MAKE) --no-print-directory port-timing SIGNED_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=build/handoff_eco1 \
+		PORT_TIMING_OUT=$(FIGURES_WORK)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=figures_clock_$$corner CORNERS=$$corner \
+			ALC_REPORT_DB=$(abspath $(ECO1_RESULTS))/6_final.odb \
+			ALC_REPORT_SPEF=$$(ls $(abspath build/handoff_eco1)/alc_$${corner}_*.spef) \
+			OUT=$(abspath $(FIGURES_WORK))/clock_$$corner.txt || exit 1; \
+		grep -q "^CLOCK REPORT DONE" $(LOGS)/figures_clock_$$corner.log || exit 1; \
+	done
+	for netlist in $(abspath build/handoff_eco1)/alc.v $(abspath $(ECO1_RESULTS))/6_final.v; do \
+		name=$$(basename $$netlist .v); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/slack.tcl RUN_LOG_NAME_STEM=figures_diodes_$$name \
+			OPENROAD_EXE=$$(command -v sta) CORNERS=fast HANDOFF_CORNER=fast_1p32V_m40C HANDOFF_MODE=func \
+			HANDOFF_NETLIST=$$netlist HANDOFF_SPEF=$(abspath build/handoff_eco1)/alc_fast_1p32V_m40C.spef \
+			HANDOFF_SDC=$(abspath build/handoff_eco1)/alc_func_fast_1p32V_m40C.sdc \
+			HANDOFF_OUT=$(abspath $(FIGURES_WORK))/diodes_$$name.txt || exit 1; \
+	done
+	python3 flow/handoff_figures.py --label "release 1.3.1's block (alc-eco1), built from commit $$(git rev-parse --short HEAD)" \
+		--signoff $(SIGNOFF_ECO1_OUT) --chains build/checks/eco1/scan_shift/chains.txt \
+		--classes build/checks/eco1/cell_classes.csv --netlist build/handoff_eco1/alc.v \
+		--views $(FLOW_DIR)/handoff_eco1/views.txt --comparison $(FLOW_DIR)/handoff_eco1/slack/comparison.txt \
+		--work $(FIGURES_WORK) > build/checks/eco1/handoff_figures.txt
+	cat build/checks/eco1/handoff_figures.txt
 
 # the layout picture of the README, from the signed GDS and DEF
 .PHONY: layout-image layout-image-eco1

@@ -4,17 +4,23 @@ Integration notes
 ``alc`` is a hard block of 1,229.28 x 1,843.92 um on IHP SG13G2 with two
 clocks, two asynchronous resets, eight scan chains and its supply on
 TopMetal1. TopMetal2 is left to the chip. The ports, registers and
-handshakes are specified in the interface description. The figures below
-come from run rec12 of release 1.2 (commit 43c43d8, hand-off views
-committed in 4eddbc8), whose views ``make handoff`` builds.
+handshakes are specified in the interface description. The block handed off
+is release 1.3.1 (commit 086d534), whose layout is release 1.3's. The
+figures below are that block's from run clean-12, ``make signoff
+NUM_CORES=8`` on a clean checkout of commit 5adaf6d, which holds release
+1.3.1's build inputs unchanged, followed by ``make handoff-figures``
+(``runs/handoff_clean12.txt``). Clean-12's sign-off figures and views equal
+those of clean-11, the release run.
 
 Views
 -----
 
-``make handoff`` builds every view from the database that sign-off passed and
-from sign-off's own extraction of it, into ``build/handoff/``. The abstract
-and the three timing models are also committed under ``handoff/``, and
-sign-off holds them equal to a fresh build.
+``make handoff-eco1`` builds every view of the block from the database that
+sign-off passed and from sign-off's own extraction of it, into
+``build/handoff_eco1/``. The abstract and the three timing models are also
+committed under ``handoff/eco1/``, and sign-off holds them equal to a fresh
+build. ``make handoff`` does the same for release 1.2's block, into
+``build/handoff/`` and ``handoff/``.
 
 ==============================  ===============================  ==========================================
 File                            Read by                          Content
@@ -32,10 +38,11 @@ File                            Read by                          Content
 ==============================  ===============================  ==========================================
 
 The corners are ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal
-RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 433 antenna
+RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 458 antenna
 diodes that the flow's ``6_final.v`` leaves out, since the SPEF has their
 pins on the port nets. Timing ``6_final.v`` with the SPEF breaks those nets'
-RC trees and reads hold at the fast corner about 25 ps too low.
+RC trees: at the fast corner it read the worst hold as +0.029 ns, against
++0.031 ns on ``alc.v``.
 
 Pins
 ----
@@ -60,17 +67,18 @@ and every port that switches has a buffer of its own inside the block.
 ========================  =======  ================  ====================  ======================
 Interface                 Edge     Clock             Budget at the pins    Worst slack, setup/hold
 ========================  =======  ================  ====================  ======================
-Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.240 / +0.001 ns
-Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.323 / +0.032 ns
-Tap stream                east     ``clk_dsp``       input and output      +0.746 / +0.099 ns in,
-                                                     2.8 ns                +2.941 / +0.149 ns out
-Register port             north    ``clk_cfg``       input and output      +7.711 / +0.129 ns in,
-                                                     9.0 ns                +9.576 / +0.157 ns out
+Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.186 / +0.041 ns
+Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.363 / +0.031 ns
+Tap stream                east     ``clk_dsp``       input and output      +0.651 / +0.055 ns in,
+                                                     2.8 ns                +3.228 / +0.120 ns out
+Register port             north    ``clk_cfg``       input and output      +7.751 / +0.126 ns in,
+                                                     9.0 ns                +9.520 / +0.148 ns out
 ========================  =======  ================  ====================  ======================
 
 Budgets count from the mean clock arrival at the block's registers. Setup
 slack is at the slow corner and hold slack at the fast one, in mode ``func``
-on sign-off's extraction (``make port-timing``).
+on sign-off's extraction (``flow/port_timing.tcl``, run by ``make
+handoff-figures``).
 
 Clocks
 ------
@@ -95,33 +103,31 @@ typical    1.036              0.281              0.0199                0.0268
 fast       0.712              0.192              0.0209                0.0269
 =========  =================  =================  ====================  ====================
 
-Release 1.2 changes the ``clk_dsp`` entry and tree again, so it is not a
-timing drop-in for release 1.1. The ``clk_dsp`` port now drives one
-``sg13g2_buf_16`` beside its pin, so the pin's capacitance fell from
-0.167 pF to 0.019 pF at slow, and the block's insertion delay no longer
-depends on the chip's driver. The mean arrival rose from 1.506 to 1.607 ns
-at slow, from 0.964 to 1.036 ns at typical and from 0.649 to 0.712 ns at
-fast. The chip must redo its ``clk_dsp`` balancing from release 1.2's
-Liberty models, whose clock pin capacitance, latencies and interface arcs
-all moved. ``clk_cfg`` keeps its tree, with 0.011 ns more arrival at slow.
+The ``clk_dsp`` port drives one ``sg13g2_buf_16`` beside its pin, so the
+block's insertion delay does not depend on the chip's driver. A chip built
+on release 1.1 redoes its ``clk_dsp`` balancing (Release notes, section
+Release 1.2 against release 1.1).
 
-The ``clk_dsp`` registers spread over 0.238 ns at the slow corner, 0.164 ns
-at typical and 0.138 ns at fast, and the ``clk_cfg`` registers over about
-0.01 ns. The Liberty models give the earliest and the latest path of each
-tree at each corner. The registers at the interfaces lie within 0.124 ns of
-the mean at slow and 0.065 ns at fast, the stream 0 capture registers being
-the earliest of them.
+The ``clk_dsp`` registers spread over 0.239 ns at the slow corner, 0.165 ns
+at typical and 0.138 ns at fast, and the ``clk_cfg`` registers over 0.021,
+0.017 and 0.016 ns. The Liberty models give the earliest and the latest path
+of each tree at each corner. The ``clk_dsp`` registers at the interfaces lie
+within 0.124 ns of the mean at slow and 0.065 ns at fast, the stream 0
+capture registers being the earliest of them, and the ``clk_cfg`` ones within
+0.012 ns.
 
 The six clock gates (``sg13g2_slgcp_1``) sit inside the block, on the
 ``clk_dsp`` tree ahead of the lanes, the bin update, the two capture streams
-and the tap output. The 12 clock pins of the eight SRAMs arrive 0.41 to
-0.61 ns ahead of the register mean at the slow corner (Plan, section Clock
-tree). Both are internal to the block and need nothing from the chip.
+and the tap output. The 12 clock pins of the eight SRAMs arrive 0.45 to
+0.57 ns ahead of the register mean at the slow corner, on late paths with
+the 5% derate (Plan, section SRAM branches). Both are internal to the block
+and need nothing from the chip.
 
 The block holds 500 pF of decoupling cells in its rows (Plan, section
-Decoupling). The abstract, the pins, the supply pins and the obstructions are
-unchanged from release 1.0, and ``flow/handoff/check_lef_pins.py`` holds the
-pins and supply pins to release 1.0's.
+Decoupling). The outline, the pins and the supply pins are unchanged from
+release 1.0, and ``flow/handoff/check_lef_pins.py`` holds them to release
+1.0's. The obstructions moved in release 1.2, and the abstract of release
+1.3.1 equals release 1.2's byte for byte.
 
 Resets
 ------
@@ -180,8 +186,8 @@ x = 86.72 um. The chip's TopMetal2 grid joins them with TopVia2 cuts. Inside
 the block the grid runs on Metal1 rails, Metal5 stripes and the TopMetal1
 straps, and Metal5 stripes cross every SRAM's supply bars.
 
-Fed over all its straps at 83.1 mW (the testbench workload at the typical
-corner), the block's static drop is 0.090% on ``VDD`` and 0.147% on
+Fed over all its straps at 71.6 mW (the testbench workload at the typical
+corner), the block's static drop is 0.0915% on ``VDD`` and 0.147% on
 ``VSS``, of the 3% that the specification allows on each rail. The chip's
 grid above may use the rest.
 
@@ -200,15 +206,19 @@ Scan
 =======  ============  ==========  =====================  ======================
 Chain    Clock         Flip-flops  Scan in                Scan out
 =======  ============  ==========  =====================  ======================
-0        ``clk_dsp``     737         ``scan_in[0]``          ``scan_out[0]``
-1        ``clk_dsp``     738         ``scan_in[1]``          ``scan_out[1]``
-2        ``clk_dsp``     738         ``scan_in[2]``          ``scan_out[2]``
-3        ``clk_dsp``     737         ``scan_in[3]``          ``scan_out[3]``
-4        ``clk_dsp``     734         ``scan_in[4]``          ``scan_out[4]``
-5        ``clk_dsp``     738         ``scan_in[5]``          ``scan_out[5]``
-6        ``clk_dsp``     736         ``scan_in[6]``          ``scan_out[6]``
-7        ``clk_cfg``     78          ``scan_in[7]``          ``scan_out[7]``
+0        ``clk_dsp``     747         ``scan_in[0]``          ``scan_out[0]``
+1        ``clk_dsp``     748         ``scan_in[1]``          ``scan_out[1]``
+2        ``clk_dsp``     748         ``scan_in[2]``          ``scan_out[2]``
+3        ``clk_dsp``     747         ``scan_in[3]``          ``scan_out[3]``
+4        ``clk_dsp``     744         ``scan_in[4]``          ``scan_out[4]``
+5        ``clk_dsp``     748         ``scan_in[5]``          ``scan_out[5]``
+6        ``clk_dsp``     746         ``scan_in[6]``          ``scan_out[6]``
+7        ``clk_cfg``     82          ``scan_in[7]``          ``scan_out[7]``
 =======  ============  ==========  =====================  ======================
+
+The chains hold 5,310 flip-flops, the 74 spare flip-flops among them, as the
+scan check of clean-12 traced them in the block's final netlist
+(``signoff/checks/scan_shift.py``).
 
 Shift runs at 25 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
 ``scan_mode`` also bypasses the reset synchronizers, and ``scan_en`` opens the clock gates.
@@ -264,9 +274,9 @@ budget script. Each port budget counts from the clock pin of the register
 nearest the mean clock arrival, which differs between the corners, so each
 corner has a file of its own. ``make handoff`` times each file in OpenSTA on
 ``alc.v`` and that corner's SPEF, and fails when a worst slack differs by more
-than 1 ps from the project's constraints on the same inputs. On rec12, as on rec11 and clean-7, every
-worst slack was equal, in both modes at the slow and the fast corner, for all
-paths, the paths from inputs and the paths to outputs.
+than 1 ps from the project's constraints on the same inputs. In clean-12
+every worst slack was equal, in both modes at the slow and the fast corner,
+for all paths, the paths from inputs and the paths to outputs.
 
 Release 1.3
 -----------
@@ -318,6 +328,6 @@ Known limits
   be written again.
 * A port budget may count from a spare flip-flop's clock pin where that
   one lies nearest the mean arrival, since it is clocked like any register.
-  In rec12 none does.
+  In clean-12 none does.
 * The SPEF files carry the date of their extraction. The abstract and the
   models do not, so they rebuild byte for byte.

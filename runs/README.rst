@@ -56,6 +56,7 @@ p22        change, sign-off (30)    +0.2877     0      +0.031       0           
 rec14      make signoff --record    +0.2877     0      +0.031       0                met       734,986   46,203
            (31)
 clean-11   clean make signoff (32)  +0.2877     0      +0.031       0                met       734,986   46,203
+clean-12   clean make signoff (33)  +0.2877     0      +0.031       0                met       734,986   46,203
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -114,7 +115,9 @@ SIGNOFF PASS (``release_1.3.1.rst``). (31) ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record`` in the working build folder, release 1.2's block
 from commit 9b6b343 and the change's sources from commit f282fd8
 (``release_1.3.1.rst``). (32) As (14), on commit 086d534, the commit of
-release 1.3.1.
+release 1.3.1. (33) As (14), on commit 5adaf6d, which holds release 1.3.1's
+build inputs, then ``make handoff-figures`` for the integration notes
+(``release_1.3.1.rst``).
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -138,7 +141,8 @@ clean-7), ``correlation.rst`` (the flow's parasitics against sign-off's),
 build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
-eco1-c, rec13 and clean-10).
+eco1-c, rec13 and clean-10), ``release_1.3.1.rst`` (p22, rec14, clean-11
+and clean-12).
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
 ``--record``, renewed by rec12 and given rows for ``alc-eco1`` by rec13;
@@ -148,7 +152,13 @@ layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
 ``release_1.1_figures.rst``, ``release_1.2_figures.rst`` and
 ``release_1.3_figures.rst`` by ``flow/release_figures.py``. The files
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
-``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``, ``spare_trial.txt``, ``signoff_eco3.txt``,
+``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``,
+``signoff_rec14.txt``, ``signoff_clean11.txt``, ``signoff_clean12.txt``,
+``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
-``release_1.1.txt``, ``release_1.2.txt`` and ``release_1.3.txt`` are excerpts of those runs'
-output, and ``timing_clean7.txt`` of clean-7's timing and clock reports.
+``release_1.1.txt``, ``release_1.2.txt``, ``release_1.3.txt`` and
+``release_1.3.1.txt`` are excerpts of those runs' output, and
+``timing_clean7.txt`` of clean-7's timing and clock reports.
+``handoff_clean12.txt`` is written by ``make handoff-figures``
+(``flow/handoff_figures.py``) on clean-12's build, with a first line that
+names the run.

@@ -95,6 +95,55 @@ was 99.68% of lines and 99.37% of branches.
 run of its own, gave SIGNOFF PASS for ``alc`` with 31 checks passed and for
 ``alc-eco1`` with 32, nothing open (``release_1.3.1.txt``).
 
+Hand-off figures (clean-12)
+---------------------------
+
+The integration notes still gave figures of earlier releases: the scan
+chains of release 1.1 (737 to 738 flip-flops a chain and 78 on ``clk_cfg``),
+port slacks of release 1.1, the static drop at release 1.0's 83.1 mW, 433
+antenna diodes, and a 25 ps hold error for the netlist without diodes. No
+kept run held the changed block's own reports, so ``make signoff
+NUM_CORES=8`` ran again on a clean checkout of commit 5adaf6d, whose build
+inputs are release 1.3.1's, with the locked limits beside it and an empty
+HOME. It took 123 minutes and gave SIGNOFF PASS for ``alc`` (31 passed) and
+``alc-eco1`` (32 passed), every own check passing on both, with every figure
+equal to clean-11's (``signoff_clean12.txt``). The views built equal to
+``handoff/eco1/``. The bench's runs took 37.8 s.
+
+The new target ``make handoff-figures`` then gathered the notes' figures
+for the changed block (``handoff_clean12.txt``): the interface slacks of
+``flow/port_timing.tcl`` on sign-off's extraction, the SRAM clock pins of
+``flow/clock_report.tcl``, and the worst hold at fast in OpenSTA on ``alc.v``
+and on ``6_final.v``, beside sign-off's clock arrivals, port skew, drop and
+reference registers and the scan check's chains::
+
+    register_port  inputs   slow       7.7514     0.3792
+    chain 0: 747 flip-flops from scan_in[0]
+    chain 7: 82 flip-flops from scan_in[7]
+    drop/VDD: 0.0915 % (at most 3), 1.1 mV at u_lane0.write_word1[19]$_DFF_P_ (705.172, 491.891)
+    worst hold at fast, written SDC and SPEF, with the diodes (alc.v): +0.0313 ns
+    worst hold at fast, written SDC and SPEF, without them (6_final.v): +0.0293 ns
+
+=================================  ==========================  ===========================
+Figure                             Integration notes before    Clean-12
+=================================  ==========================  ===========================
+Chains 0 to 6, chain 7             734 to 738, 78              744 to 748, 82
+Observation input, setup / hold    +2.240 / +0.001 ns          +2.186 / +0.041 ns
+Tap input, setup / hold            +0.746 / +0.099 ns          +0.651 / +0.055 ns
+Register port input, setup / hold  +7.711 / +0.129 ns          +7.751 / +0.126 ns
+Static drop, VDD / VSS             0.090% / 0.147% at 83.1 mW  0.0915% / 0.147% at 71.6 mW
+Antenna diodes in ``alc.v``        433                         458
+Hold error without the diodes      about 25 ps                 2 ps
+``clk_cfg`` register spread, slow  about 0.01 ns               0.021 ns
+SRAM clock pins ahead of the mean  0.41 to 0.61 ns             0.45 to 0.57 ns, derated
+=================================  ==========================  ===========================
+
+The README gave the register port input as +7.747 ns for clean-11. Both
+blocks read +7.751 ns in clean-12 (+7.7509 and +7.7514), and no kept run
+shows where +7.747 came from, so the README now gives clean-12's figure.
+``make handoff-figures`` was seen to fail on a missing report folder and on
+an unreadable chain header.
+
 Unchecked
 ---------
 

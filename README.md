@@ -33,7 +33,7 @@ synthesis had merged, which the `rtl` check of release 1.3 could not pair
 
 Figures are release 1.3.1's from clean-11, timing sign-off's on its own
 extraction of the routed block with 5% OCV. Port rows come from
-`make port-timing` on the changed block.
+`make handoff-figures` in clean-12, a clean rebuild of the same block.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -44,7 +44,7 @@ extraction of the routed block with 5% OCV. Port rows come from
 | Observation stream input | 3.2 ns | setup +2.186 ns, hold +0.041 ns |
 | Reference stream input | 2.9 ns | setup +2.363 ns, hold +0.031 ns |
 | Tap stream, input and output | 2.8 ns | input +0.651 / +0.055 ns, output +3.228 / +0.120 ns |
-| Register port, input and output | 9 ns | input +7.747 / +0.126 ns, output +9.520 / +0.148 ns |
+| Register port, input and output | 9 ns | input +7.751 / +0.126 ns, output +9.520 / +0.148 ns |
 | Outline | rectangle 1.5:1, taller than wide, fixed at RTL freeze | 1,229.28 x 1,843.92 um (1.500) |
 | Die area (goal) | at most 2,266,700 um2 | 2,266,694 um2 |
 | Starting utilization | 56% | 55.98% with a tie for each pin (the frozen outline's basis), 54.19% with ties shared |
