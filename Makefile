@@ -389,6 +389,14 @@ handoff-figures:
 		--work $(FIGURES_WORK) > build/checks/eco1/handoff_figures.txt
 	cat build/checks/eco1/handoff_figures.txt
 
+# the band-edge and old-tap figures of the loop, from the reference model in
+# closed loop with a simulated observation path (about 3 minutes at 8 jobs)
+.PHONY: loop-figures
+loop-figures:
+	mkdir -p build/loop
+	cd model && python3 closed_loop.py --jobs $(NUM_CORES) > ../build/loop/closed_loop.txt
+	cat build/loop/closed_loop.txt
+
 # the layout picture of the README, from the signed GDS and DEF
 .PHONY: layout-image layout-image-eco1
 layout-image:

@@ -168,13 +168,41 @@ equalizer's output to the observation stream, turns the bin's phase by little
 (Plan, section Loop gain). After the block's alignment to a whole sample,
 that turn must stay below ``arccos(|g| / 2)`` at every levelled bin
 (``|Ar| + |Ai|`` at or above ``THRESHOLD``, Plan, section Bin pass), for a
-loop gain g: 63 degrees at the reset values' largest gain, 0.9. Within 15
+loop gain g: 63 degrees at the reset values' largest gain, 0.9, where every
+capture after a tap frame observes that frame's taps, and 61 degrees where
+the first capture after each frame still observes the old taps. Within 15
 degrees the loop settles in one or two updates. The turn counts the path's
 own phase and its fractional delay tau, which adds ``360 tau k / 512``
 degrees at bin k (k from -256 to 255), up to ``180 |tau|`` at the band
-edges. A path of flat phase thus converges over the whole band with tau
-within 0.35 sample, and settles in one or two updates with tau within 0.08
-sample. At tau = 0.5 the band-edge bins never converge.
+edges. A path of flat phase thus converges with tau within 0.35 sample, and
+settles in one or two updates with tau within 0.08 sample, at every bin
+except those nearest the band edges. At tau = 0.5 the band-edge bins never
+converge.
+
+Any fractional delay, and any gain that differs between the two band edges,
+leaves the bins nearest the edges with an error that does not fall, and
+their correction entries saturate (Plan, section Loop gain). The table gives
+the extent for a full-scale chirp at the reset values, from the reference
+model in closed loop (``make loop-figures``), as the worse of ``|g|`` 0.5
+and 0.9 for a delay and at 0.7 for a gain slope, over the last 20 of 100
+updates. The error is ``|A - TONE_POWER|`` relative to ``TONE_POWER``, and a
+gain slope is linear in dB from bin -256 to bin 255.
+
+======================  ============  ============  =============  ====================
+Observation path        Bins above    Bins above    Worst, bins    First saturated
+                        5% per edge   1% per edge   -224 to 223    correction (update)
+======================  ============  ============  =============  ====================
+whole-sample delay      0             0             0.19%          none
+tau 0.02 sample         1             10            0.44%          70
+tau 0.08 sample         5             19            0.75%          17
+tau 0.35 sample         10            103           2.0%           3
+gain slope +-1 dB       5             17            0.62%          26
+gain slope +-2 dB       6             24            0.75%          13
+======================  ============  ============  =============  ====================
+
+Where the edge bins must be levelled, the path's delay must be a whole number
+of samples and its gain equal at the two band edges. ``REF_BIN`` must lie
+away from the edges, since the gain word saturates with their corrections.
 
 Power
 -----

@@ -164,10 +164,10 @@ clears it.
 
 ``CONTROL.RUN`` set to 1 starts iterations once the init pass is over, and
 they repeat while it stays 1. Set to 0 during marker wait or capture, up to
-the edge that samples the last captured beat, it aborts the iteration at
-once, with the accumulators, the correction table, ``DELAY``, ``PEAK`` and
-the completed count unchanged. Set to 0 later in an iteration, it takes
-effect when that iteration ends, after the gain word of a tap frame.
+the edge after the one that samples the last captured beat, it aborts the
+iteration at once, with the accumulators, the correction table, ``DELAY``,
+``PEAK`` and the completed count unchanged. Set to 0 later in an iteration,
+it takes effect when that iteration ends, after the gain word of a tap frame.
 ``RUN`` is read when the iteration ends, so a 1 written again before then
 lets the iterations go on. ``UPDATE_LOG2`` sets the update interval to
 2^UPDATE_LOG2 iterations, and values above 8 act as 8, so the reset value

@@ -198,6 +198,29 @@ puts the band edges beyond 63 degrees. The first iteration after a reset
 rotates with ``DELAY`` 0, so its error enters the accumulators with the phase
 slope of the true delay. The loop converges all the same, one update later.
 
+These figures assume that every capture after a tap frame observes that
+frame's taps. Where the first capture after each frame still observes the
+old taps, one of the errors that an update sums is an update old, so at the
+reset values ``e(n+1) = (1 - 15g/16) e(n) - (g/16) e(n-1)``. The loop then
+converges while ``|phi|`` stays below 61 degrees at ``|g| = 0.9`` and below
+74 degrees at 0.5. Within 15 degrees at most 0.52 of the error is left after
+an update, at 30 degrees up to 0.63, at 45 degrees 0.79 and at 60 degrees
+0.99.
+
+A bin converges only where the taps can form the correction that it needs.
+The response of the 64 windowed taps is continuous around the circle, so it
+cannot follow a correction that steps between bins 255 and 256. A fractional
+delay tau needs a phase step of ``360 tau`` degrees there, and a gain that
+differs between the two band edges needs a step in magnitude. The bins
+nearest the edges keep about half the step as error, a little less than
+``2 sin(pi tau / 2)`` of ``TONE_POWER`` at bins 255 and 256 (0.23 at
+tau = 0.08). Their correction entries add it up at every update until they
+saturate, and so does the gain word where ``REF_BIN`` lies among them. The
+figures above hold for the other bins. ``make loop-figures`` computes the
+phase bounds and the error left per update from 15 to 60 degrees from both
+recurrences, and runs the reference model in closed loop for the band edges
+(run loop-1).
+
 With an update every 16th iteration the accumulators reach at most 21 bits.
 Their 24-bit saturation acts only with intervals above 128 iterations and a
 persistent error near full scale.
