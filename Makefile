@@ -397,6 +397,17 @@ loop-figures:
 	cd model && python3 closed_loop.py --jobs $(NUM_CORES) > ../build/loop/closed_loop.txt
 	cat build/loop/closed_loop.txt
 
+# the sweep behind the band-edge table and the inner bins' rise: 1,152 runs
+# of 100 updates over whole-sample delays, signs, gains and first-capture
+# cases (68 minutes at 14 jobs in run loop-2); the summary, runs/loop_sweep.txt,
+# fails where a check run exceeds a bound of the table
+.PHONY: loop-sweep
+loop-sweep:
+	mkdir -p build/loop
+	cd model && python3 closed_loop.py --jobs $(NUM_CORES) --sweep ../build/loop/sweep.json
+	cd model && python3 closed_loop.py --summary ../build/loop/sweep.json > ../build/loop/sweep.txt
+	cat build/loop/sweep.txt
+
 # the layout picture of the README, from the signed GDS and DEF
 .PHONY: layout-image layout-image-eco1
 layout-image:

@@ -181,23 +181,30 @@ converge.
 
 Any fractional delay, and any gain that differs between the two band edges,
 leaves the bins nearest the edges with an error that does not fall, and
-their correction entries saturate (Plan, section Loop gain). The table gives
-the extent for a full-scale chirp at the reset values, from the reference
-model in closed loop (``make loop-figures``), as the worse of ``|g|`` 0.5
-and 0.9 for a delay and at 0.7 for a gain slope, over the last 20 of 100
-updates. The error is ``|A - TONE_POWER|`` relative to ``TONE_POWER``, and a
-gain slope is linear in dB from bin -256 to bin 255.
+their correction entries saturate (Plan, section Loop gain). The table
+bounds the extent and the error left over the last 20 of 100 updates for a
+full-scale chirp at the reset values, with ``|g|`` 0.5 or 0.9 for a delay
+and 0.7 for a gain slope, any whole-sample delay, either sign of tau or of
+the slope, and new or old taps in the first capture after a frame. Its
+bounds lie 10% beyond the worst that the reference model gave in closed loop
+over 16 whole-sample delays, and held on 8 others (``make loop-sweep``, run
+loop-2); earlier updates can exceed them (Plan, section Loop gain). A bin
+column counts from the edge to the innermost bin above the limit, since a
+bin further in can cross it while bins nearer the edge stay below. The error
+is ``|A - TONE_POWER|`` relative to ``TONE_POWER``, and a gain slope is
+linear in dB from bin -256 to bin 255.
 
 ======================  ============  ============  =============  ====================
 Observation path        Bins above    Bins above    Worst, bins    First saturated
-                        5% per edge   1% per edge   -224 to 223    correction (update)
+                        5% per edge   1% per edge   -224 to 223    correction, not
+                                                                   before update
 ======================  ============  ============  =============  ====================
-whole-sample delay      0             0             0.19%          none
-tau 0.02 sample         1             10            0.44%          70
-tau 0.08 sample         5             19            0.75%          17
-tau 0.35 sample         10            103           2.0%           3
-gain slope +-1 dB       5             17            0.62%          26
-gain slope +-2 dB       6             24            0.75%          13
+whole-sample delay      0             0             0.27%          none
+tau 0.02 sample         2             13            0.56%          61
+tau 0.08 sample         6             29            1.0%           15
+tau 0.35 sample         11            121           2.4%           2
+gain slope +-1 dB       6             19            0.75%          22
+gain slope +-2 dB       7             28            0.88%          11
 ======================  ============  ============  =============  ====================
 
 Where the edge bins must be levelled, the path's delay must be a whole number

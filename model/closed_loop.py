@@ -1,5 +1,6 @@
 import argparse
 import cmath
+import json
 import math
 import sys
 from concurrent.futures import ProcessPoolExecutor
@@ -25,11 +26,57 @@ class Case:
     ref_bin: int = 0
     old_first: bool = False
     updates: int = 100
+    delay: int = 5
+    row: str = ""
 
 
 # path delay d + tau, d whole
 DELAY = 5
 LAST = 20
+
+# the sweep behind the band-edge table: each row over whole-sample delays,
+# either sign, |g| 0.5 and 0.9 for a delay and 0.7 for a gain slope, and
+# either first-capture case, then further fractional delays for the rise of
+# the inner bins after the edge entries saturate; the table's bounds come
+# from SWEEP_DELAYS and are then checked on CHECK_DELAYS, which no bound uses
+SWEEP_DELAYS = (0, 1, 5, 33, 77, 119, 150, 188, 211, 256, 290, 328, 339, 400, 455, 510)
+RISE_DELAYS = (1, 5, 77, 119, 188, 256, 328, 339)
+CHECK_DELAYS = (3, 64, 99, 177, 263, 377, 431, 489)
+
+
+def table_cases(delays, old_first):
+    first = "old" if old_first else "new"
+    cases = []
+    for d in delays:
+        for gain in (0.5, 0.9):
+            cases.append(Case(f"whole d {d} gain {gain} {first}", gain=gain, delay=d,
+                              old_first=old_first, row="whole-sample delay"))
+            for tau in (0.02, 0.08, 0.35):
+                for sign in (1, -1):
+                    cases.append(Case(f"tau {sign * tau:+} d {d} gain {gain} {first}", tau=sign * tau,
+                                      gain=gain, delay=d, old_first=old_first, row=f"tau {tau} sample"))
+        for slope in (1.0, 2.0):
+            for sign in (1, -1):
+                cases.append(Case(f"tilt {sign * slope:+} dB d {d} {first}", tilt_db=sign * slope, delay=d,
+                                  old_first=old_first, row=f"gain slope +-{slope:g} dB"))
+    return cases
+
+
+def sweep_cases():
+    cases = []
+    for old_first in (False, True):
+        first = "old" if old_first else "new"
+        cases += table_cases(SWEEP_DELAYS, old_first)
+        for d in RISE_DELAYS:
+            for gain in (0.5, 0.66, 0.9):
+                for tau in (0.12, 0.2, 0.278):
+                    for sign in (1, -1):
+                        cases.append(Case(f"tau {sign * tau:+} d {d} gain {gain} {first}", tau=sign * tau,
+                                          gain=gain, delay=d, old_first=old_first, row=f"tau {tau} sample"))
+    for old_first in (False, True):
+        cases += table_cases(CHECK_DELAYS, old_first)
+    return cases
+
 
 CASES = [
     Case("flat", tau=0.0),
@@ -119,7 +166,7 @@ def observe(reference, taps, case):
         s = signed_bin(k)
         level_db = case.tilt_db * s / HALF + case.bow_db * math.cos(2 * math.pi * s / POINTS)
         magnitude = case.gain * 10 ** (level_db / 20)
-        angle = math.radians(case.phase) - 2 * math.pi * s * (DELAY + case.tau) / POINTS
+        angle = math.radians(case.phase) - 2 * math.pi * s * (case.delay + case.tau) / POINTS
         spectrum[k] *= magnitude * cmath.exp(1j * angle)
     return to_samples(transform(spectrum, inverse=True))
 
@@ -142,7 +189,11 @@ def run_case(case):
     previous = observation
     worst = {k: 0.0 for k in levelled}
     inner = []
+    band = []
     first_saturation = None
+    first_both = None
+    edge_part = {}
+    edge_both = {}
     gain_words = []
     for update in range(1, case.updates + 1):
         for iteration in range(interval):
@@ -155,9 +206,18 @@ def run_case(case):
             for k in levelled:
                 worst[k] = max(worst[k], errors[k])
         inner.append(max(errors[k] for k in levelled if abs(signed_bin(k)) <= 128))
+        band.append(max(errors[k] for k in levelled if abs(signed_bin(k) + 0.5) < HALF - 32))
         count = sum(saturated(entry) for entry in result.corrections)
         if count and first_saturation is None:
             first_saturation = update
+        if first_both is None and any(all(x in (32767, -32768) for x in entry) for entry in result.corrections):
+            first_both = update
+        for k in (HALF - 1, HALF):
+            entry = result.corrections[k]
+            if k not in edge_part and saturated(entry):
+                edge_part[k] = update
+            if k not in edge_both and all(x in (32767, -32768) for x in entry):
+                edge_both[k] = update
         gain_words.append(result.gain)
 
         previous = observation
@@ -182,6 +242,10 @@ def run_case(case):
         "saturated": count,
         "ratio": math.prod(ratios) ** (1 / len(ratios)),
         "gain_words": gain_words,
+        "band": band,
+        "first_both": first_both,
+        "edge_part": edge_part,
+        "edge_both": edge_both,
     }
 
 
@@ -217,11 +281,192 @@ def loop_figures():
                           f"{phase_bound(0.5, old_first):.1f}", f"{within:.3f}", *[f"{x:.3f}" for x in left]]))
 
 
+def sweep_record(result):
+    case = result["case"]
+    return {
+        "name": case.name, "row": case.row, "tau": case.tau, "tilt_db": case.tilt_db, "gain": case.gain,
+        "delay": case.delay, "old_first": case.old_first, "updates": case.updates,
+        "extents": result["extents"], "worst": result["worst"], "inner": result["beyond"],
+        "first_saturation": result["first_saturation"], "first_both": result["first_both"],
+        "edge_part": {str(k): v for k, v in result["edge_part"].items()},
+        "edge_both": {str(k): v for k, v in result["edge_both"].items()},
+        "band": [round(x, 6) for x in result["band"]],
+    }
+
+
+def run_sweep(path, jobs):
+    cases = sweep_cases()
+    with ProcessPoolExecutor(max_workers=jobs) as pool:
+        records = [sweep_record(result) for result in pool.map(run_case, cases)]
+    with open(path, "w") as out:
+        json.dump(records, out)
+    print(f"{len(records)} runs written to {path}")
+
+
+TABLE_ROWS = ("whole-sample delay", "tau 0.02 sample", "tau 0.08 sample", "tau 0.35 sample",
+              "gain slope +-1 dB", "gain slope +-2 dB")
+RISE_ROWS = ("tau 0.02 sample", "tau 0.08 sample", "tau 0.12 sample", "tau 0.2 sample", "tau 0.278 sample",
+             "tau 0.35 sample", "gain slope +-1 dB", "gain slope +-2 dB")
+MARGIN = 1.1
+EXAMPLES = ("tau +0.08 d 339 gain 0.9 new", "tau +0.08 d 1 gain 0.9 new", "tilt -1.0 dB d 328 new",
+            "tau -0.278 d 188 gain 0.66 new", "tau +0.278 d 188 gain 0.9 old", "tau +0.35 d 188 gain 0.9 new")
+COLUMNS = {
+    ">5% per edge": lambda r: max(r["extents"][0]),
+    ">1% per edge": lambda r: max(r["extents"][1]),
+    "inner %": lambda r: 100 * r["inner"],
+    "first sat": lambda r: r["first_saturation"] if r["first_saturation"] is not None else math.inf,
+}
+
+
+def round_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def bound_of(column, values):
+    if column == "first sat":
+        low = min(values)
+        return low if low == math.inf else math.floor(low / MARGIN)
+    high = max(values)
+    if column == "inner %":
+        return round_up(high * MARGIN, 0.01 if high < 1 else 0.1)
+    return math.ceil(high * MARGIN - 1e-9)
+
+
+def within(column, value, bound):
+    return value >= bound if column == "first sat" else value <= bound + 1e-9
+
+
+def show(column, value):
+    if value == math.inf:
+        return "none"
+    return f"{value:.3f}" if column == "inner %" else str(value)
+
+
+# the largest rise of the error of bins -224 to 223 over its lowest value in
+# earlier updates, from the largest of updates 1 to 3 on (the first iteration
+# rotates with DELAY 0): the update of that lowest value, the update of the
+# peak, and the rise
+def rise(band):
+    low = max(range(3), key=lambda n: band[n])
+    best = (low, low, 0.0)
+    for n in range(low + 1, len(band)):
+        if band[n] < band[low]:
+            low = n
+        if band[n] - band[low] > best[2]:
+            best = (low, n, band[n] - band[low])
+    return best[0] + 1, best[1] + 1, best[2]
+
+
+def sweep_summary(path):
+    with open(path) as source:
+        records = json.load(source)
+    names = [case.name for case in sweep_cases()]
+    if [r["name"] for r in records] != names:
+        print(f"error: the runs in {path} are not the sweep's {len(names)} runs")
+        return 1
+    derived = [r for r in records if r["delay"] not in CHECK_DELAYS]
+    held = [r for r in records if r["delay"] in CHECK_DELAYS]
+
+    print("# written by model/closed_loop.py --summary (make loop-sweep)")
+    print(f"{len(records)} runs of the reference model in closed loop, reset register values, RUN 1, "
+          "a full-scale chirp, 100 updates each")
+    print(f"table rows over whole-sample delays d = {', '.join(map(str, SWEEP_DELAYS))}, either sign of tau "
+          "or of the slope, |g| 0.5 and 0.9 for a delay, 0.7 for a slope, new or old taps in the first capture")
+    print(f"rise rows add tau 0.12, 0.2 and 0.278 of either sign at |g| 0.5, 0.66 and 0.9 over d = "
+          f"{', '.join(map(str, RISE_DELAYS))}")
+    print(f"check runs: the table rows over d = {', '.join(map(str, CHECK_DELAYS))}, used by no bound")
+    print("extents count bins from each edge inward to the innermost bin above the limit in any of the last "
+          f"{LAST} updates; inner is the worst error of bins -224 to 223 there; first sat the first update "
+          "with a saturated correction entry (either part)")
+    print()
+    print("band-edge table from the runs at the sweep's delays: smallest and largest over the row's runs, the "
+          "run giving the largest (earliest for first sat), the value at d 5 with a positive tau or slope and "
+          f"new taps, and the bound with a margin of {MARGIN:g}")
+    print("row | runs | column | min | max | at | d 5 positive new | bound")
+    bounds = {}
+    for row in TABLE_ROWS:
+        runs = [r for r in derived if r["row"] == row]
+        base = [r for r in runs if r["delay"] == 5 and r["tau"] >= 0 and r["tilt_db"] >= 0 and not r["old_first"]]
+        for column, value in COLUMNS.items():
+            values = [value(r) for r in runs]
+            earliest = column == "first sat"
+            chosen = (min if earliest else max)(runs, key=value)
+            bound = bound_of(column, values)
+            bounds[(row, column)] = bound
+            base_value = (min if earliest else max)(value(r) for r in base)
+            print(" | ".join([row, str(len(runs)), column, show(column, min(values)), show(column, max(values)),
+                              chosen["name"], show(column, base_value), show(column, bound)]))
+    print()
+
+    print("check of the bounds on the check runs: their worst value (earliest for first sat) against the bound")
+    print("row | runs | column | worst | at | bound | within")
+    failed = 0
+    for row in TABLE_ROWS:
+        runs = [r for r in held if r["row"] == row]
+        for column, value in COLUMNS.items():
+            chosen = (min if column == "first sat" else max)(runs, key=value)
+            ok = all(within(column, value(r), bounds[(row, column)]) for r in runs)
+            failed += not ok
+            print(" | ".join([row, str(len(runs)), column, show(column, value(chosen)), chosen["name"],
+                              show(column, bounds[(row, column)]), "yes" if ok else "NO"]))
+    print()
+
+    print("rise of bins -224 to 223: the largest rise of its error over its lowest value in earlier updates (from "
+          "the largest of updates 1 to 3 on); rise updates the updates from that lowest value to the peak; peak - sat "
+          "the peak's update less the first saturated update; last above is the last update in which the error "
+          "exceeded the row's inner bound")
+    print("row | runs | first sat | largest rise | at | rise updates | peak - sat | last above")
+    for row in RISE_ROWS:
+        runs = [r for r in records if r["row"] == row]
+        rows = [(r, *rise(r["band"])) for r in runs]
+        largest = max(rows, key=lambda x: x[3])
+        sats = [r["first_saturation"] for r in runs]
+        lags = [peak - r["first_saturation"] for r, first, peak, _ in rows]
+        last = "-"
+        if (row, "inner %") in bounds:
+            limit = bounds[(row, "inner %")] / 100
+            last = str(max((n + 1 for r in runs for n, x in enumerate(r["band"]) if x > limit), default=0))
+        print(" | ".join([row, str(len(runs)), f"{min(sats)}-{max(sats)}", f"{largest[3]:.4f}", largest[0]["name"],
+                          str(max(peak - first for _, first, peak, _ in rows)), f"{min(lags)} to {max(lags)}",
+                          last]))
+    print("runs by first saturated update | runs | largest rise | at | rise updates")
+    groups = (("1 to 10", lambda s: s is not None and s <= 10), ("after 10", lambda s: s is not None and s > 10),
+              ("none", lambda s: s is None))
+    for label, test in groups:
+        rows = [(r, *rise(r["band"])) for r in records if test(r["first_saturation"])]
+        largest = max(rows, key=lambda x: x[3])
+        print(" | ".join([label, str(len(rows)), f"{largest[3]:.4f}", largest[0]["name"],
+                          str(max(peak - first for _, first, peak, _ in rows))]))
+    print()
+
+    print("examples: name | >5% +edge, -edge | >1% +edge, -edge | inner | first sat | first both | "
+          "lowest before the largest rise | peak | error of bins -224 to 223 in updates 1 to 40")
+    by_name = {r["name"]: r for r in records}
+    for name in EXAMPLES:
+        r = by_name[name]
+        first, peak, _ = rise(r["band"])
+        print(" | ".join([name, "%d, %d" % tuple(r["extents"][0]), "%d, %d" % tuple(r["extents"][1]),
+                          f"{100 * r['inner']:.3f}%", str(r["first_saturation"]), str(r["first_both"]),
+                          f"{first}: {r['band'][first - 1]:.4f}", f"{peak}: {r['band'][peak - 1]:.4f}",
+                          " ".join(f"{x:.3f}" for x in r["band"][:40])]))
+    if failed:
+        print(f"error: {failed} bounds exceeded on the check runs")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--case", action="append", help="run only the named cases")
+    parser.add_argument("--sweep", metavar="JSON", help="run the sweep and write its runs to JSON")
+    parser.add_argument("--summary", metavar="JSON", help="print the sweep's figures from JSON")
     args = parser.parse_args()
+    if args.sweep:
+        run_sweep(args.sweep, args.jobs)
+        return 0
+    if args.summary:
+        return sweep_summary(args.summary)
 
     cases = CASES
     if args.case:

@@ -142,8 +142,9 @@ build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
 eco1-c, rec13 and clean-10), ``release_1.3.1.rst`` (p22, rec14, clean-11
-and clean-12). ``loop_edges.rst`` records loop-1, a run of the reference
-model in closed loop, which is not a back-end run and has no row above.
+and clean-12). ``loop_edges.rst`` records loop-1 and loop-2, runs of the
+reference model in closed loop, which are not back-end runs and have no row
+above.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
 ``--record``, renewed by rec12 and given rows for ``alc-eco1`` by rec13;
@@ -163,4 +164,5 @@ layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
 ``handoff_clean12.txt`` is written by ``make handoff-figures``
 (``flow/handoff_figures.py``) on clean-12's build, with a first line that
 names the run. ``loop_edges.txt`` is written whole by ``make loop-figures``
-(``model/closed_loop.py``) in loop-1.
+(``model/closed_loop.py``) in loop-1, and ``loop_sweep.txt`` by ``make
+loop-sweep`` (``model/closed_loop.py --summary``) in loop-2.

@@ -75,3 +75,82 @@ delay and a phase. Leaving the 8 bins nearest each edge without tones, with
 ``THRESHOLD`` 4,000, was tried at three points only: at tau 0.08 no entry
 saturated within 100 updates, while at tau 0.35 and with a +-2 dB slope some
 still did, so the documents do not offer it.
+
+Run loop-2
+----------
+
+Loop-1 ran one whole-sample delay, 5 samples, with a positive tau or gain
+slope, and the table of Integration notes, section Stream sources, gave its
+figures as if they held for any path of the row. Other whole-sample delays
+and the other sign give more. The plan's Loop gain section said that the
+per-update figures hold for the bins away from the edges, while the error of
+those bins rises again as the edge entries grow and saturate.
+
+Run loop-2 is ``make loop-sweep NUM_CORES=14``, 68 minutes on the 15-core
+host. It drives the reference model (``model/alc_model.py``, unchanged) in
+closed loop through ``model/closed_loop.py`` with the stimulus and
+observation of loop-1 and a whole-sample delay d of its own in each run:
+1,152 runs of 100 updates. The table's rows ran at 16 delays from 0 to 510
+samples, with tau or the slope of either sign, ``|g|`` 0.5 and 0.9 for a
+delay and 0.7 for a slope, and new or old taps in the first capture after a
+frame (576 runs). Tau 0.12, 0.2 and 0.278 of either sign ran at ``|g|`` 0.5,
+0.66 and 0.9 over 8 of those delays (288 runs). The table's rows ran again
+at 8 other delays (288 runs), which no bound uses. ``REF_BIN`` does not feed
+the observation and stayed at its reset value. The summary,
+``loop_sweep.txt``, is the run's output. A first pass of the same runs, in
+two parts joined in the sweep's order, gave the same runs and summary. With
+the extended driver, ``make loop-figures`` wrote ``loop_edges.txt`` again
+byte for byte.
+
+The bounds of the table are 10% beyond the worst of the 576 runs, rounded
+outward, and the first saturated update 10% earlier, rounded down. All held
+on the 288 check runs; the closest was 7 bins above 5% at the upper edge
+with a -2 dB slope at d 3 and old taps, against a bound of 7. Given a check
+run with an error of 50% in bins -224 to 223, the summary printed ``NO`` on
+that row and ``error: 1 bounds exceeded on the check runs`` and exited 1;
+given one run fewer, it exited 1 with ``not the sweep's 1152 runs``.
+
+=====================  ========================  =========================  ==============
+Observation path       Loop-1 (d 5, positive)    Loop-2, worst of 576       Bound
+=====================  ========================  =========================  ==============
+whole-sample delay     0, 0, 0.19%, none         0, 0, 0.238%, none         0, 0, 0.27%, none
+tau 0.02 sample        1, 10, 0.44%, 70          1, 11, 0.500%, 68          2, 13, 0.56%, 61
+tau 0.08 sample        5, 19, 0.75%, 17          5, 26, 0.902%, 17          6, 29, 1.0%, 15
+tau 0.35 sample        10, 103, 2.0%, 3          10, 110, 2.181%, 3         11, 121, 2.4%, 2
+gain slope +-1 dB      5, 17, 0.62%, 26          5, 17, 0.677%, 25          6, 19, 0.75%, 22
+gain slope +-2 dB      6, 24, 0.75%, 13          6, 25, 0.794%, 13          7, 28, 0.88%, 11
+=====================  ========================  =========================  ==============
+
+Each cell gives the bins above 5% and above 1% per edge, the worst error of
+bins -224 to 223 over the last 20 updates and the first saturated update.
+At d 339, tau +0.08 and ``|g|`` 0.9 with new taps, bins -224 to 223 reached
+0.854%. At d 1 with the same path the 1% extent of the lower edge was 26
+bins, counted to the innermost bin above 1%. At d 328 with a slope from
++1 dB at bin -256 to -1 dB at bin 255, entry 255 first saturated in update 25.
+
+The error of bins -224 to 223 rose again above the lowest level it had
+reached, by more than 0.001 of ``TONE_POWER``, in each of the 1,056 runs
+with an edge error. Where the first entry saturated by update 10 (tau
+0.2 to 0.35, 384 runs) it rose by up to 0.0336 (d 256, tau +0.35, ``|g|``
+0.9, old taps) and peaked within 18 updates of that lowest level. Where the
+first entry saturated later (tau 0.02 to 0.12 and the slopes, 672 runs) it
+rose by up to 0.0088 (d 256, tau +0.12, ``|g|`` 0.9, new taps), slowly, over
+up to 91 updates. Without an edge error (whole-sample delays, 96 runs) it
+moved by up to 0.0011. For the table's rows, the last update with the error
+above the row's bound was update 74 (+-2 dB slope). At d 188, tau -0.278, ``|g|`` 0.66 and new taps the error was
+0.039 in update 10, 0.058 in update 13 and 0.035 in update 24; at tau +0.278,
+``|g|`` 0.9 and old taps 0.047 in update 16, 0.060 in update 18 and 0.028 in
+update 40; at tau +0.35, ``|g|`` 0.9 and new taps 0.206 in update 17, 0.235
+in update 19 and 0.038 in update 40.
+
+================================  ============================  ==============================================
+Statement                         Before                        After
+================================  ============================  ==============================================
+Band-edge table holds for         d 5, positive tau or slope    any whole-sample delay, sign and first capture
+Bin columns count                 not said                      from the edge to the innermost bin above
+Other bins once edges saturate    per-update figures hold       rise by up to 0.034, within bounds by update 75
+================================  ============================  ==============================================
+
+Not run: the closed loop on the RTL, delays other than the 24 of the sweep,
+gains other than those above, and paths that combine a fractional delay with
+a slope or a phase. The bounds rest on the sampled delays and the 10% margin.

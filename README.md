@@ -132,14 +132,16 @@ Tools that the project needs:
   used in a chip flow. The chip's test patterns must be regenerated for the
   changed logic.
 - The band-edge figures of the integration notes (section Stream sources)
-  come from the reference model in closed loop (`make loop-figures`, run
-  loop-1). No closed loop has been run on the RTL.
+  and of the plan (section Loop gain) come from the reference model in
+  closed loop (`make loop-figures`, run loop-1, and `make loop-sweep`, run
+  loop-2), at sampled delays, gains and signs. No closed loop has been run
+  on the RTL.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model and case generator of release 1.2, the testbench and cases held in the lock, and the model's closed-loop driver for the loop figures (`make loop-figures`) |
+| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model and case generator of release 1.2, the testbench and cases held in the lock, and the model's closed-loop driver for the loop figures (`make loop-figures`, `make loop-sweep`) |
 | `eco/` | patches of release 1.3 to RTL, model, cases, testbench and interface, applied by `make eco1-sources` under `build/eco1/src` |
 | `constraints/`, `flow/` | SDC for `func` and `shift`, flow settings, hooks and the change (`flow/eco1.tcl`) |
 | `handoff/`, `handoff/eco1/` | LEF and Liberty views of releases 1.2 and 1.3 |
