@@ -16,16 +16,16 @@ synth_inputs := design.json $(RTL) flow/config.mk flow/synth_keep.tcl $(wildcard
 floorplan_inputs := $(STAMPS)/synth flow/floorplan.py flow/pins.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl
 place_inputs := $(STAMPS)/floorplan flow/slices.tcl flow/global_place_pre.tcl flow/global_place_post.tcl flow/spares.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/detail_place_post.tcl flow/check_place.tcl flow/check_floorplan.py \
-	flow/check_slices.tcl flow/check_spares.tcl $(wildcard $(SLICE_MAP))
+	flow/check_slices.tcl flow/check_spares.tcl flow/macro_diodes.tcl $(wildcard $(SLICE_MAP))
 cts_inputs := $(STAMPS)/place flow/backend.mk flow/cts_post.tcl flow/clock_tree_edits.tcl flow/port_buffers.tcl \
 	flow/clock_report.tcl
 grt_inputs := $(STAMPS)/cts flow/backend.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/sram_grt_lef.py \
-	flow/mode_timing.tcl
+	flow/mode_timing.tcl flow/macro_diodes.tcl
 route_inputs := $(STAMPS)/grt flow/backend.mk flow/detail_route_pre.tcl
 final_inputs := $(STAMPS)/route flow/clock_report.tcl flow/check_place.tcl flow/check_floorplan.py flow/check_slices.tcl \
 	flow/mode_timing.tcl
-eco_inputs := $(STAMPS)/final flow/eco.tcl flow/port_buffers.tcl
-eco2_inputs := $(STAMPS)/eco flow/eco.tcl flow/port_buffers.tcl flow/mode_timing.tcl
+eco_inputs := $(STAMPS)/final flow/eco.tcl flow/port_buffers.tcl flow/macro_diodes.tcl
+eco2_inputs := $(STAMPS)/eco flow/eco.tcl flow/port_buffers.tcl flow/mode_timing.tcl flow/macro_diodes.tcl
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco
 ECO2_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/alc/eco2
 # the block that sign-off judges
@@ -185,8 +185,9 @@ spare-trial:
 	signoff run signoff/spare_trial.toml -D results=$(TRIAL_RESULTS) \
 		--only frozen,routing,antenna,electrical,slack,drc,lvs --out build/signoff/spare_trial
 
-# Release 1.3 is a metal-only change on release 1.2's signed block (the
-# second timing ECO round). The RTL, model, case generator, testbench and
+# The change of release 1.3 is made by metal only on the base block (the
+# second timing ECO round), which release 1.3.1 took from release 1.2 and
+# release 1.4 rebuilds with the SRAM diodes. The RTL, model, case generator, testbench and
 # interface changes are patches in eco/, applied to a copy of the sources
 # under build/, whose design description is eco/design.json.
 ECO1_SRC := build/eco1/src
@@ -215,7 +216,7 @@ eco1-synth:
 do-eco1-synth: eco1-sources
 	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(abspath $(ECO1_RTL))" do-yosys-canonicalize do-yosys
 
-# the change itself (flow/eco1.tcl) on the signed block of release 1.2, with
+# the change itself (flow/eco1.tcl) on the signed base block, with
 # sign-off's extraction of it, written as the final database of the flow
 # variant eco1 with its own report and GDS. The worst paths through the
 # touched nets are then reported before and after, one corner a session.
@@ -253,7 +254,7 @@ do-eco1:
 	python3 flow/eco1_table.py --paths $(FLOW_DIR)/eco1_paths --out $(FLOW_DIR)/eco1_paths/table.rst
 	cat $(FLOW_DIR)/eco1_paths/table.rst
 
-# hand-off views of release 1.3, checked as release 1.2's
+# hand-off views of the changed block, checked as the base block's
 .PHONY: handoff-eco1 handoff-eco1-commit
 HANDOFF_ECO1 = HANDOFF_CONFIG=signoff/alc_eco1.toml SIGNED_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=build/handoff_eco1 \
 	HANDOFF_WORK=$(FLOW_DIR)/handoff_eco1 HANDOFF_PARASITICS=$(FLOW_DIR)/handoff_eco1_parasitics \
@@ -278,7 +279,10 @@ signoff:
 # inputs changed, with the hand-off views that sign-off compares
 .PHONY: signoff-checks signoff-checks-base signoff-checks-eco1
 SIGNOFF_ECO1_OUT ?= build/signoff/alc-eco1
-# the two sign-offs run side by side, each with its log in build/checks
+# the two sign-offs run side by side, each with its log in build/checks; the
+# GDS antenna check of each (signoff/checks/antenna_gds.py) takes half of the
+# threads
+ANTENNA_THREADS ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 signoff-checks: eco2
 	@mkdir -p build/checks
 	@( $(MAKE) --no-print-directory signoff-checks-base > build/checks/signoff_base.log 2>&1; \
@@ -311,6 +315,8 @@ signoff-checks-base: eco2
 		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
 	python3 flow/check_targets.py --report $(SIGNOFF_OUT)/report.json --classes build/checks/cell_classes.csv \
 		|| failed="$$failed targets"; \
+	python3 signoff/checks/antenna_gds.py --gds $(SIGNED_RESULTS)/6_final.gds --threads $(ANTENNA_THREADS) \
+		--out build/checks/antenna_gds || failed="$$failed antenna_gds"; \
 	for corner in slow fast; do cat $(REPORTS)/6_clock_$$corner.txt; done; \
 	if [ -n "$$failed" ]; then echo "signoff alc: failed:$$failed"; exit 1; fi; \
 	echo "signoff alc: every check passed"
@@ -335,6 +341,8 @@ signoff-checks-eco1: eco1 eco1-synth
 		flow/cell_classes.tcl || failed="$$failed cell_classes"; \
 	python3 flow/check_targets.py --report $(SIGNOFF_ECO1_OUT)/report.json --classes build/checks/eco1/cell_classes.csv \
 		|| failed="$$failed targets"; \
+	python3 signoff/checks/antenna_gds.py --gds $(ECO1_RESULTS)/6_final.gds --threads $(ANTENNA_THREADS) \
+		--out build/checks/eco1/antenna_gds || failed="$$failed antenna_gds"; \
 	yosys -q -s signoff/checks/merged_registers.ys > build/checks/eco1/merged_registers.log 2>&1 \
 		|| failed="$$failed merged_registers"; \
 	cat $(FLOW_DIR)/eco1_paths/table.rst; \
@@ -413,9 +421,9 @@ loop-sweep:
 layout-image:
 	$(PYTHON_EXE) flow/layout_image.py $(SIGNED_RESULTS)/6_final.gds runs/alc_layout.png $(SIGNED_RESULTS)/6_final.def
 
-# release 1.3, with the spares that the change took marked
+# the changed block, with the spares that the change took marked
 layout-image-eco1:
-	$(PYTHON_EXE) flow/layout_image.py $(ECO1_RESULTS)/6_final.gds runs/alc_layout_1.3.png $(ECO1_RESULTS)/6_final.def \
+	$(PYTHON_EXE) flow/layout_image.py $(ECO1_RESULTS)/6_final.gds runs/alc_layout_1.4.png $(ECO1_RESULTS)/6_final.def \
 		$(ECO1_RESULTS)/eco1_spares_used.txt
 
 # continuous integration: model, sign-off of the sources, the flow through

@@ -163,6 +163,8 @@ proc tie_class {inst} {
     if {$iterm eq $output} continue
     set load [$iterm getInst]
     set function [master_function [$load getMaster]]
+    # a diode beside a tied pin reads nothing
+    if {$function eq "antenna"} continue
     if {[string match spare_* [$load getName]]} {
       lappend kinds tie_spare
     } elseif {$function eq "macro"} {

@@ -103,6 +103,12 @@ alc_fix_macro_input_slew 0.5952
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin $::env(ALC_ECO_HOLD_MARGIN)
 
+# a new net into an SRAM input, or a new sink of an SRAM output, gets its
+# diode (flow/macro_diodes.tcl), placed with the new cells
+source $::env(ALC_FLOW_DIR)/macro_diodes.tcl
+alc_macro_diodes
+global_connect
+
 # only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -114,6 +120,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+alc_fix_diodes
 
 # reroute the nets of changed cells
 set after [state]
@@ -146,6 +153,9 @@ while {$rounds < 3 && [check_antennas]} {
   incr rounds
 }
 utl::info FLW 973 "ECO: $rounds rounds of antenna repair"
+if {[alc_macro_diodes_check] > 0} {
+  utl::error FLW 1008 "SRAM pins without a diode within $::alc_diode_reach um after the ECO"
+}
 
 # fill and write
 filler_placement $::env(FILL_CELLS)

@@ -1,4 +1,4 @@
-# Release 1.3 by metal only on the signed block of release 1.2: STATUS bit 2
+# The change of release 1.3, by metal only on the signed base block: STATUS bit 2
 # becomes the accumulator saturation flag ACC_SAT and ID reads revision 2.
 # Only spare cells are used. No cell is added, removed, moved or resized, and
 # every net that the change taps is found from named registers and checked by

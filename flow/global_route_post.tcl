@@ -3,6 +3,22 @@
 # (route-3). Diodes cannot be added after detailed routing, since the filler
 # cells are placed ahead of it, so the global routes are repaired again here
 # with a margin of 30% on the ratio.
+#
+# Ahead of that repair, a diode beside every SRAM input and every gate that
+# an SRAM output drives (flow/macro_diodes.tcl), since check_antennas and
+# repair_antennas see no metal or gate inside the SRAMs. Placement put them
+# in; here the clock pins get theirs, a net that repair buffered since gets
+# a new one, and diodes left on the other side of such a buffer go.
+source $::env(ALC_FLOW_DIR)/macro_diodes.tcl
+global_route -start_incremental
+alc_macro_diodes 1
+global_connect
+detailed_placement
+alc_fix_diodes
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_diodes.rpt
+if {[alc_macro_diodes_check] > 0} {
+  utl::error FLW 1007 "SRAM pins without a diode within $::alc_diode_reach um after legalization"
+}
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 foreach inst $::alc_slice_locked { $inst setPlacementStatus PLACED }

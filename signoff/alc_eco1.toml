@@ -2,8 +2,8 @@ include = "signoff/alc.common.toml"
 name = "alc-eco1"
 design = "eco/design.json"
 
-# the metal-only change of release 1.3 (make eco1) on release 1.2's signed
-# block, proved against the synthesis of the patched sources
+# the metal-only change of release 1.3 (make eco1) on the signed base block,
+# proved against the synthesis of the patched sources
 [vars]
 results = "build/flow/results/ihp-sg13g2/alc/eco1"
 
@@ -15,7 +15,7 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/alc/eco2/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 is made by metal only on the base layers of release 1.2: spare cells are rewired, and no cell is added, removed, moved or resized"
+reason = "the change of release 1.3 is made by metal only on the base layers of the signed base block: spare cells are rewired, and no cell is added, removed, moved or resized"
 
 [[goal]]
 figure = "cells_added"
