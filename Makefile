@@ -390,7 +390,7 @@ handoff-figures:
 			HANDOFF_SDC=$(abspath build/handoff_eco1)/alc_func_fast_1p32V_m40C.sdc \
 			HANDOFF_OUT=$(abspath $(FIGURES_WORK))/diodes_$$name.txt || exit 1; \
 	done
-	python3 flow/handoff_figures.py --label "release 1.3.1's block (alc-eco1), built from commit $$(git rev-parse --short HEAD)" \
+	python3 flow/handoff_figures.py --label "the changed block (alc-eco1), built from commit $$(git rev-parse --short HEAD)" \
 		--signoff $(SIGNOFF_ECO1_OUT) --chains build/checks/eco1/scan_shift/chains.txt \
 		--classes build/checks/eco1/cell_classes.csv --netlist build/handoff_eco1/alc.v \
 		--views $(FLOW_DIR)/handoff_eco1/views.txt --comparison $(FLOW_DIR)/handoff_eco1/slack/comparison.txt \

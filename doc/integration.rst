@@ -5,12 +5,13 @@ Integration notes
 clocks, two asynchronous resets, eight scan chains and its supply on
 TopMetal1. TopMetal2 is left to the chip. The ports, registers and
 handshakes are specified in the interface description. The block handed off
-is release 1.3.1 (commit 086d534), whose layout is release 1.3's. The
-figures below are that block's from run clean-12, ``make signoff
-NUM_CORES=8`` on a clean checkout of commit 5adaf6d, which holds release
-1.3.1's build inputs unchanged, followed by ``make handoff-figures``
-(``runs/handoff_clean12.txt``). Clean-12's sign-off figures and views equal
-those of clean-11, the release run.
+is release 1.4 (commit 3940432), the metal-only change of release 1.3 made
+on a base block rebuilt with antenna diodes at the SRAMs. The figures below
+are that block's from run rec15, ``make signoff-checks NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in the working build folder on the flow of commit
+3940432, followed by ``make handoff-figures`` (``runs/handoff_rec15.txt``).
+Rec15 gave SIGNOFF PASS for the base block (``alc``) and for the changed
+block (``alc-eco1``).
 
 Views
 -----
@@ -19,8 +20,8 @@ Views
 sign-off passed and from sign-off's own extraction of it, into
 ``build/handoff_eco1/``. The abstract and the three timing models are also
 committed under ``handoff/eco1/``, and sign-off holds them equal to a fresh
-build. ``make handoff`` does the same for release 1.2's block, into
-``build/handoff/`` and ``handoff/``.
+build. ``make handoff`` does the same for the base block, the block before
+the metal-only change, into ``build/handoff/`` and ``handoff/``.
 
 ==============================  ===============================  ==========================================
 File                            Read by                          Content
@@ -38,11 +39,11 @@ File                            Read by                          Content
 ==============================  ===============================  ==========================================
 
 The corners are ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal
-RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 458 antenna
-diodes that the flow's ``6_final.v`` leaves out, since the SPEF has their
-pins on the port nets. Timing ``6_final.v`` with the SPEF breaks those nets'
-RC trees: at the fast corner it read the worst hold as +0.029 ns, against
-+0.031 ns on ``alc.v``.
+RC) and ``fast_1p32V_m40C`` (minimum RC). ``alc.v`` keeps the 2,741 antenna
+diodes that the flow's ``6_final.v`` leaves out, because sign-off's SPEF
+holds their pins. Timing ``6_final.v`` with the SPEF breaks those nets' RC
+trees. At the fast corner the worst hold read +0.026 ns on ``6_final.v``,
+against +0.039 ns on ``alc.v``.
 
 Pins
 ----
@@ -67,12 +68,12 @@ and every port that switches has a buffer of its own inside the block.
 ========================  =======  ================  ====================  ======================
 Interface                 Edge     Clock             Budget at the pins    Worst slack, setup/hold
 ========================  =======  ================  ====================  ======================
-Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.186 / +0.041 ns
-Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.363 / +0.031 ns
-Tap stream                east     ``clk_dsp``       input and output      +0.651 / +0.055 ns in,
-                                                     2.8 ns                +3.228 / +0.120 ns out
-Register port             north    ``clk_cfg``       input and output      +7.751 / +0.126 ns in,
-                                                     9.0 ns                +9.520 / +0.148 ns out
+Observation stream        west     ``clk_dsp``       input 3.2 ns          +2.192 / +0.041 ns
+Reference stream          west     ``clk_dsp``       input 2.9 ns          +2.313 / +0.039 ns
+Tap stream                east     ``clk_dsp``       input and output      +0.375 / +0.269 ns in,
+                                                     2.8 ns                +3.243 / +0.108 ns out
+Register port             north    ``clk_cfg``       input and output      +7.775 / +0.116 ns in,
+                                                     9.0 ns                +9.547 / +0.153 ns out
 ========================  =======  ================  ====================  ======================
 
 Budgets count from the mean clock arrival at the block's registers. Setup
@@ -98,9 +99,9 @@ registers against these means.
 =========  =================  =================  ====================  ====================
 Corner     ``clk_dsp`` (ns)   ``clk_cfg`` (ns)   ``clk_dsp`` pin (pF)  ``clk_cfg`` pin (pF)
 =========  =================  =================  ====================  ====================
-slow       1.607              0.442              0.0191                0.0268
-typical    1.036              0.281              0.0199                0.0268
-fast       0.712              0.192              0.0209                0.0269
+slow       1.599              0.442              0.0191                0.0263
+typical    1.035              0.281              0.0199                0.0263
+fast       0.714              0.192              0.0209                0.0265
 =========  =================  =================  ====================  ====================
 
 The ``clk_dsp`` port drives one ``sg13g2_buf_16`` beside its pin, so the
@@ -108,26 +109,26 @@ block's insertion delay does not depend on the chip's driver. A chip built
 on release 1.1 redoes its ``clk_dsp`` balancing (Release notes, section
 Release 1.2 against release 1.1).
 
-The ``clk_dsp`` registers spread over 0.239 ns at the slow corner, 0.165 ns
-at typical and 0.138 ns at fast, and the ``clk_cfg`` registers over 0.021,
-0.017 and 0.016 ns. The Liberty models give the earliest and the latest path
+The ``clk_dsp`` registers spread over 0.234 ns at the slow corner, 0.170 ns
+at typical and 0.144 ns at fast, and the ``clk_cfg`` registers over 0.023,
+0.019 and 0.017 ns. The Liberty models give the earliest and the latest path
 of each tree at each corner. The ``clk_dsp`` registers at the interfaces lie
-within 0.124 ns of the mean at slow and 0.065 ns at fast, the stream 0
-capture registers being the earliest of them, and the ``clk_cfg`` ones within
-0.012 ns.
+within 0.121 ns of the mean at slow and 0.082 ns at fast, the tap output's
+read pointer being the latest of them, and the ``clk_cfg`` ones within
+0.011 ns.
 
 The six clock gates (``sg13g2_slgcp_1``) sit inside the block, on the
 ``clk_dsp`` tree ahead of the lanes, the bin update, the two capture streams
-and the tap output. The 12 clock pins of the eight SRAMs arrive 0.45 to
-0.57 ns ahead of the register mean at the slow corner, on late paths with
+and the tap output. The 12 clock pins of the eight SRAMs arrive 0.44 to
+0.56 ns ahead of the register mean at the slow corner, on late paths with
 the 5% derate (Plan, section SRAM branches). Both are internal to the block
 and need nothing from the chip.
 
 The block holds 500 pF of decoupling cells in its rows (Plan, section
 Decoupling). The outline, the pins and the supply pins are unchanged from
 release 1.0, and ``flow/handoff/check_lef_pins.py`` holds them to release
-1.0's. The obstructions moved in release 1.2, and the abstract of release
-1.3.1 equals release 1.2's byte for byte.
+1.0's. The obstructions moved in release 1.4 (release 1.3.1 started them at
+y = 1.11 um), so release 1.4's abstract differs from release 1.3.1's.
 
 Resets
 ------
@@ -221,19 +222,28 @@ x = 86.72 um. The chip's TopMetal2 grid joins them with TopVia2 cuts. Inside
 the block the grid runs on Metal1 rails, Metal5 stripes and the TopMetal1
 straps, and Metal5 stripes cross every SRAM's supply bars.
 
-Fed over all its straps at 71.6 mW (the testbench workload at the typical
-corner), the block's static drop is 0.0915% on ``VDD`` and 0.147% on
+Fed over all its straps at 71.7 mW (the testbench workload at the typical
+corner), the block's static drop is 0.111% on ``VDD`` and 0.147% on
 ``VSS``, of the 3% that the specification allows on each rail. The chip's
 grid above may use the rest.
 
 Keep-outs
 ---------
 
-The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
-since the block uses each of them. TopMetal2 has no obstruction. The pins lie
-on the edge, so the chip needs no halo beyond its router's spacing to the
-outline. Inside the block every SRAM has a keep-out of 10 um, which concerns
-only a rebuild of the block.
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the outline from
+y = 1.535 um up, since the block uses each of them. TopMetal2 has no
+obstruction. The pins lie on the edge, so the chip needs no halo beyond its
+router's spacing to the outline. Inside the block every SRAM has a keep-out
+of 10 um, which concerns only a rebuild of the block.
+
+Every SRAM input and every gate that an SRAM output drives has an antenna
+diode (``sg13g2_antennanp``) beside it, 2,264 pins in all
+(``flow/macro_diodes.tcl``). A chip that reroutes nothing inside the block
+therefore needs no antenna work there. The input port nets have no driver
+inside the block, since the chip's driver joins them, and the antenna check
+of the GDS judges their gates as unprotected (Project checks, section
+Antenna check of the GDS). In rec15's GDS two gates of the port buffer on
+``obs_data[82]`` stand at a ratio of 200.7 from Metal5.
 
 Scan
 ----
@@ -252,7 +262,7 @@ Chain    Clock         Flip-flops  Scan in                Scan out
 =======  ============  ==========  =====================  ======================
 
 The chains hold 5,310 flip-flops, the 74 spare flip-flops among them, as the
-scan check of clean-12 traced them in the block's final netlist
+scan check of rec15 traced them in the block's final netlist
 (``signoff/checks/scan_shift.py``).
 
 Shift runs at 25 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
@@ -309,40 +319,41 @@ budget script. Each port budget counts from the clock pin of the register
 nearest the mean clock arrival, which differs between the corners, so each
 corner has a file of its own. ``make handoff`` times each file in OpenSTA on
 ``alc.v`` and that corner's SPEF, and fails when a worst slack differs by more
-than 1 ps from the project's constraints on the same inputs. In clean-12
+than 1 ps from the project's constraints on the same inputs. In rec15
 every worst slack was equal, in both modes at the slow and the fast corner,
 for all paths, the paths from inputs and the paths to outputs.
 
 Release 1.3
 -----------
 
-Release 1.3 changes the block in metal only. For firmware, ``ID`` reads
+The change of release 1.3 is made in metal alone. For firmware, ``ID`` reads
 0x414C4302, whose bits 7:0 give revision 2, and ``STATUS`` bit 2 is
 ``ACC_SAT``, set when the bin update saturates an accumulator sum and
-cleared by writing 1 to bit 2 of ``STATUS`` (Interface, section Registers, as ``eco/interface.patch`` changes it).
-Firmware that reads revision 1 must treat bit 2 as absent. A write to
-``STATUS`` was ignored before; it now clears the flag wherever bit 2 of the
-write data is 1, so firmware should write ``STATUS`` only to clear it. A
-set flag means that ``UPDATE_LOG2`` lets a persistent error reach the 24-bit
-limit of the accumulators, and the corrections of that update were taken
-from saturated sums.
+cleared by writing 1 to bit 2 of ``STATUS`` (Interface, section Registers,
+as ``eco/interface.patch`` changes it). Firmware that reads revision 1 must
+treat bit 2 as absent. A write to ``STATUS`` clears the flag wherever bit 2
+of the write data is 1, so firmware should write ``STATUS`` only to clear
+it. A set flag means that ``UPDATE_LOG2`` lets a persistent error reach the
+24-bit limit of the accumulators, and the corrections of that update were
+taken from saturated sums.
 
-For the chip, the footprint, pins, supply pins and obstructions do not
-change: ``handoff/eco1/alc.lef`` equals ``handoff/alc.lef`` byte for byte,
-and the GDS differs from release 1.2's in metal and vias alone (sign-off's
-``frozen`` check on base layers, pins, pin order, outline, placement and
-clock tree). The netlists, the SPEF files, the constraints and the Liberty
-models change, since 17 spare cells are now wired. ``make handoff-eco1``
-builds release 1.3's views into ``build/handoff_eco1/``, and
-``handoff/eco1/`` holds its LEF and Liberty. No value of the Liberty
-tables moved by more than 0.018 at slow, 0.010 at typical and 0.006 at fast
-(ns or pF), from rec13's views against release 1.2's. The two spare flip-flops that the change uses stay in
-their scan chains, so the chains keep their lengths and order, but the
-test patterns of the chip must be generated again for the new logic.
+In release 1.4 the change is made on the rebuilt base block with 17 spare
+cells. It touches 47 nets and reroutes 56, and it adds, removes, moves or
+resizes no cell and adds no diode, with no antenna violation left. The GDS
+differs from the base block's in metal and vias alone, as sign-off's
+``frozen`` check found on base layers, pins, pin order, outline, placement
+and clock tree, and ``handoff/eco1/alc.lef`` equals ``handoff/alc.lef`` byte
+for byte. The netlists, the SPEF files, the constraints and the Liberty
+models differ from the base block's, since the spare cells are wired. The
+two spare flip-flops that the change uses stay in their scan chains, so the
+chains keep their lengths and order, but test patterns made for the base
+block do not hold for the new logic.
 
-Release 1.3.1 is release 1.3's layout, signed off. Its netlist and DEF are
-release 1.3's byte for byte, and its views are those of ``handoff/eco1/``,
-so a chip that takes release 1.3 needs no change for 1.3.1.
+Releases 1.3 and 1.3.1 made the same change on release 1.2's block and share
+one layout. Release 1.4 keeps their RTL, constraints and change but rebuilds
+the base block, so its GDS, abstract, netlists, SPEF files and Liberty
+models all differ from release 1.3.1's, and a chip built on release 1.3.1
+must take them again.
 
 Known limits
 ------------
@@ -357,12 +368,15 @@ Known limits
 * The abstract and the chip's LVS netlist have not been used in a chip-level
   run.
 * The block holds 70 spare groups for metal-only changes (Plan, section
-  Spare cells). Their cells appear in the netlists, with inputs tied and
-  outputs open, and their flip-flops are in the scan chains. A change made
-  on them changes the netlists, the SPEF and the models, and the views must
-  be written again.
+  Spare cells), and the change of release 1.3 uses 17 of their cells. The
+  others appear in the netlists with inputs tied and outputs open. Every
+  spare flip-flop is in the scan chains. A change made on the spares
+  changes the netlists, the SPEF and the models, and the views must be
+  written again.
 * A port budget may count from a spare flip-flop's clock pin where that
   one lies nearest the mean arrival, since it is clocked like any register.
-  In clean-12 none does.
+  In rec15 none does.
+* Rec15 ran in the working build folder. Its figures and views have not yet
+  been repeated from a clean checkout of commit 3940432.
 * The SPEF files carry the date of their extraction. The abstract and the
   models do not, so they rebuild byte for byte.

@@ -507,6 +507,28 @@ column (regions of section Floorplan). Their leakage is gate leakage, 0.67 nA fo
 and fills only with plain fill cells, because decap cells placed after
 routing break Metal1 spacing on this kit.
 
+Antenna diodes at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_antennas`` and ``repair_antennas`` see an SRAM pin only through the
+gate and metal areas of its abstract, not the metal and gates inside the
+macro. A net into an SRAM input that reaches its driver only on a high
+layer can then exceed the ratio on the layers below with no violation
+reported, so every SRAM input (1,976 pins, the tied ones included) and
+every cell input driven by an SRAM output (288) gets a ``sg13g2_antennanp``
+of its own (``flow/macro_diodes.tcl``). Each diode is placed just outside
+the SRAM's 10 um halo in front of its pin, or on its gate, at the end of
+detailed placement, while there is room in the crowded rows beside the
+2-port SRAMs (254 of the 300 inputs of ``u_obs_bank0`` are tied, in
+groups of up to nine on one tie cell). It is then FIRM, so that
+the legalizations of the clock tree and of repair move other cells round
+it. Global routing adds the 24 SRAM clock pins' diodes once the tree has
+built their nets, and the ECO adds one for each new net into an SRAM, such
+as behind a slew buffer. Each of these stages stops if a pin has no diode
+of its own within 40 um. In rec15 the farthest lay 32.1 um from its pin,
+and the diodes added 2,274 cells and 12,378 um2. The GDS antenna check
+judges the result (Project checks, section Antenna check of the GDS).
+
 Spare cells
 -----------
 

@@ -5,6 +5,72 @@ These notes give each release of the block ``alc``, newest first: its
 commit, how it was built and signed off, its figures and its known
 weaknesses.
 
+Release 1.4
+-----------
+
+Release 1.4 puts an antenna diode (``sg13g2_antennanp``) beside every SRAM
+input and beside every gate that an SRAM output drives, 2,264 pins in all
+(``flow/macro_diodes.tcl``; Plan, section Antenna diodes at the SRAMs). The
+base block is rebuilt with them, and the change of release 1.3 is made on it
+by metal as before. RTL, constraints, testbench and the change's sources are
+release 1.3.1's. The blocks of release 1.3.1 passed ``check_antennas`` and
+sign-off's ``antenna`` check, which read only the SRAM abstracts, while
+their GDS held an SRAM address input of ``u_corr_bank1`` at a cumulative
+ratio of 248.5 on Metal4 against 200, its route reaching the driver only on
+Metal5. The GDS antenna check (Project checks, section Antenna check of the
+GDS) now judges each block with the SRAMs' own metal and gates. The runs
+are recorded in Release 1.4 runs.
+
+Release 1.4 is commit 3940432, with rec15's views and record. Rec15, ``make
+signoff-checks NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the working build
+folder on the flow of that commit, gave SIGNOFF PASS for ``alc`` with 30
+checks passed and for ``alc-eco1`` with 31 (lock, rebuilt and goals among
+them). Every own check passed on both blocks but the project's cell-count
+target (below), and the GDS antenna check passed both with no marker above
+220. A clean rebuild of 3940432 (clean-13) had not finished when these
+notes were written.
+
+Against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ======================  ======================
+Figure (``alc-eco1``)           1.3.1 (rec14)           1.4 (rec15)
+==============================  ======================  ======================
+Setup slack, worst              +0.2877 ns              +0.1593 ns
+Hold slack, worst               +0.0313 ns              +0.0390 ns
+Power                           71.63 mW                71.72 mW
+Placed cells                    46,203                  48,545
+Antenna diodes                  458                     2,741
+Cell area                       734,986 um2             748,429 um2
+Wire length                     2,433,880 um            2,450,325 um
+Nets rerouted by the change     61                      56
+GDS antenna check               1 gate pair at 248.5    none above 220, 18
+                                (old-1)                 markers standing
+LEF                             ``handoff/eco1/``       pins and size equal,
+                                                        obstructions moved
+==============================  ======================  ======================
+
+The worst setup slack fell to +0.159 ns and that of the tap inputs to
++0.375 ns (from +0.651 ns), both at slow. The paths were not traced against
+release 1.3.1's. Port, clock and view figures are in
+``runs/handoff_rec15.txt``.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The project's target of at most 46,500 placed cells besides the spares is
+  missed, with 47,576, since the SRAM diodes add 2,274 cells.
+  ``flow/check_targets.py`` fails on it, so ``make signoff`` exits with a
+  failure although both sign-offs pass.
+- The GDS antenna check leaves 18 markers standing between 200 and 220: a
+  gate pair inside ``u_ref_bank1`` at 216.0 from Metal2 on, whose net
+  reaches a diffusion only from Metal3 on, and the input of the port buffer
+  ``input6477`` on ``obs_data[82]`` at 200.7 from Metal5 on, whose driver
+  lies outside the block.
+- A diode lies up to 32.1 um from its pin. The flow holds each within 40 um,
+  but not that the router joins it below the layer of the long route.
+- Release 1.3.1's weaknesses stand.
+
 Release 1.3.1
 -------------
 

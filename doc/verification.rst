@@ -98,6 +98,14 @@ Check                                 Holds                                     
 ``flow/check_targets.py``             hold at least +0.020 ns in every mode and corner  release 1.1's sign-off report (clean-8): fails on
                                       at sign-off, clock skew at most 0.25 ns, at most  hold +0.001 ns in both modes at fast and skew
                                       46,500 placed cells besides the spares            0.292 ns; a missing report fails
+``flow/macro_diodes.tcl``             a diode of its own within 40 um of every SRAM     diodes put in at global routing only (ant-1): 191
+                                      input and every gate that an SRAM output drives,  pins without one within 30 um; diodes left movable
+                                      after placement, global routing and each ECO      after placement (ant-3): 73 pins beyond 40 um;
+                                      round                                             each stopped the stage
+``signoff/checks/antenna_gds.py``     no marker of the kit's antenna deck on the GDS,   the block of commit d387d53 rebuilt (old-1): fails
+                                      with a diffusion counted only from the layer      on an SRAM input at 248.5 on Metal4
+                                      that joins it, beyond cumulative metal ratios up  (``signoff/checks/test_antenna_gds.py`` keeps
+                                      to 220                                            drawn cases)
 ====================================  ================================================  ==================================================
 
 Surviving mutants

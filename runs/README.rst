@@ -57,6 +57,14 @@ rec14      make signoff --record    +0.2877     0      +0.031       0           
            (31)
 clean-11   clean make signoff (32)  +0.2877     0      +0.031       0                met       734,986   46,203
 clean-12   clean make signoff (33)  +0.2877     0      +0.031       0                met       734,986   46,203
+old-1      second ECO round (34)    not run            not run      0                not run   not kept  not kept
+ant-1      global route, failed     not run            not run      not run          not run   not kept  not kept
+           (35)
+ant-2      placement, failed (36)   not run            not run      not run          not run   not kept  not kept
+ant-3      global route, failed     not run            not run      not run          not run   not kept  not kept
+           (36)
+rec15      make signoff-checks      +0.1588     0      +0.039       0                met       748,429   48,545
+           --record (37)
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -118,6 +126,16 @@ from commit 9b6b343 and the change's sources from commit f282fd8
 release 1.3.1. (33) As (14), on commit 5adaf6d, which holds release 1.3.1's
 build inputs, then ``make handoff-figures`` for the integration notes
 (``release_1.3.1.rst``).
+(34) ``make eco2 NUM_CORES=7`` on commit d387d53 in a checkout of its own,
+from the working build folder's clock-tree database, then the GDS antenna
+check, which failed on an SRAM input at 248.5 (``release_1.4.rst``).
+(35) Diodes at the SRAMs put in at global routing; the stage stopped with
+191 pins without a diode within 30 um. (36) Diodes put in after detailed
+placement: ant-2 stopped on their unconnected supply pins, ant-3 at global
+routing with 73 pins without a diode within 40 um. (37) ``make
+signoff-checks NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the working build
+folder on the flow of commit 3940432; SIGNOFF PASS for both blocks, the own
+cell-count target failed (``release_1.4.rst``).
 
 Area and cells of the clock-tree runs are counted on the database after the
 tree and timing repair. Placement density by floorplan region:
@@ -142,20 +160,24 @@ build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
 eco1-c, rec13 and clean-10), ``release_1.3.1.rst`` (p22, rec14, clean-11
-and clean-12). ``loop_edges.rst`` records loop-1 and loop-2, runs of the
+and clean-12), ``release_1.4.rst`` (old-1, ant-1 to ant-3, rec15).
+``loop_edges.rst`` records loop-1 and loop-2, runs of the
 reference model in closed loop, which are not back-end runs and have no row
 above.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command with
-``--record``, renewed by rec12 and given rows for ``alc-eco1`` by rec13;
+``--record``, renewed by rec12, given rows for ``alc-eco1`` by rec13 and
+renewed by rec15;
 ``alc_layout.png`` by ``make layout-image`` (``flow/layout_image.py``) from
-rec12's GDS and DEF, and ``alc_layout_1.3.png`` by ``make
-layout-image-eco1`` from rec13's; ``release_1.0_figures.rst``,
+rec12's GDS and DEF, ``alc_layout_1.3.png`` by ``make
+layout-image-eco1`` from rec13's and ``alc_layout_1.4.png`` by the same
+target from rec15's; ``release_1.0_figures.rst``,
 ``release_1.1_figures.rst``, ``release_1.2_figures.rst`` and
 ``release_1.3_figures.rst`` by ``flow/release_figures.py``. The files
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
 ``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``,
 ``signoff_rec14.txt``, ``signoff_clean11.txt``, ``signoff_clean12.txt``,
+``signoff_rec15.txt``,
 ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
 ``release_1.1.txt``, ``release_1.2.txt``, ``release_1.3.txt`` and
