@@ -27,8 +27,9 @@ folder on the flow of that commit, gave SIGNOFF PASS for ``alc`` with 30
 checks passed and for ``alc-eco1`` with 31 (lock, rebuilt and goals among
 them). Every own check passed on both blocks but the project's cell-count
 target (below), and the GDS antenna check passed both with no marker above
-220. A clean rebuild of 3940432 (clean-13) had not finished when these
-notes were written.
+220. ``signoff run --release`` on rec15's databases gave SIGNOFF PASS for
+both with nothing open (``runs/release_1.4.txt``). A clean rebuild of
+3940432 (clean-13) had not finished when these notes were written.
 
 Against release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~

@@ -180,8 +180,8 @@ target from rec15's; ``release_1.0_figures.rst``,
 ``signoff_rec15.txt``,
 ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
-``release_1.1.txt``, ``release_1.2.txt``, ``release_1.3.txt`` and
-``release_1.3.1.txt`` are excerpts of those runs' output, and
+``release_1.1.txt``, ``release_1.2.txt``, ``release_1.3.txt``,
+``release_1.3.1.txt`` and ``release_1.4.txt`` are excerpts of those runs' output, and
 ``timing_clean7.txt`` of clean-7's timing and clock reports.
 ``handoff_clean12.txt`` is written by ``make handoff-figures``
 (``flow/handoff_figures.py``) on clean-12's build, with a first line that

@@ -132,3 +132,12 @@ passed, and the change's stage of rec15 ran at 4 threads. Comments in
 of ``signoff/alc_eco1.toml`` were reworded after rec15 in commit 3940432,
 which clean-13 builds. ``make handoff-figures`` then gathered the port,
 clock and view figures (``handoff_rec15.txt``).
+
+Release bars
+------------
+
+``signoff run --release`` on rec15's databases in the working build folder,
+one block after the other, gave SIGNOFF PASS for ``alc`` with 31 checks
+passed and for ``alc-eco1`` with 32, nothing open and ``record`` within 2%
+of the new ``signoff.csv`` on both (``release_1.4.txt``). The release DRC
+took 654 s and 882 s.

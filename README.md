@@ -28,7 +28,7 @@ folder, on the flow of commit 3940432) it gave SIGNOFF PASS for both `alc`
 Every own check passed on both but one target of the project: 47,576 placed
 cells other than the spares, against at most 46,500 (`flow/check_targets.py`),
 since the SRAM diodes add 2,274 cells, so `make signoff` exits with a
-failure. The clean rebuild of 3940432 (run clean-13) was not finished when
+failure. `signoff run --release` on rec15's databases passed both. The clean rebuild of 3940432 (run clean-13) was not finished when
 this was written. Release 1.4 rebuilds the base block of release 1.3.1 with
 the diodes and makes the same metal change on it (Release notes, section
 Release 1.4).
