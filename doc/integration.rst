@@ -11,7 +11,8 @@ are that block's from run rec15, ``make signoff-checks NUM_CORES=8
 SIGNOFF_FLAGS=--record`` in the working build folder on the flow of commit
 3940432, followed by ``make handoff-figures`` (``runs/handoff_rec15.txt``).
 Rec15 gave SIGNOFF PASS for the base block (``alc``) and for the changed
-block (``alc-eco1``).
+block (``alc-eco1``), and clean-13, a clean rebuild of 3940432, gave the
+same sign-off figures and views.
 
 Views
 -----
@@ -376,7 +377,5 @@ Known limits
 * A port budget may count from a spare flip-flop's clock pin where that
   one lies nearest the mean arrival, since it is clocked like any register.
   In rec15 none does.
-* Rec15 ran in the working build folder. Its figures and views have not yet
-  been repeated from a clean checkout of commit 3940432.
 * The SPEF files carry the date of their extraction. The abstract and the
   models do not, so they rebuild byte for byte.

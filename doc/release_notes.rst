@@ -28,8 +28,12 @@ checks passed and for ``alc-eco1`` with 31 (lock, rebuilt and goals among
 them). Every own check passed on both blocks but the project's cell-count
 target (below), and the GDS antenna check passed both with no marker above
 220. ``signoff run --release`` on rec15's databases gave SIGNOFF PASS for
-both with nothing open (``runs/release_1.4.txt``). A clean rebuild of
-3940432 (clean-13) had not finished when these notes were written.
+both with nothing open (``runs/release_1.4.txt``). Run clean-13, ``make
+signoff NUM_CORES=8`` in one piece on a clean checkout of 3940432 with the
+locked limits beside it, took 139 minutes and gave SIGNOFF PASS for
+``alc`` with 31 checks passed and for ``alc-eco1`` with 32 (record among
+them), every figure equal to rec15's and the same own check failing
+(``runs/signoff_clean13.txt``).
 
 Against release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~

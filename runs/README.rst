@@ -65,6 +65,7 @@ ant-3      global route, failed     not run            not run      not run     
            (36)
 rec15      make signoff-checks      +0.1588     0      +0.039       0                met       748,429   48,545
            --record (37)
+clean-13   clean make signoff (38)  +0.1588     0      +0.039       0                met       748,429   48,545
 =========  =======================  ==========  =====  ===========  ===============  ========  ========  ========
 
 (1) Ideal clocks, before hold repair. (2) At overflow iteration 15, when the
@@ -135,6 +136,8 @@ placement: ant-2 stopped on their unconnected supply pins, ant-3 at global
 routing with 73 pins without a diode within 40 um. (37) ``make
 signoff-checks NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the working build
 folder on the flow of commit 3940432; SIGNOFF PASS for both blocks, the own
+cell-count target failed (``release_1.4.rst``). (38) As (14), on commit
+3940432, the commit of release 1.4; SIGNOFF PASS for both blocks, the own
 cell-count target failed (``release_1.4.rst``).
 
 Area and cells of the clock-tree runs are counted on the database after the
@@ -160,7 +163,7 @@ build-2 and the runs of release 1.1), ``release_1.2.rst`` (the hold
 analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
 eco1-c, rec13 and clean-10), ``release_1.3.1.rst`` (p22, rec14, clean-11
-and clean-12), ``release_1.4.rst`` (old-1, ant-1 to ant-3, rec15).
+and clean-12), ``release_1.4.rst`` (old-1, ant-1 to ant-3, rec15, clean-13).
 ``loop_edges.rst`` records loop-1 and loop-2, runs of the
 reference model in closed loop, which are not back-end runs and have no row
 above.
@@ -177,7 +180,7 @@ target from rec15's; ``release_1.0_figures.rst``,
 ``signoff_rec11.txt``, ``signoff_clean8.txt``, ``signoff_rec12.txt``,
 ``signoff_clean9.txt``, ``signoff_rec13.txt``, ``signoff_clean10.txt``,
 ``signoff_rec14.txt``, ``signoff_clean11.txt``, ``signoff_clean12.txt``,
-``signoff_rec15.txt``,
+``signoff_rec15.txt``, ``signoff_clean13.txt``,
 ``spare_trial.txt``, ``signoff_eco3.txt``,
 ``signoff_clean3.txt``, ``signoff_clean7.txt``, ``release_1.0.txt``,
 ``release_1.1.txt``, ``release_1.2.txt``, ``release_1.3.txt``,

@@ -141,3 +141,17 @@ one block after the other, gave SIGNOFF PASS for ``alc`` with 31 checks
 passed and for ``alc-eco1`` with 32, nothing open and ``record`` within 2%
 of the new ``signoff.csv`` on both (``release_1.4.txt``). The release DRC
 took 654 s and 882 s.
+
+Clean rebuild (clean-13)
+------------------------
+
+``make signoff NUM_CORES=8`` on a clean checkout of commit 3940432 with the
+locked limits beside it ran in one piece from 12:48 to 15:07 (139 minutes).
+It gave SIGNOFF PASS for ``alc`` with 31 checks passed and for
+``alc-eco1`` with 32, lock, rebuilt, goals and record among them, and every
+sign-off figure equal to rec15's, the change's among them although rec15
+had made it at 4 threads. Every own check passed on both blocks but
+``flow/check_targets.py`` on the same 47,576 cells, so the target exited
+with 2. The GDS antenna check gave rec15's result on both blocks, 0
+failing and 18 standing up to 216.0, in 622 s and 585 s
+(``signoff_clean13.txt``).

@@ -28,8 +28,11 @@ folder, on the flow of commit 3940432) it gave SIGNOFF PASS for both `alc`
 Every own check passed on both but one target of the project: 47,576 placed
 cells other than the spares, against at most 46,500 (`flow/check_targets.py`),
 since the SRAM diodes add 2,274 cells, so `make signoff` exits with a
-failure. `signoff run --release` on rec15's databases passed both. The clean rebuild of 3940432 (run clean-13) was not finished when
-this was written. Release 1.4 rebuilds the base block of release 1.3.1 with
+failure. `signoff run --release` on rec15's databases passed both. Run
+clean-13, `make signoff NUM_CORES=8` on a clean checkout of 3940432 with
+the locked limits beside it, gave SIGNOFF PASS for both with every figure
+equal to rec15's, every own check passing but the same target, and took
+139 minutes. Release 1.4 rebuilds the base block of release 1.3.1 with
 the diodes and makes the same metal change on it (Release notes, section
 Release 1.4).
 
@@ -76,7 +79,7 @@ Port rows come from `make handoff-figures` after rec15
 | 1.2 | 4eddbc8 | 70 spare groups for metal-only changes, hold margin restored | Signed off (clean-9) |
 | 1.3 | 5ecc629 | `ACC_SAT` in `STATUS` bit 2 and revision 2 in `ID`, by metal on 17 spares of release 1.2 | Not signed off (clean-10, `rtl` open), superseded by 1.3.1 on the same layout |
 | 1.3.1 | 086d534 | Release 1.3's layout, with the change's RTL rewritten so that `rtl` can pair every register, and the patched testbench completed | Signed off (clean-11) |
-| 1.4 | 3940432 | Release 1.3.1's RTL and change on a base block rebuilt with an antenna diode at every SRAM input and every gate that an SRAM output drives, and the GDS antenna check | Signed off (rec15), with the project's cell-count target missed |
+| 1.4 | 3940432 | Release 1.3.1's RTL and change on a base block rebuilt with an antenna diode at every SRAM input and every gate that an SRAM output drives, and the GDS antenna check | Signed off (rec15, clean-13), with the project's cell-count target missed |
 
 To rebuild a release, check its commit out and run `make signoff
 NUM_CORES=8` with the locked files of its time beside the checkout, as
@@ -117,7 +120,7 @@ own checks, logs in `build/checks/`. Among them the GDS antenna check
 the SRAMs' own metal and gates, counting a diffusion only from the layer
 that joins it, which `check_antennas` and the deck as shipped do not (14
 minutes a block at 4 threads). The target fails if any check fails, and
-took 133 minutes at `NUM_CORES=8` in clean-11, before the antenna check.
+took 139 minutes at `NUM_CORES=8` in clean-13.
 `make signoff-checks` redoes only the stages whose inputs changed, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
