@@ -405,10 +405,10 @@ loop-figures:
 	cd model && python3 closed_loop.py --jobs $(NUM_CORES) > ../build/loop/closed_loop.txt
 	cat build/loop/closed_loop.txt
 
-# the sweep behind the band-edge table and the inner bins' rise: 1,152 runs
+# the sweep behind the band-edge table and the inner bins' rise: 1,834 runs
 # of 100 updates over whole-sample delays, signs, gains and first-capture
-# cases (68 minutes at 14 jobs in run loop-2); the summary, runs/loop_sweep.txt,
-# fails where a check run exceeds a bound of the table
+# cases (87 minutes at 14 jobs in run loop-3); the summary, runs/loop_sweep.txt,
+# fails where a check run exceeds a bound of the table or of the rise
 .PHONY: loop-sweep
 loop-sweep:
 	mkdir -p build/loop

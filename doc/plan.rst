@@ -218,15 +218,14 @@ tau = 0.08). Their correction entries add it up at every update until they
 saturate, and so does the gain word where ``REF_BIN`` lies among them. The
 figures above hold for the other bins only until their error first stops
 falling. While the edge entries grow and saturate, the error of bins -224 to
-223 can rise again above the lowest level it has reached: by up to 0.034 of
-``TONE_POWER`` within 18 updates where the first entry saturates by update
-10 (tau 0.2 sample or more), and by up to 0.009 over up to 91 updates where
-it saturates later. For the paths of the table of Integration notes, section
-Stream sources, the error then falls within the table's bounds by update 75
-and stays there. ``make loop-figures`` computes the phase bounds and the
+223 can rise again above the lowest level it has reached: by up to 0.037 of
+``TONE_POWER`` where the first entry saturates by update 10, and by up to
+0.010 where it saturates later. For the paths of the table of Integration
+notes, section Stream sources, the error then falls within the table's
+bounds by update 75 and stays there. ``make loop-figures`` computes the phase bounds and the
 error left per update from 15 to 60 degrees from both recurrences, and runs
 the reference model in closed loop for the band edges (run loop-1); ``make
-loop-sweep`` gives the rise and the table (run loop-2).
+loop-sweep`` gives the table (run loop-2) and the rise (run loop-3).
 
 With an update every 16th iteration the accumulators reach at most 21 bits.
 Their 24-bit saturation acts only with intervals above 128 iterations and a

@@ -37,11 +37,19 @@ LAST = 20
 # the sweep behind the band-edge table: each row over whole-sample delays,
 # either sign, |g| 0.5 and 0.9 for a delay and 0.7 for a gain slope, and
 # either first-capture case, then further fractional delays for the rise of
-# the inner bins after the edge entries saturate; the table's bounds come
-# from SWEEP_DELAYS and are then checked on CHECK_DELAYS, which no bound uses
+# the inner bins after the edge entries saturate; the bounds come from
+# SWEEP_DELAYS and RISE_DELAYS and are then checked on CHECK_DELAYS and on
+# RISE_CHECKS, which no bound uses
 SWEEP_DELAYS = (0, 1, 5, 33, 77, 119, 150, 188, 211, 256, 290, 328, 339, 400, 455, 510)
 RISE_DELAYS = (1, 5, 77, 119, 188, 256, 328, 339)
+RISE_TAUS = (0.12, 0.13, 0.14, 0.15, 0.16, 0.17, 0.18, 0.19, 0.2, 0.278)
 CHECK_DELAYS = (3, 64, 99, 177, 263, 377, 431, 489)
+# paths off the sweep's grid: whole-sample delay, tau, |g| and old taps in
+# the first capture
+RISE_CHECKS = ((143, -0.189, 0.68, False), (446, -0.156, 0.59, False), (67, 0.152, 0.72, False),
+               (507, 0.19, 0.85, True), (399, 0.191, 0.55, False), (262, -0.139, 0.75, True),
+               (491, -0.147, 0.74, False), (452, 0.137, 0.54, False), (203, 0.139, 0.73, False),
+               (202, 0.149, 0.68, True))
 
 
 def table_cases(delays, old_first):
@@ -69,12 +77,16 @@ def sweep_cases():
         cases += table_cases(SWEEP_DELAYS, old_first)
         for d in RISE_DELAYS:
             for gain in (0.5, 0.66, 0.9):
-                for tau in (0.12, 0.2, 0.278):
+                for tau in RISE_TAUS:
                     for sign in (1, -1):
                         cases.append(Case(f"tau {sign * tau:+} d {d} gain {gain} {first}", tau=sign * tau,
                                           gain=gain, delay=d, old_first=old_first, row=f"tau {tau} sample"))
     for old_first in (False, True):
         cases += table_cases(CHECK_DELAYS, old_first)
+    for d, tau, gain, old_first in RISE_CHECKS:
+        first = "old" if old_first else "new"
+        cases.append(Case(f"tau {tau:+} d {d} gain {gain} {first}", tau=tau, gain=gain, delay=d,
+                          old_first=old_first, row="rise check"))
     return cases
 
 
@@ -305,11 +317,12 @@ def run_sweep(path, jobs):
 
 TABLE_ROWS = ("whole-sample delay", "tau 0.02 sample", "tau 0.08 sample", "tau 0.35 sample",
               "gain slope +-1 dB", "gain slope +-2 dB")
-RISE_ROWS = ("tau 0.02 sample", "tau 0.08 sample", "tau 0.12 sample", "tau 0.2 sample", "tau 0.278 sample",
+RISE_ROWS = ("tau 0.02 sample", "tau 0.08 sample", *[f"tau {tau} sample" for tau in RISE_TAUS],
              "tau 0.35 sample", "gain slope +-1 dB", "gain slope +-2 dB")
 MARGIN = 1.1
 EXAMPLES = ("tau +0.08 d 339 gain 0.9 new", "tau +0.08 d 1 gain 0.9 new", "tilt -1.0 dB d 328 new",
-            "tau -0.278 d 188 gain 0.66 new", "tau +0.278 d 188 gain 0.9 old", "tau +0.35 d 188 gain 0.9 new")
+            "tau -0.278 d 188 gain 0.66 new", "tau +0.278 d 188 gain 0.9 old", "tau +0.35 d 188 gain 0.9 new",
+            "tau -0.189 d 143 gain 0.68 new", "tau +0.139 d 203 gain 0.73 new")
 COLUMNS = {
     ">5% per edge": lambda r: max(r["extents"][0]),
     ">1% per edge": lambda r: max(r["extents"][1]),
@@ -364,17 +377,18 @@ def sweep_summary(path):
     if [r["name"] for r in records] != names:
         print(f"error: the runs in {path} are not the sweep's {len(names)} runs")
         return 1
-    derived = [r for r in records if r["delay"] not in CHECK_DELAYS]
-    held = [r for r in records if r["delay"] in CHECK_DELAYS]
+    derived = [r for r in records if r["delay"] not in CHECK_DELAYS and r["row"] != "rise check"]
+    held = [r for r in records if r["delay"] in CHECK_DELAYS or r["row"] == "rise check"]
 
     print("# written by model/closed_loop.py --summary (make loop-sweep)")
     print(f"{len(records)} runs of the reference model in closed loop, reset register values, RUN 1, "
           "a full-scale chirp, 100 updates each")
     print(f"table rows over whole-sample delays d = {', '.join(map(str, SWEEP_DELAYS))}, either sign of tau "
           "or of the slope, |g| 0.5 and 0.9 for a delay, 0.7 for a slope, new or old taps in the first capture")
-    print(f"rise rows add tau 0.12, 0.2 and 0.278 of either sign at |g| 0.5, 0.66 and 0.9 over d = "
+    print(f"rise rows add tau {', '.join(map(str, RISE_TAUS))} of either sign at |g| 0.5, 0.66 and 0.9 over d = "
           f"{', '.join(map(str, RISE_DELAYS))}")
-    print(f"check runs: the table rows over d = {', '.join(map(str, CHECK_DELAYS))}, used by no bound")
+    print(f"check runs: the table rows over d = {', '.join(map(str, CHECK_DELAYS))}, and the rise checks "
+          f"{', '.join(r['name'] for r in records if r['row'] == 'rise check')}, used by no bound")
     print("extents count bins from each edge inward to the innermost bin above the limit in any of the last "
           f"{LAST} updates; inner is the worst error of bins -224 to 223 there; first sat the first update "
           "with a saturated correction entry (either part)")
@@ -414,7 +428,7 @@ def sweep_summary(path):
     print("rise of bins -224 to 223: the largest rise of its error over its lowest value in earlier updates (from "
           "the largest of updates 1 to 3 on); rise updates the updates from that lowest value to the peak; peak - sat "
           "the peak's update less the first saturated update; last above is the last update in which the error "
-          "exceeded the row's inner bound")
+          "exceeded the row's inner bound; all runs of the row, check runs included")
     print("row | runs | first sat | largest rise | at | rise updates | peak - sat | last above")
     for row in RISE_ROWS:
         runs = [r for r in records if r["row"] == row]
@@ -429,14 +443,31 @@ def sweep_summary(path):
         print(" | ".join([row, str(len(runs)), f"{min(sats)}-{max(sats)}", f"{largest[3]:.4f}", largest[0]["name"],
                           str(max(peak - first for _, first, peak, _ in rows)), f"{min(lags)} to {max(lags)}",
                           last]))
-    print("runs by first saturated update | runs | largest rise | at | rise updates")
+    print("runs at the sweep's delays by first saturated update, and the bound of the rise with a margin of "
+          f"{MARGIN:g}")
+    print("first sat | runs | largest rise | at | rise updates | bound")
     groups = (("1 to 10", lambda s: s is not None and s <= 10), ("after 10", lambda s: s is not None and s > 10),
               ("none", lambda s: s is None))
+    rise_bounds = {}
     for label, test in groups:
-        rows = [(r, *rise(r["band"])) for r in records if test(r["first_saturation"])]
+        rows = [(r, *rise(r["band"])) for r in derived if test(r["first_saturation"])]
         largest = max(rows, key=lambda x: x[3])
+        rise_bounds[label] = round_up(largest[3] * MARGIN, 0.001)
         print(" | ".join([label, str(len(rows)), f"{largest[3]:.4f}", largest[0]["name"],
-                          str(max(peak - first for _, first, peak, _ in rows))]))
+                          str(max(peak - first for _, first, peak, _ in rows)), f"{rise_bounds[label]:.3f}"]))
+    print("check of the rise bounds on the check runs, by their own first saturated update")
+    print("first sat | runs | largest rise | at | bound | within")
+    for label, test in groups:
+        rows = [(r, rise(r["band"])[2]) for r in held if test(r["first_saturation"])]
+        if not rows:
+            print(f"error: no check run saturates {label}")
+            failed += 1
+            continue
+        largest = max(rows, key=lambda x: x[1])
+        ok = all(x <= rise_bounds[label] + 1e-9 for _, x in rows)
+        failed += not ok
+        print(" | ".join([label, str(len(rows)), f"{largest[1]:.4f}", largest[0]["name"],
+                          f"{rise_bounds[label]:.3f}", "yes" if ok else "NO"]))
     print()
 
     print("examples: name | >5% +edge, -edge | >1% +edge, -edge | inner | first sat | first both | "
@@ -450,7 +481,7 @@ def sweep_summary(path):
                           f"{first}: {r['band'][first - 1]:.4f}", f"{peak}: {r['band'][peak - 1]:.4f}",
                           " ".join(f"{x:.3f}" for x in r["band"][:40])]))
     if failed:
-        print(f"error: {failed} bounds exceeded on the check runs")
+        print(f"error: {failed} bounds exceeded on the check runs, or not checked")
         return 1
     return 0
 

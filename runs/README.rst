@@ -164,7 +164,7 @@ analysis, the tree stage trials, build-3, the runs of release 1.2 and the
 spare trial), ``release_1.3.rst`` (the change of release 1.3: eco1-a to
 eco1-c, rec13 and clean-10), ``release_1.3.1.rst`` (p22, rec14, clean-11
 and clean-12), ``release_1.4.rst`` (old-1, ant-1 to ant-3, rec15, clean-13).
-``loop_edges.rst`` records loop-1 and loop-2, runs of the
+``loop_edges.rst`` records loop-1 to loop-3, runs of the
 reference model in closed loop, which are not back-end runs and have no row
 above.
 
@@ -190,4 +190,4 @@ target from rec15's; ``release_1.0_figures.rst``,
 (``flow/handoff_figures.py``) on clean-12's build, with a first line that
 names the run. ``loop_edges.txt`` is written whole by ``make loop-figures``
 (``model/closed_loop.py``) in loop-1, and ``loop_sweep.txt`` by ``make
-loop-sweep`` (``model/closed_loop.py --summary``) in loop-2.
+loop-sweep`` (``model/closed_loop.py --summary``) in loop-3.

@@ -154,3 +154,76 @@ Other bins once edges saturate    per-update figures hold       rise by up to 0.
 Not run: the closed loop on the RTL, delays other than the 24 of the sweep,
 gains other than those above, and paths that combine a fractional delay with
 a slope or a phase. The bounds rest on the sampled delays and the 10% margin.
+
+Run loop-3
+----------
+
+The plan's Loop gain section split the inner bins' rise at the first
+saturated update: by up to 0.034 of ``TONE_POWER`` within 18 updates where
+the first entry saturates by update 10 "(tau 0.2 sample or more)", and by up
+to 0.009 over up to 91 updates where it saturates later. Loop-2 ran tau
+0.12, where the first entry saturated in update 11 or 12, and 0.2, where it
+saturated in update 6 or 7, and nothing between, so the tau beside the
+condition, and the 18 updates, came from the two sides of an unsampled gap.
+Paths with tau from about 0.13 to 0.19 saturate by update 10, while their
+error can take twice as long to peak. The figures also had no margin.
+
+Run loop-3 is ``make loop-sweep NUM_CORES=14``, 87 minutes on the 15-core
+host, with the driver extended (``model/closed_loop.py``; the reference
+model unchanged). It ran 1,834 runs of 100 updates: the 1,152 of loop-2;
+tau 0.13 to 0.19 by 0.01, of either sign, at ``|g|`` 0.5, 0.66 and 0.9 over
+loop-2's 8 rise delays with new and old taps (672 runs); and 10 check runs
+off that grid, with delays from 67 to 507, tau from 0.137 to 0.191 of
+either sign, ``|g|`` from 0.54 to 0.85 and both first-capture cases, which
+no bound uses. The summary, ``loop_sweep.txt``, is the run's output. The
+band-edge table's section and the rise rows of loop-2's taus are the same,
+line for line, as loop-2's.
+
+The rise is bounded as the table is: 10% beyond the worst of the runs at the
+sweep's delays, rounded up to 0.001, and checked on the runs at the check
+delays and the 10 off-grid runs, each by its own first saturated update.
+
+=============================  ======  ============  ===========================  =====  ==============
+First entry saturated          Runs    Largest rise  At                           Bound  Check runs
+=============================  ======  ============  ===========================  =====  ==============
+by update 10                   922     0.0336        d 256, tau +0.35, 0.9, old   0.037  74, up to 0.0335
+after update 10                550     0.0088        d 256, tau +0.12, 0.9, new   0.010  192, up to 0.0077
+never (whole-sample delays)    64      0.0011        d 455, 0.9, old              0.002  32, up to 0.0010
+=============================  ======  ============  ===========================  =====  ==============
+
+The first saturated update was 10 or 11 at tau 0.13, 9 or 10 at 0.14 and
+0.15, 8 or 9 at 0.16 and 0.17 and 7 or 8 at 0.18 and 0.19; the largest
+rise was 0.0084 at 0.13, rising to 0.0110 at 0.18 and 0.0106 at 0.19. The 10 off-grid runs
+saturated in updates 7 to 10 and rose by 0.0023 to 0.0106; at d 143, tau
+-0.189, ``|g|`` 0.68 and new taps the first entry saturated in update 7, the
+error was lowest in update 9 (0.0093) and reached 0.0199 in update 14.
+
+At the sweep's delays, from the lowest level to the peak took up to 36
+updates among the runs saturating by update 10 (18 at tau 0.2 and above)
+and up to 91 among the later ones. The error can stay near its peak for many
+updates (0.018 to 0.020 from update 12 to 40 in the run at d 143 above), so
+the update of the peak moves with small changes of the path and is not a
+figure to state. The plan now
+names the two cases by the first saturated update alone, with the bounds
+above and no update count; the time bound that it keeps is the table's
+"by update 75".
+
+Given the same runs with 0.05 added to the error of update 61 of the check
+run at d 203, tau +0.139, ``|g|`` 0.73 and new taps, the summary printed
+``NO`` on the check row of the first case (0.0554 against 0.037) and
+``error: 1 bounds exceeded on the check runs, or not checked`` and exited 1.
+
+================================  ================================  ================================
+Statement                         Before                            After
+================================  ================================  ================================
+Rise, first saturation by 10      0.034 within 18 updates,          0.037
+                                  tau 0.2 sample or more
+Rise, first saturation later      0.009 over up to 91 updates       0.010
+================================  ================================  ================================
+
+Not run: the closed loop on the RTL; tau between 0.2 and 0.278 and between
+0.278 and 0.35, where the bound of the first case rests on the runs at 0.35;
+tau between 0.02 and 0.12 other than 0.08; delays, gains and combined paths
+other than those above. A trial of 14 runs at d 143, ``|g|`` 0.66, new taps
+and tau -0.13 to -0.27, by a script that was not kept, gave rises of 0.0105
+to 0.0187 at tau -0.21 to -0.27, below the runs at 0.35.

@@ -158,8 +158,8 @@ Tools that the project needs:
   changed logic.
 - The band-edge figures of the integration notes (section Stream sources)
   and of the plan (section Loop gain) come from the reference model in
-  closed loop (`make loop-figures`, run loop-1, and `make loop-sweep`, run
-  loop-2), at sampled delays, gains and signs. No closed loop has been run
+  closed loop (`make loop-figures`, run loop-1, and `make loop-sweep`, runs
+  loop-2 and loop-3), at sampled delays, gains and signs. No closed loop has been run
   on the RTL.
 
 ## Repository
